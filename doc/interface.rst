@@ -78,6 +78,10 @@ made as follows, with ``B = NUM_BANKS``:
    (mod 8, as lane offsets within the group), and then sets ``p_g`` to that lane's offset plus one, mod 8.
 5. After each valid beat outside the sweep, ``r`` advances by one, mod 8.
 
+Allocation and the lane pointers run the same way on a frozen beat and on a beat whose candidate a table access
+displaces: a group that got a bank in step 2 or 3 moves its pointer even if its candidate is then frozen or
+dropped.
+
 ``r`` and the eight lane pointers ``p_g`` are zero after a core reset. A group with no bank has its candidate
 dropped and counted as dropped. On a beat in which every group reaches every bank, the first pass places all
 eight candidates.
@@ -146,7 +150,8 @@ parity      words read from a macro with a parity mismatch and then used
 
 A parity mismatch is counted only when the word that the macro returned is used as the base of an update or as
 the data of a table read. A word that forwarding replaces is not counted, so one upset on one entry is counted at
-most once, however many updates are in flight on it. The update goes on with the data bits as read, and its write
+most once by the updates in flight on it. A table read writes nothing and forwards nothing, so a read and an
+update that both take the same upset word from the macro count it once each. The update goes on with the data bits as read, and its write
 restores consistent parity.
 
 Init sweep
@@ -181,7 +186,9 @@ between is free. A table write's record goes out on the bank's lane like an upda
 
 The access is refused with SLVERR, and nothing reaches the table, while the core is in reset or its init sweep
 runs (``STATUS.core_ready`` low). An access in flight when a core reset arrives completes with SLVERR, and the
-table's content after the reset is the sweep's. A second write of ``TBL_CTRL`` is not accepted (AWREADY or WREADY
+table's content after the reset is the sweep's. An AXI reset during an access abandons its response: an access
+that has already reached the partition still completes there, and the AXI side leaves reset with no access
+pending. A refused write of ``TBL_CTRL`` still updates the register. A second write of ``TBL_CTRL`` is not accepted (AWREADY or WREADY
 stays low) until the first has its response.
 
 AXI4-Lite slave
@@ -212,7 +219,8 @@ offset  register          type  content
 
 Dimensions are numbered 0 ``xi``, 1 ``xq``, 2 ``yi`` and 3 ``yq``. ``STATUS`` is at offset 0x008; a write of 1 to
 bit 3 clears ``lock_lost`` (the only writable bit there). ``CTRL``, ``TBL_CTRL`` and the write data are cleared by an
-AXI reset. Counters read while they count give a value that is at most 8 core cycles old.
+AXI reset; ``TBL_RDATA`` keeps its value. Writes to read-only registers are ignored with OKAY. Counters read while
+they count give a value that is at most 8 core cycles old.
 
 PLL configuration
 -----------------

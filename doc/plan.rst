@@ -1,0 +1,225 @@
+Ramona-MLSE plan
+================
+
+Ramona-MLSE is the channel-estimate adaptation engine of the MLSE detector in a 400G coherent receiver
+(dual-polarization 16QAM at 68 GBd, 64 symbols per clock). It runs in ASAP7 at 1.0625 GHz. Each of the four real
+dimensions (X-I, X-Q, Y-I, Y-Q) has its own copy of one hardened partition, ``mlse_dim``, which keeps a table of
+1,024 expected levels and noise scales indexed by a five-symbol pattern and moves them by an LMS step for every
+decision that the detector returns. The top level, ``mlse_top``, holds the PLL, the AXI4-Lite register slave, the
+clock and reset generation and the spine pipelining between the south pins and the four partitions.
+
+The ports, registers and the exact behaviour are in the interface specification (``doc/interface.rst``). This
+document gives the structure, the timing and the floorplan that implement it, and derives the main sizes and
+margins.
+
+Levels and names
+----------------
+
+=====================  ================================================================================
+item                   name
+=====================  ================================================================================
+levels                 ``mlse_top``, ``mlse_dim``
+partition instances    ``u_dim_xi``, ``u_dim_xq`` (north pair), ``u_dim_yi``, ``u_dim_yq`` (south pair)
+clocks                 ``clk_core`` 941.176 ps, ``clk_axi`` 1882.353 ps, ``clk_ref`` 4705.88 ps,
+                       ``clk_scan`` 4000 ps
+modes                  ``func``, ``shift``
+wrappers               ``mlse_table_ram``, ``mlse_clock_gate``, ``mlse_clock_mux``, ``mlse_sync``,
+                       ``mlse_reset_sync``
+PLL                    black box ``mlse_pll``, instance ``u_pll``
+=====================  ================================================================================
+
+Partition pipeline
+------------------
+
+A beat is sampled at the partition's pins at edge ``n`` and its records leave the partition's output registers at
+edge ``n + 7``.
+
+=====  ==========  ==========================================================================================
+stage  register    work
+=====  ==========  ==========================================================================================
+P1     n           pin registers: beat, valid, table request, configuration
+P2     n+1         64 pattern indices; per lane group the 8-bit reach vector and the lane of each bank
+P3     n+2         two-pass bank allocation, lane pick, freeze; candidate per bank
+P4     n+3         crossbar into the bank (table access has priority); the macro samples the read row
+P5     n+4         read word (218 ps after the edge, typical), or the word written at the same edge
+P6     n+5         level and noise errors from the read word, shifted; forwarding select
+P7     n+6         forwarding mux, saturating adds, hit count, parity; registered and written to the macro
+P8     n+7         records, table read data and counter increments at the output registers
+=====  ==========  ==========================================================================================
+
+The one-cycle accumulate is P7: a 3:1 forwarding mux whose select was registered in P6, a 26-bit saturating add
+for the level and a 21-bit one for the noise scale, then the parity trees and the macro's write setup of 50 ps.
+At the slow corner with 5% OCV and 28 ps of uncertainty the loop has 941 - 28 - 47 = 866 ps for clock-to-output,
+logic and setup.
+
+The write of an operation lands at the edge after its P7, which is the read edge of the operation three cycles
+younger. The bank then takes its own registered write word instead of the macro's output, because the macro's
+two clock pins make a read and a write of one row at one edge undefined. The error terms therefore miss only
+the two operations of the preceding two cycles, within the three that the requirements allow, and the
+accumulate base is exact through forwarding.
+
+Throughput
+----------
+
+Each bank takes one operation per cycle, so the partition places at most ``NUM_BANKS`` updates per cycle. On a
+beat in which every lane group reaches every bank the diagonal first pass places all eight candidates, which is
+the target's 8.0 per cycle. On random data a group reaches a given bank with probability 1 - (7/8)^8 = 0.66, and
+the two passes together place about 7.1 per valid beat (the reference model gives 7.12 on the ``random``
+case); the rest are dropped and counted. A third pass would raise this to about 7.3 at the cost of a deeper P3. The testbench's
+``workload`` run measures the first figure and its ``random`` run reports the second.
+
+Latency
+-------
+
+============================  ======  ==========
+segment                       cycles  edge
+============================  ======  ==========
+south pin register (top)      1       n
+spine stage (top)             1       n+1
+partition P1 to P8            8       n+2 to n+9
+spine stage (top)             1       n+10
+south pin register (top)      1       n+11
+total                         12      limit 13
+============================  ======  ==========
+
+Clocks
+------
+
+``ref_clk`` enters at the north edge and feeds the PLL at the north end of the spine. The PLL's ``clk_out`` passes
+the bypass mux (``test_mode`` selects ``scan_clk``) and the root clock gate, whose enable is ``clock_run`` from the
+``clk_ref`` domain, synchronized on the PLL output. The gate's output is ``clk_core``. A flip-flop divides it by two
+and a mux after the flip-flop, bypassed in ``test_mode``, gives ``clk_axi``, so ``clk_axi`` rises with ``clk_core``
+and the two are timed together. The reference is asynchronous to both.
+
+The core clock trunk runs from the PLL down the spine. It taps the four partition clock pins, which stand at the
+same height in each mirrored pair, the spine stages, the AXI logic near the PLL and the south pin registers. The
+top's tree is balanced against the partitions' insertion delay as their timing views give it.
+
+Setup uncertainty is 28 ps on ``clk_core`` (it covers the PLL's 15 ps period jitter) and 55 ps on ``clk_axi``.
+Hold uncertainty is 8 ps.
+
+The forwarded clocks ``clk_core_out`` and ``clk_axi_out`` are taken from the tree at the level of the port
+registers, so that the detector and the AXI master are clocked in phase with them. Their offset from the mean
+port-register arrival must be measured at every corner once the tree is built, and it is charged to the port
+budgets.
+
+Relock
+~~~~~~
+
+The PLL output is trusted only while the PLL is locked. On a ``PLL_CFG`` write the AXI side toggles a request into
+the ``clk_ref`` domain, which lowers ``clock_run``, waits four reference cycles for the gate to close, loads the
+word, blanks its lock filter for 32 reference cycles and then needs 16 cycles of stable lock before it raises
+``clock_run`` and toggles the acknowledge back. The blanking covers the PLL's worst lock-flag response of 24
+reference cycles, so the old word's lock flag is never taken as the new one's. A relock stops every clock for
+about 52 reference cycles plus the PLL's lock time, and resets nothing.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_axi_n`` are asynchronous. Each is captured by two flip-flops with asynchronous assertion
+(``mlse_reset_sync``) and then passes two plain flip-flops on its running clock. Both edges of the reset that the
+logic sees are therefore synchronous, and no synchronous-reset D input or the AXI divider can change inside its
+setup window. Logic resets synchronously, since no ASAP7 scan flip-flop has an asynchronous reset.
+
+The AXI reset is synchronized on the undivided core clock. It holds the divider for its whole length, and the AXI
+logic's own reset is stretched by two ``clk_axi`` cycles after the divider restarts, so that every AXI register sees
+a reset edge. The core reset reaches the partitions through the spine stage as ``rst_n``.
+
+The PLL control is reset only while both resets are asserted, through synchronizers of its own on ``ref_clk``.
+The AXI copy of the PLL word is reset by the same condition, synchronized on the core clock.
+
+Minimum reset length. The longest chain that a reset must clear is the core domain: two capture stages, two
+synchronizing stages and the spine stage (5 core cycles, 4.7 ns). The AXI domain needs two capture and two
+synchronizing stages on the core clock and two ``clk_axi`` cycles of stretch (6 core cycles). The PLL control needs
+two capture stages and two synchronizing stages on ``ref_clk`` (4 reference cycles, 18.8 ns). We specify 16
+reference cycles (75.3 ns), four times the longest, so that one figure covers every reset alone and both
+together.
+
+Port budgets
+------------
+
+Top. Detector inputs and update outputs have 612 ps outside the block, relative to the mean ``clk_core`` arrival at
+our port registers, which leaves 941 - 612 - 28 = 301 ps inside for the pin-to-register or register-to-pin path.
+Each of them is therefore a register right at the pin (the south pin registers). AXI ports have 750 ps each way
+against ``clk_axi``, leaving 1882 - 750 - 55 = 1077 ps inside.
+
+Partition. The partition's inputs are driven by spine-stage registers of the top and its outputs are captured by
+spine-stage registers, no more than about 100 um of wire away. We give the outside 45% of the period each way
+(424 ps: about 60 ps of clock-to-output, up to 200 ps of buffered wire across the spine and 160 ps of skew and
+margin), which leaves 941 - 424 - 28 = 489 ps inside, for a pin register or an output register.
+
+Floorplan
+---------
+
+Partition. The first synthesis sets the size (see ``runs/``). At 53% start utilization (standard-cell area over
+the core less the macros and their halos) the planned 26,000 cells of about 0.2 um2 need about 9,800 um2 of free
+core, and with eight macros of 8.36 x 33.6 um (2,247 um2) and their halos the partition is about 105 x 95 um.
+The eight macros stand in two rows of four along the north and south edges, in facing pairs (MY and R0), pins
+towards each other across a channel that holds both banks' P5 to P7 logic. The input register, index, allocator
+and crossbar sit in the middle band next to the pin edge, and the output registers beside the pins. Pins are on
+the east edge in the R0 frame, which faces the spine; the west instances are placed R0 and the east ones MY, so
+that a pin has the same height on both sides.
+
+Top. The top's outline is 1.4:1, wide side south. Two partition rows of about 105 x 95 um on each side of a
+110 um spine with a channel of at most 12 um between the north and the south partition, and a south strip of
+about 20 um for the pin registers, give about 2 x 105 + 110 = 320 um by 2 x 95 + 12 + 20 + 7 = 229 um.
+
+Spine width. Every ``det_`` and ``upd_`` bit (3,524) must reach a partition pin on a spine edge, and the top has no
+horizontal signal layer over a partition. The bits enter the spine from the south strip on M3, M5 and M7 (about
+36 vertical tracks per um) and through the two 12 um channel mouths (about 875 horizontal tracks). At 70% use,
+3,524 bits need (3,524 / 0.7 - 875) / 36 = 115 um, so the spine is 110 um with the channel mouths' spare.
+
+South pins. The 3,525 south pins use M5 and M7 every other track, about 18 pins per um against the 12 per um that
+a 300 um edge needs, and are placed in the middle of the edge, centred on the spine, in four groups ordered as
+the partition pins.
+
+PLL. It sits at the north end of the spine with a 10 um hard placement blockage around it. The AXI slave, the
+clock generation and the ``clk_ref`` bank sit beside and south of the keep-out.
+
+Power
+-----
+
+Each SRAM counts as 3 mW and the PLL as 5 mW. One partition draws 8 x 3 mW for its SRAMs and 8 to 15 mW of
+logic, 32 to 39 mW over about 10,000 um2, or 3.2 to 3.9 W/mm2. The workload's figure replaces this estimate at the
+first routed run.
+
+The partition has M1 and M2 rails and M5 and M6 straps, with supply pins on M6 over its whole area. Its IR-drop
+share is 0.5%. The top has its own rails and M5 and M6 straps, an M8 and M9 mesh over the whole die joined to the
+partitions' M6 pins through M7, and a share of 1.5% on every rail, VDDA included.
+
+Bump pitch. The kit's measured 1.3% at 1.6 W/mm2 and a 50 um pitch scales with density and with the square of the
+pitch. At 3.9 W/mm2 a 38 um pitch gives 1.3 x 3.9 / 1.6 x (38/50)^2 = 1.83%, over the top's share, and 34 um gives
+1.47%. We place VDD and VSS feed points at 30 um per rail, 1.14%. VDDA has its own feed points directly over the
+PLL's supply pins: 5 mW at 0.7 V is 7.1 mA, and 1.5% of 0.7 V is 10.5 mV, so the feed must stay under 1.5 ohm.
+In the top's IR run each partition's load is its own measured workload power, SRAMs included, applied at its M6
+supply pins.
+
+Layers
+------
+
+Partitions route signals and supplies on M1 to M6. The top routes signals on M1 to M7, and M8 and M9 carry only
+supplies. Nothing but M7 and above crosses the PLL, whose abstract blocks M1 to M6 over its whole area.
+
+Test
+----
+
+Every register is scanned except the synchronizers' first stages and the ``clk_ref`` bank. Each partition has eight
+chains, and the top eight of its own; at the top, chain ``k`` runs through the top's segment and then chain ``k`` of
+each partition in turn. Chains are stitched by location after placement and never end on a synchronizer's first
+stage. ASAP7's scan flip-flop has only an inverted output, so the chains invert. Clock gates are ICGs with their
+test enable on ``scan_en``; the root gate is forced open by ``test_mode``. The ``shift`` mode holds ``test_mode = 1``
+and ``scan_en = 1`` by case analysis and clocks every scanned register from ``clk_scan`` at 4 ns.
+
+Sizes
+-----
+
+===========================  ===================  ==================
+level                        cells as placed      macros
+===========================  ===================  ==================
+``mlse_dim``, each of four   about 26,000         8 fakeregfile_128x64
+``mlse_top``                 about 12,000         4 partitions, 1 PLL
+total                        about 116,000        32 SRAMs, 1 PLL
+===========================  ===================  ==================
+
+The specification's limits set the planned size at twice these estimates, as a ceiling. The README tracks the
+placed count against the estimates.
