@@ -148,8 +148,9 @@ frozen      candidates of beats seen while ``freeze`` was set
 parity      words read from a macro with a parity mismatch and then used
 ==========  ======================================================================
 
-A parity mismatch is counted only when the word that the macro returned is used as the base of an update or as
-the data of a table read. A word that forwarding replaces is not counted, so one upset on one entry is counted at
+A parity mismatch is counted only when the word read for an operation is used as the base of an update or as
+the data of a table read. The word read is the macro's output, or, where a write to the same row lands at the
+read edge, the word written. A word that forwarding replaces is not counted, so one upset on one entry is counted at
 most once by the updates in flight on it. A table read writes nothing and forwards nothing, so a read and an
 update that both take the same upset word from the macro count it once each. The update goes on with the data bits as read, and its write
 restores consistent parity.
@@ -263,8 +264,9 @@ A reset of one domain alone never reloads the PLL and never changes ``PLL_CFG``,
 other domain's registers. ``clk_axi`` keeps running through a core reset, and the core clock keeps running
 through an AXI reset.
 
-No port accepts a transfer while the logic behind it is in reset. While ``rst_axi_n`` is low, or the AXI logic
-is still in reset after it, AWREADY, WREADY and ARREADY are low and BVALID and RVALID are low. While the core is
+No port accepts a transfer while the logic behind it is in reset. From at most four ``clk_axi`` cycles after
+``rst_axi_n`` falls (the synchronous assertion) until the AXI logic has left reset, AWREADY, WREADY and ARREADY
+are low and BVALID and RVALID are low. While the core is
 in reset or sweeping, beats are ignored and table accesses are refused. During a core reset the ``upd_`` outputs
 are low.
 

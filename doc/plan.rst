@@ -38,17 +38,20 @@ edge ``n + 7``.
 stage  register    work
 =====  ==========  ==========================================================================================
 P1     n           pin registers: beat, valid, table request, configuration
-P2     n+1         64 pattern indices; per lane group the 8-bit reach vector and the lane of each bank
-P3     n+2         two-pass bank allocation, lane pick, freeze; candidate per bank
+P2     n+1         64 pattern indices; per lane group the reach vector, the first pass and the second-pass
+                   request
+P3     n+2         second-pass grants, lane pick by rotating pointer, freeze; candidate per bank
 P4     n+3         crossbar into the bank (table access has priority); the macro samples the read row
 P5     n+4         read word (218 ps after the edge, typical), or the word written at the same edge
-P6     n+5         level and noise errors from the read word, shifted; forwarding select
-P7     n+6         forwarding mux, saturating adds, hit count, parity; registered and written to the macro
+P6     n+5         level and noise errors from the read word, shifted; base word chosen by forwarding
+P7     n+6         saturating adds, hit count, parity; registered and written to the macro
 P8     n+7         records, table read data and counter increments at the output registers
 =====  ==========  ==========================================================================================
 
-The one-cycle accumulate is P7: a 3:1 forwarding mux whose select was registered in P6, a 26-bit saturating add
-for the level and a 21-bit one for the noise scale, then the parity trees and the macro's write setup of 50 ps.
+The one-cycle accumulate closes through P6 and P7. The base word is chosen at the P6 edge, where both newer
+results exist: the entry that the operation now in P7 is forming, the one in the result register, or the word
+read. P7 then starts from that register with a 26-bit saturating add for the level and a 21-bit one for the noise
+scale, the parity trees and the macro's write setup of 50 ps, and ends in the P6 mux, whose select is early.
 At the slow corner with 5% OCV and 28 ps of uncertainty the loop has 941 - 28 - 47 = 866 ps for clock-to-output,
 logic and setup.
 

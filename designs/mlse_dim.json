@@ -1,0 +1,52 @@
+{
+  "top": "mlse_dim",
+  "files": [
+    "rtl/mlse_pkg.sv",
+    "rtl/mlse_clock_gate.sv",
+    "rtl/mlse_table_ram.sv",
+    "rtl/mlse_bank.sv",
+    "rtl/mlse_dim_input.sv",
+    "rtl/mlse_pattern_index.sv",
+    "rtl/mlse_bank_alloc.sv",
+    "rtl/mlse_crossbar.sv",
+    "rtl/mlse_init_sweep.sv",
+    "rtl/mlse_dim_stats.sv",
+    "rtl/mlse_record_out.sv",
+    "rtl/mlse_dim.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.94118, "target_ns": 0.94118}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mlse_tb",
+    "instance": "dut.u_dim_xi",
+    "files": [
+      "rtl/mlse_sync.sv",
+      "rtl/mlse_reset_sync.sv",
+      "rtl/mlse_clock_mux.sv",
+      "rtl/mlse_pll_ctrl.sv",
+      "rtl/mlse_clkgen.sv",
+      "rtl/mlse_south_pins.sv",
+      "rtl/mlse_spine_stage.sv",
+      "rtl/mlse_axi_slave.sv",
+      "rtl/mlse_table_port.sv",
+      "rtl/mlse_top.sv",
+      "tb/mlse_tb_axi.sv",
+      "tb/mlse_tb_score.sv",
+      "tb/mlse_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mlse_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/mlse_dim.mk", "sdc": ["constraints/mlse_dim.sdc"]},
+  "goal": {"figure": "bench_updates_per_cycle", "claimed": 8.0},
+  "lineage": {"kind": "own", "documents": []}
+}
