@@ -16,9 +16,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.94118, "target_ns": 0.94118}
+    {
+      "port": "clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "mlse_tb",
     "instance": "dut.u_dim_xi",
@@ -38,15 +46,42 @@
       "tb/mlse_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=saturate",
+      "+test=collide +seed=2",
+      "+test=freeze +seed=3",
+      "+test=pllcfg +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=axi_reset +seed=6",
+      "+test=reset_min +reset=core +seed=7",
+      "+test=reset_min +reset=axi +seed=8",
+      "+test=reset_min +reset=both +seed=9"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mlse_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mlse_dim.mk", "sdc": ["constraints/mlse_dim.sdc"]},
-  "goal": {"figure": "bench_updates_per_cycle", "claimed": 8.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config/mlse_dim.tcl",
+    "sdc": [
+      "constraints/mlse_dim.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,32 @@
+include = "signoff/mlse_dim.limits.toml"
+design = "designs/mlse_dim.json"
+patience = 2
+
+[files]
+synth = "build/dim/synth.v"
+odb = "build/dim/final.odb"
+gds = "build/dim/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "mlse_pll"
+lef = "views/mlse_pll.lef"
+lib = { slow = "views/mlse_pll_ss.lib", typical = "views/mlse_pll_tt.lib", fast = "views/mlse_pll_ff.lib" }
+model = ["views/mlse_pll.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_dim.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_dim_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after synthesis"
