@@ -101,6 +101,17 @@ def saturate_case(rng):
         lines += [constant_beat(1, 127)] * 12
         lines += [constant_beat(1, -128)] * 12
 
+    # At shift 0 the level reaches both ends of its range in every bank. A repeated decision hits
+    # one entry, and a repeated pair of decisions two: between them they reach all eight banks.
+    lines += [idle_beat()] * CTRL_SETUP
+    changes.append((len(lines), 0, 6))
+    lines += [idle_beat()] * CTRL_HOLD
+    for pattern in ([0], [1], [3], [0, 1], [2, 3], [0, 2]):
+        decisions = [pattern[lane % len(pattern)] for lane in range(LANES)]
+        for sample in (127, -128):
+            lines += [(1, pack_dec(decisions), pack_samples([sample] * LANES))] * 6
+        lines += [idle_beat()] * 8
+
     # Samples of +4 and -4 in turn on entry 0x2AA keep the error magnitude at 4 while the level
     # hardly moves at shift 15, so the noise scale settles near 4.0 (16384).
     lines += [idle_beat()] * CTRL_SETUP
