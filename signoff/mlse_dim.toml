@@ -30,3 +30,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after synthesis"
+
+# The partition's own port budgets, derived in the plan's "Port budgets": 45% of the period outside.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

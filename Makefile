@@ -1,0 +1,155 @@
+LEVELS ?= dim
+THREADS ?= 4
+PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+STAGES := synth floorplan pdn place
+
+.SUFFIXES:
+.DELETE_ON_ERROR:
+.PHONY: FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) check))
+
+# DESIGN FILES
+# The file list comes from the level's design JSON. Macro models under views/ are left out, since
+# synthesis reads the macros as Liberty cells.
+design = mlse_$(1)
+design_json = designs/$(call design,$(1)).json
+fallback_files = rtl/mlse_pkg.sv $(filter-out rtl/mlse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+rtl_files = $(filter-out views/%,$(if $(wildcard $(call design_json,$(1))),$(call json_files,$(call design_json,$(1))),$(fallback_files)))
+
+tool_env = DESIGN=$(call design,$(1)) BUILD=build/$(1) PLATFORM=$(PLATFORM) \
+  RTL_FILES="$(call rtl_files,$(1))" TMPDIR=/tmp TERM=xterm QT_QPA_PLATFORM=offscreen
+openroad_run = $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+# STAMPS
+# A stamp holds the hash of a stage's inputs and is rewritten only when the hash changes, so a stage
+# runs again when the content of an input changes, not its date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A stage logs to build/LEVEL/logs/STAGE.log and its wall time to STAGE.time.
+define run
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "$(1) $(2)"
+	@start=$$(date +%s); \
+	if ! $(call tool_env,$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1; then \
+	  tail -n 30 build/$(1)/logs/$(2).log; echo "$(1) $(2) failed, see build/$(1)/logs/$(2).log"; exit 1; \
+	fi; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" > build/$(1)/logs/$(2).time
+endef
+
+openroad_common = flow/openroad/load.tcl flow/config/$(call design,$(1)).tcl
+
+# SYNTHESIS
+$(LEVELS:%=build/%/stamps/synth.sum): build/%/stamps/synth.sum: FORCE
+	$(call stamp,flow/yosys/synth.tcl flow/config/$(call design,$*).tcl $(call rtl_files,$*))
+
+$(LEVELS:%=build/%/synth.v): build/%/synth.v: build/%/stamps/synth.sum
+	$(call run,$*,synth,$(YOSYS) -c flow/yosys/synth.tcl)
+
+# FLOORPLAN
+$(LEVELS:%=build/%/stamps/floorplan.sum): build/%/stamps/floorplan.sum: build/%/synth.v FORCE
+	$(call stamp,flow/openroad/floorplan.tcl $(call openroad_common,$*) build/$*/synth.v)
+
+$(LEVELS:%=build/%/floorplan.odb): build/%/floorplan.odb: build/%/stamps/floorplan.sum
+	$(call run,$*,floorplan,$(openroad_run) flow/openroad/floorplan.tcl)
+
+# POWER GRID
+$(LEVELS:%=build/%/stamps/pdn.sum): build/%/stamps/pdn.sum: build/%/floorplan.odb FORCE
+	$(call stamp,flow/openroad/pdn.tcl $(call openroad_common,$*) build/$*/floorplan.odb)
+
+$(LEVELS:%=build/%/pdn.odb): build/%/pdn.odb: build/%/stamps/pdn.sum
+	$(call run,$*,pdn,$(openroad_run) flow/openroad/pdn.tcl)
+
+# PLACEMENT
+$(LEVELS:%=build/%/stamps/place.sum): build/%/stamps/place.sum: build/%/pdn.odb FORCE
+	$(call stamp,flow/openroad/place.tcl $(call openroad_common,$*) constraints/$(call design,$*).sdc build/$*/pdn.odb)
+
+$(LEVELS:%=build/%/place.odb): build/%/place.odb: build/%/stamps/place.sum
+	$(call run,$*,place,$(openroad_run) flow/openroad/place.tcl)
+
+# FLOORPLAN REPORT
+$(LEVELS:%=build/%/stamps/report_fp.sum): build/%/stamps/report_fp.sum: build/%/place.odb FORCE
+	$(call stamp,flow/openroad/report_fp.tcl $(call openroad_common,$*) constraints/$(call design,$*).sdc build/$*/floorplan.odb build/$*/place.odb)
+
+$(LEVELS:%=build/%/reports/floorplan_check.rpt): build/%/reports/floorplan_check.rpt: build/%/stamps/report_fp.sum
+	$(call run,$*,report_fp,$(openroad_run) flow/openroad/report_fp.tcl)
+
+# LEVEL TARGETS
+$(LEVELS:%=%-synth): %-synth: build/%/synth.v
+$(LEVELS:%=%-floorplan): %-floorplan: build/%/floorplan.odb
+$(LEVELS:%=%-pdn): %-pdn: build/%/pdn.odb
+$(LEVELS:%=%-place): %-place: build/%/place.odb build/%/reports/floorplan_check.rpt
+
+$(LEVELS:%=%-check): %-check: build/%/reports/floorplan_check.rpt
+	$(PYTHON) flow/check_floorplan.py --report $<
+
+# PARTITION ABSTRACT
+# The top places the partition by its LEF and times it by one Liberty view a corner, each written in
+# a session of its own.
+dim_abstract = build/dim/abstract
+
+build/dim/stamps/abstract.sum: build/dim/place.odb FORCE
+	$(call stamp,flow/openroad/abstract.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/place.odb)
+
+$(dim_abstract)/mlse_dim.lef: build/dim/stamps/abstract.sum
+	$(call run,dim,abstract_ss,CORNER=ss $(openroad_run) flow/openroad/abstract.tcl)
+	$(call run,dim,abstract_tt,CORNER=tt $(openroad_run) flow/openroad/abstract.tcl)
+	$(call run,dim,abstract_ff,CORNER=ff $(openroad_run) flow/openroad/abstract.tcl)
+
+.PHONY: dim-abstract
+dim-abstract: $(dim_abstract)/mlse_dim.lef
+
+# TOP LEVEL
+# The top has stage scripts of its own and reads the partition as a hardened block and the PLL as a
+# black box.
+top_block_views = $(dim_abstract)/mlse_dim.lef \
+  $(foreach corner,ss tt ff,$(dim_abstract)/mlse_dim_$(corner).lib) \
+  views/mlse_pll.lef $(foreach corner,ss tt ff,views/mlse_pll_$(corner).lib)
+top_openroad = flow/openroad/load.tcl flow/openroad/load_top.tcl flow/config/mlse_top.tcl
+
+build/top/stamps/synth.sum: FORCE
+	$(call stamp,flow/yosys/synth.tcl flow/config/mlse_top.tcl $(call rtl_files,top) views/mlse_pll_ss.lib)
+
+build/top/synth.v: build/top/stamps/synth.sum
+	$(call run,top,synth,$(YOSYS) -c flow/yosys/synth.tcl)
+
+build/top/stamps/floorplan.sum: build/top/synth.v $(dim_abstract)/mlse_dim.lef FORCE
+	$(call stamp,flow/openroad/floorplan_top.tcl $(top_openroad) $(top_block_views) build/top/synth.v)
+
+build/top/floorplan.odb: build/top/stamps/floorplan.sum
+	$(call run,top,floorplan,$(openroad_run) flow/openroad/floorplan_top.tcl)
+
+build/top/stamps/pdn.sum: build/top/floorplan.odb FORCE
+	$(call stamp,flow/openroad/pdn_top.tcl $(top_openroad) build/top/floorplan.odb)
+
+build/top/pdn.odb: build/top/stamps/pdn.sum
+	$(call run,top,pdn,$(openroad_run) flow/openroad/pdn_top.tcl)
+
+build/top/stamps/place.sum: build/top/pdn.odb FORCE
+	$(call stamp,flow/openroad/place_top.tcl $(top_openroad) $(top_block_views) constraints/mlse_top.sdc build/top/pdn.odb)
+
+build/top/place.odb: build/top/stamps/place.sum
+	$(call run,top,place,$(openroad_run) flow/openroad/place_top.tcl)
+
+build/top/stamps/report_fp.sum: build/top/place.odb FORCE
+	$(call stamp,flow/openroad/report_fp_top.tcl $(top_openroad) build/top/floorplan.odb build/top/place.odb)
+
+build/top/reports/floorplan_check.rpt: build/top/stamps/report_fp.sum
+	$(call run,top,report_fp,$(openroad_run) flow/openroad/report_fp_top.tcl)
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-check
+top-synth: build/top/synth.v
+top-floorplan: build/top/floorplan.odb
+top-pdn: build/top/pdn.odb
+top-place: build/top/place.odb build/top/reports/floorplan_check.rpt
+	$(PYTHON) flow/check_floorplan_top.py --report build/top/reports/floorplan_check.rpt
+
+top-check: build/top/reports/floorplan_check.rpt
+	$(PYTHON) flow/check_floorplan_top.py --report $<

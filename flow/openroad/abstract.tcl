@@ -1,0 +1,34 @@
+set corners [list [string tolower $::env(CORNER)]]
+source flow/openroad/load.tcl
+read_db $build/place.odb
+
+set views $build/abstract
+file mkdir $views
+
+# CONSTRAINTS
+# write_timing_model counts the ports' driving cell into every arc, so the views are written from a copy
+# of the SDC without set_driving_cell.
+set source_sdc [open constraints/$design.sdc]
+set view_sdc [open $views/$design.sdc w]
+foreach line [split [read $source_sdc] \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $view_sdc $line
+  }
+}
+close $source_sdc
+close $view_sdc
+read_sdc $views/$design.sdc
+
+# PARASITICS
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# VIEWS
+# Each corner is written in a session of its own, since with several corners loaded every view takes
+# the slow corner's clock to output. The LEF comes from the slow session only.
+write_timing_model -library_name ${design}_[lindex $corners 0] -cell_name $design \
+  $views/${design}_[lindex $corners 0].lib
+if {[lindex $corners 0] eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
