@@ -153,3 +153,8 @@ top-place: build/top/place.odb build/top/reports/floorplan_check.rpt
 
 top-check: build/top/reports/floorplan_check.rpt
 	$(PYTHON) flow/check_floorplan_top.py --report $<
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	flow/ci.sh

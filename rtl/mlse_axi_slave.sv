@@ -98,13 +98,13 @@ module mlse_axi_slave
   assign unused_byte_address = &{1'b0, s_axi_awaddr[1:0], s_axi_araddr[1:0]};
 
   // HANDSHAKE OUTPUTS
-  // The outputs are masked with the reset as well, because clk_axi stops while its divider is
-  // held and the registers keep their values until the reset edges arrive.
-  assign s_axi_awready = aw_ready_q & ~rst;
-  assign s_axi_wready  = w_ready_q & ~rst;
-  assign s_axi_bvalid  = b_valid_q & ~rst;
-  assign s_axi_arready = ar_ready_q & ~rst;
-  assign s_axi_rvalid  = r_valid_q & ~rst;
+  // The reset reaches these registers through two clk_axi edges before the divider stops, so the
+  // outputs come straight from them and meet the port budget against clk_axi.
+  assign s_axi_awready = aw_ready_q;
+  assign s_axi_wready  = w_ready_q;
+  assign s_axi_bvalid  = b_valid_q;
+  assign s_axi_arready = ar_ready_q;
+  assign s_axi_rvalid  = r_valid_q;
   assign s_axi_bresp   = b_error_q ? RESP_SLVERR : RESP_OKAY;
   assign s_axi_rresp   = RESP_OKAY;
 

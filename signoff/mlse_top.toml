@@ -19,9 +19,9 @@ model = ["views/mlse_pll.sv"]
 
 [[macro]]
 name = "mlse_dim"
-lef = "build/dim/views/mlse_dim.lef"
+lef = "build/dim/abstract/mlse_dim.lef"
 gds = "build/dim/final.gds"
-lib = { slow = "build/dim/views/mlse_dim_ss.lib", typical = "build/dim/views/mlse_dim_tt.lib", fast = "build/dim/views/mlse_dim_ff.lib" }
+lib = { slow = "build/dim/abstract/mlse_dim_ss.lib", typical = "build/dim/abstract/mlse_dim_tt.lib", fast = "build/dim/abstract/mlse_dim_ff.lib" }
 
 [[mode]]
 name = "func"
@@ -36,3 +36,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after synthesis"
+
+# Ports that the specification leaves to the project. scan_en comes from the tester through the top's
+# own buffer tree, so it gets a fifth of the period outside.
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# In shift mode every port is timed against clk_scan at 4 ns with 45% outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -12,6 +12,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* 
 # parse the partition's RTL and the SDC's derate on it finds the cell.
 set macro_master fakeregfile_128x64
 
+# Each partition's spine stages and pin registers are kept as registers of their own, to be placed
+# beside the partition that they serve.
+set keep_modules {mlse_spine_stage* mlse_south_pins*}
+
 # HARDENED BLOCKS AND BLACK BOXES
 set hard_blocks {mlse_dim}
 set partition_master mlse_dim

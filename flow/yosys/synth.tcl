@@ -36,6 +36,12 @@ if {[info exists black_box_libs]} {
 }
 
 # SOURCES
+# Modules listed in keep_modules stay apart until the netlist is written. Flat synthesis would merge
+# the spine stages of the four partitions, which see the same inputs, into one register far from
+# three of them.
+if {[info exists keep_modules]} {
+  lappend slang_args --keep-hierarchy
+}
 read_slang {*}$::env(RTL_FILES) --top $design {*}$slang_args
 
 # The frontend writes the block's parameters, and even its generate variables, onto each instance,
@@ -52,6 +58,11 @@ if {[info exists hard_blocks]} {
   }
 }
 hierarchy -check -top $design
+if {[info exists keep_modules]} {
+  foreach module $keep_modules {
+    setattr -mod -set keep_hierarchy 1 $module
+  }
+}
 
 # GENERIC SYNTHESIS
 # Carry chains map to a Kogge-Stone prefix tree, since the stock ripple carry alone spends about
@@ -93,6 +104,13 @@ hilomap -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
 splitnets
 insbuf -buf BUFx2_ASAP7_75t_$tag A Y
 opt_clean -purge
+if {[info exists keep_modules]} {
+  foreach module $keep_modules {
+    setattr -mod -unset keep_hierarchy $module
+  }
+  flatten
+  opt_clean -purge
+}
 check -assert
 
 tee -o $build/reports/synth_stat.rpt stat {*}$liberty_args -liberty $macro_lib
