@@ -3,6 +3,11 @@ create_clock -name clk_core -period 941.176 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
+# MODE
+# scan_en is held low in the functional mode; the shift mode holds it high and times the scan-enable
+# tree at the scan clock.
+set_case_analysis 0 [get_ports scan_en]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

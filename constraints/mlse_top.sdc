@@ -23,6 +23,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # clk_axi.
 set_case_analysis 0 [get_ports test_mode]
 
+# scan_en is held low in the functional mode, as test_mode is; the shift mode holds it high and times
+# the scan-enable tree at the scan clock.
+set_case_analysis 0 [get_ports scan_en]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
