@@ -1,0 +1,21 @@
+Runs
+====
+
+One row per run that reached a stage of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
+28 ps of setup uncertainty and scan flip-flops; before the clock tree the clocks are ideal and the parasitics are
+placement estimates. Figures that rest on the table macro's typical-only Liberty or on the partition's placed
+abstract are estimates.
+
+=====================  =========  ========  ========  ==========  ========  =====  ==================  ========
+run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC    area                commit
+=====================  =========  ========  ========  ==========  ========  =====  ==================  ========
+``dim_place_1``        placed     -6.6      -96.5     +11.6       n/a       n/a    116.9 x 105.6 um    e5385ef
+``top_place_1``        placed     -49.2     -848      +19.2       n/a       n/a    346.0 x 247.1 um    e5385ef
+``top_place_2``        placed     -81.3     -11,250   +15.3       n/a       n/a    346.0 x 247.1 um    38f9871
+``top_place_2`` (a)    placed     -16.1     -18.4     +15.3       n/a       n/a    346.0 x 247.1 um    e6d0760
+=====================  =========  ========  ========  ==========  ========  =====  ==================  ========
+
+(a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
+low (``flow/openroad/report_timing.tcl``).
+
+Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``bank_count.rst``, ``mutants_1.rst``.
