@@ -33,7 +33,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 4.0,
       "target_ns": 4.0
     }
   ],
@@ -72,7 +72,8 @@
       "+test=axi_reset +seed=6",
       "+test=reset_min +reset=core +seed=7",
       "+test=reset_min +reset=axi +seed=8",
-      "+test=reset_min +reset=both +seed=9"
+      "+test=reset_min +reset=both +seed=9",
+      "+test=testmode +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -33,6 +33,7 @@ module mlse_tb;
   localparam int MODE_HOT = 4;
 
   localparam int RESET_MIN_REF_CYCLES = 16;
+  localparam real SCAN_PERIOD = 4.0;
 
   // CLOCKS AND RESETS
   real  period_ns = 4.70589;
@@ -180,7 +181,9 @@ module mlse_tb;
 
   // REFERENCE CLOCK
   // A period under 2 ns is the core clock of the partition's sign-off, so the
-  // reference then runs five times slower.
+  // reference then runs five times slower. ref_stopped holds it low.
+  bit ref_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     ref_period = (period_ns < 2.0) ? 5.0 * period_ns : period_ns;
@@ -188,20 +191,40 @@ module mlse_tb;
     core_min_period = 0.99 * core_nominal;
     forever begin
       #(ref_period / 2.0);
-      ref_clk = ~ref_clk;
+      if (!ref_stopped || ref_clk) begin
+        ref_clk = ~ref_clk;
+      end
+    end
+  end
+
+  // SCAN CLOCK
+  bit scan_running = 1'b0;
+
+  initial begin
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      if (scan_running || scan_clk) begin
+        scan_clk = ~scan_clk;
+      end
     end
   end
 
   // CLOCK MONITOR
+  // Periods in test mode are measured by the test itself, and core_skip and
+  // axi_skip leave out the first periods after it.
   realtime core_rise = 0.0;
   realtime axi_rise = 0.0;
   int      core_stops = 0;
   int      core_rises = 0;
   int      axi_rises = 0;
+  int      core_skip = 0;
+  int      axi_skip = 0;
 
   always @(posedge clk_core_out) begin
     realtime period;
-    if (core_rises > 0) begin
+    if (core_skip > 0) begin
+      core_skip--;
+    end else if (core_rises > 0 && !test_mode) begin
       period = $realtime - core_rise;
       if (period < core_min_period) begin
         report_error($sformatf("clk_core_out period %0.4f ns, under %0.4f ns", period, core_min_period));
@@ -216,7 +239,9 @@ module mlse_tb;
 
   always @(posedge clk_axi_out) begin
     realtime period;
-    if (axi_rises > 0) begin
+    if (axi_skip > 0) begin
+      axi_skip--;
+    end else if (axi_rises > 0 && !test_mode) begin
       period = $realtime - axi_rise;
       if (period < 2.0 * core_min_period) begin
         report_error($sformatf("clk_axi_out period %0.4f ns, under %0.4f ns", period, 2.0 * core_min_period));
@@ -234,6 +259,10 @@ module mlse_tb;
   end
 
   // AXI PORTS IN RESET
+  // clk_axi stops while its divider is held, so the four clk_axi cycles of the
+  // synchronous assertion are counted as eight core cycles.
+  localparam int AXI_ASSERT_TICKS = 8;
+
   bit axi_in_reset = 1'b0;
   int axi_fall_tick = 0;
 
@@ -247,7 +276,7 @@ module mlse_tb;
   end
 
   always @(negedge clk_core_out) begin
-    if (axi_in_reset && score.tick > axi_fall_tick + 12) begin
+    if (axi_in_reset && score.tick > axi_fall_tick + AXI_ASSERT_TICKS) begin
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
         report_error($sformatf("AXI handshake signals high in reset: awready %0b wready %0b arready %0b bvalid %0b rvalid %0b",
                                s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
@@ -869,6 +898,77 @@ module mlse_tb;
     core_cycles(int'($urandom_range(200)));
   endtask
 
+  // A write and a read raised inside an AXI reset wait for its end and then complete.
+  task automatic held_over_axi_reset(input int offset);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    data = $urandom();
+    fork
+      begin
+        core_cycles(offset);
+        pulse_reset(1'b0, 1'b1, RESET_MIN_REF_CYCLES);
+      end
+      axi.offer_in_reset(ADDR_TBL_WDATA_LO, data, ADDR_ID, write_resp, read_resp, value);
+    join
+    ctrl_level = 4;
+    ctrl_noise = 6;
+    ctrl_freeze = 1'b0;
+    score.set_shifts(4, 6);
+    if (write_resp != OKAY || read_resp != OKAY || value != ID_VALUE) begin
+      report_error($sformatf("transfers held over an AXI reset answered %0d and %0d with 0x%08h", write_resp,
+                             read_resp, value));
+    end
+    reg_expect(ADDR_TBL_WDATA_LO, 32'hFFFF_FFFF, data);
+    reg_expect(ADDR_TBL_WDATA_HI, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_CTRL, CTRL_MASK, CTRL_RESET);
+  endtask
+
+  // The PLL loses lock when its reference stops for two periods or more. The
+  // control then relocks on its own and sets STATUS.lock_lost, which stays set
+  // through a reset of either domain alone until a write of 1 clears it.
+  task automatic reference_loss();
+    int          stops_before;
+    int          waited;
+    reg_expect(ADDR_STATUS, 32'hF, 32'h3);
+    stops_before = core_stops;
+    @(negedge ref_clk);
+    ref_stopped = 1'b1;
+    #(3.0 * ref_period);
+    ref_stopped = 1'b0;
+    waited = 0;
+    while (core_stops == stops_before && waited < 2000) begin
+      @(negedge ref_clk);
+      waited++;
+    end
+    if (core_stops == stops_before) begin
+      report_error("the core clock kept running after the PLL lost lock");
+    end
+    axi_cycles(4);
+    reg_expect(ADDR_STATUS, 32'hF, 32'hB);
+    if (core_stops != stops_before + 1) begin
+      report_error($sformatf("%0d clock stops for one loss of lock", core_stops - stops_before));
+    end
+    check_core_period(5);
+    reg_expect(ADDR_PLL_CFG, 32'h0000_FFFF, 32'(PLL_CFG_RESET));
+
+    // sticky
+    reg_write(ADDR_STATUS, 32'hFFFF_FFF7);
+    reg_expect(ADDR_STATUS, 32'hF, 32'hB);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_REF_CYCLES);
+    wait_core_ready();
+    reg_expect(ADDR_STATUS, 32'hF, 32'hB);
+    pulse_reset(1'b0, 1'b1, RESET_MIN_REF_CYCLES);
+    axi_cycles(8);
+    reg_expect(ADDR_STATUS, 32'hF, 32'hB);
+    reg_expect(ADDR_CTRL, CTRL_MASK, CTRL_RESET);
+
+    // write 1 to clear
+    reg_write(ADDR_STATUS, 32'h0000_0008);
+    reg_expect(ADDR_STATUS, 32'hF, 32'h3);
+  endtask
+
   // TESTS
   task automatic run_workload();
     longint  first [4];
@@ -1165,6 +1265,8 @@ module mlse_tb;
     end
     pll_load(PLL_CFG_RESET);
     core_cycles(50);
+    reference_loss();
+    core_cycles(50);
     score.drain();
     score.set_mode(-1, MODE_IDLE, 0);
     score.resume();
@@ -1318,6 +1420,12 @@ module mlse_tb;
       join
       recover(1'b0, 1'b1, CTRL_RESET, 16'h0105);
     end
+
+    // a write and a read held over the reset
+    for (int offset = 0; offset < 4; offset++) begin
+      core_cycles(40);
+      held_over_axi_reset(offset);
+    end
     core_cycles(50);
     score.drain();
     score.set_mode(-1, MODE_IDLE, 0);
@@ -1346,10 +1454,15 @@ module mlse_tb;
     pll_before = PLL_CFG_RESET;
 
     // from a random state
+    // Before both resets the PLL runs at x4, so that their reload to x5 shows in the core period.
     for (int round = 0; round < 3; round++) begin
       random_state();
+      if (core && axi_domain) begin
+        pll_load(16'h0004);
+      end
       ctrl_before = {23'd0, ctrl_freeze, 4'(ctrl_noise), 4'(ctrl_level)};
       hold_for_shifts(axi_domain);
+      stops_before = core_stops;
       pulse_reset(core, axi_domain, RESET_MIN_REF_CYCLES);
       if (axi_domain) begin
         score.open_freeze_window(1'b0, score.tick);
@@ -1358,6 +1471,10 @@ module mlse_tb;
       recover(core, axi_domain, ctrl_before, pll_before);
       score.resume();
       if (core && axi_domain) begin
+        if (core_stops == stops_before) begin
+          report_error("both resets together did not stop the core clock for a relock");
+        end
+        check_core_period(5);
         pll_before = PLL_CFG_RESET;
       end
       core_cycles(60);
@@ -1389,7 +1506,7 @@ module mlse_tb;
       score.set_mode(-1, MODE_RANDOM, 80);
       core_cycles(30);
       ctrl_before = {23'd0, ctrl_freeze, 4'(ctrl_noise), 4'(ctrl_level)};
-      word = {8'(offset), 8'h05};
+      word = {8'(offset), (offset % 2 == 0) ? 8'h04 : 8'h05};
       stops_before = core_stops;
       reg_write(ADDR_PLL_CFG, {16'd0, word});
       if (offset < 8) begin
@@ -1415,10 +1532,120 @@ module mlse_tb;
                                core_stops - stops_before));
       end
       pll_before = (core && axi_domain) ? PLL_CFG_RESET : word;
-      check_core_period(5);
+      check_core_period((core && axi_domain) ? 5 : int'(word[5:0]));
       core_cycles(30);
       check_counters();
     end
+    score.drain();
+    score.set_mode(-1, MODE_IDLE, 0);
+    score.resume();
+    check_counters();
+  endtask
+
+  // TEST MODE
+  // In test mode clk_core_out is scan_clk and clk_axi_out is the same clock.
+  task automatic check_scan_clocks();
+    realtime start;
+    realtime period;
+    realtime last;
+    @(posedge clk_core_out);
+    start = $realtime;
+    last = start;
+    repeat (16) begin
+      @(posedge scan_clk);
+      last = $realtime;
+      #(SCAN_PERIOD / 8.0);
+      if (clk_core_out !== 1'b1 || clk_axi_out !== 1'b1) begin
+        report_error($sformatf("test mode: clk_core_out %0b and clk_axi_out %0b after a scan_clk rise", clk_core_out,
+                               clk_axi_out));
+      end
+      @(negedge scan_clk);
+      #(SCAN_PERIOD / 8.0);
+      if (clk_core_out !== 1'b0 || clk_axi_out !== 1'b0) begin
+        report_error($sformatf("test mode: clk_core_out %0b and clk_axi_out %0b after a scan_clk fall", clk_core_out,
+                               clk_axi_out));
+      end
+    end
+    period = (last - start) / 16.0;
+    if (period < 0.99 * SCAN_PERIOD || period > 1.01 * SCAN_PERIOD) begin
+      report_error($sformatf("test mode: core period %0.4f ns, expected %0.4f ns", period, SCAN_PERIOD));
+    end
+  endtask
+
+  // Test mode is entered just after a fall of both clocks, so that the bypass
+  // mux makes no short pulse. The PLL clock cannot be seen at the pins in test
+  // mode, so the exit can cut one of its pulses short, and the first two
+  // periods after it are not judged.
+  task automatic set_test_mode(input bit value);
+    @(negedge scan_clk);
+    if (value) begin
+      @(negedge clk_core_out);
+    end else begin
+      core_skip = 2;
+      axi_skip = 2;
+    end
+    #(SCAN_PERIOD / 64.0);
+    test_mode = value;
+  endtask
+
+  task automatic run_testmode();
+    int          id;
+    int          stops_before;
+    int          handshake_tick;
+    int          response_tick;
+    logic [1:0]  resp;
+
+    // scan_clk runs throughout and must not reach the core clock outside test mode
+    scan_running = 1'b1;
+    power_up();
+    check_core_period(5);
+    score.set_mode(-1, MODE_RANDOM, 80);
+    core_cycles(200);
+    score.drain();
+
+    // bypass: the core clock is scan_clk and the divider is passed by
+    set_test_mode(1'b1);
+    check_scan_clocks();
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_expect(ADDR_STATUS, 32'hF, 32'h3);
+
+    // a PLL_CFG write is answered and kept, and no load starts
+    repeat (4) begin
+      @(posedge ref_clk);
+    end
+    stops_before = core_stops;
+    id = axi.submit(axi.COMMAND_WRITE, ADDR_PLL_CFG, 32'h0000_0004);
+    axi.wait_done(id);
+    resp = axi.result_resp[id % axi.SLOTS];
+    handshake_tick = axi.result_request_tick[id % axi.SLOTS];
+    response_tick = axi.result_response_tick[id % axi.SLOTS];
+    if (axi.result_aborted[id % axi.SLOTS] || resp != OKAY || response_tick > handshake_tick + 8) begin
+      report_error("PLL_CFG write in test mode not answered at once");
+    end
+    wait_pll_idle();
+    reg_expect(ADDR_PLL_CFG, 32'h0000_FFFF, 32'h0000_0004);
+    reg_expect(ADDR_STATUS, 32'hF, 32'h3);
+    check_scan_clocks();
+
+    // back to the PLL, still at x5
+    set_test_mode(1'b0);
+    repeat (4) begin
+      @(posedge ref_clk);
+    end
+    check_core_period(5);
+    if (core_stops != stops_before) begin
+      report_error("the core clock stopped for a PLL_CFG write in test mode");
+    end
+    reg_expect(ADDR_STATUS, 32'hF, 32'h3);
+    reg_expect(ADDR_PLL_CFG, 32'h0000_FFFF, 32'h0000_0004);
+
+    // loads work again
+    score.resume();
+    core_cycles(100);
+    pll_load(16'h0004);
+    core_cycles(100);
+    pll_load(PLL_CFG_RESET);
+    core_cycles(100);
     score.drain();
     score.set_mode(-1, MODE_IDLE, 0);
     score.resume();
@@ -1443,6 +1670,7 @@ module mlse_tb;
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "reset_min": run_reset_min();
+      "testmode": run_testmode();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(20);

@@ -27,6 +27,7 @@ module mlse_tb_axi (
 );
 
   localparam int TIMEOUT_EDGES = 4000;
+  localparam int POWER_UP_EDGES = 8;       // clk_axi edges before the power-up reset has surely acted
 
   int errors;                              // protocol and time-out errors
   int epoch;                               // counts AXI resets; a reset abandons every transfer
@@ -132,6 +133,9 @@ module mlse_tb_axi (
                $realtime, tick, look_aw, look_w, look_b, look_bresp, look_ar, look_r, look_rresp, look_rdata, awaddr,
                araddr);
     end
+    if ((look_aw || look_w || look_ar) && !rst_axi_n) begin
+      report_error($sformatf("handshake while rst_axi_n is low: aw %0b w %0b ar %0b", look_aw, look_w, look_ar));
+    end
     if (look_aw) begin
       aw_count++;
       aw_tick = tick;
@@ -146,6 +150,16 @@ module mlse_tb_axi (
       reads_open++;
     end
     writes_open = ((aw_count < w_count) ? aw_count : w_count) - b_count;
+
+    // A response with nothing open in the first edges is the slave's state from before its reset.
+    if (edges <= POWER_UP_EDGES) begin
+      if (look_b && writes_open == 0) begin
+        look_b = 1'b0;
+      end
+      if (look_r && reads_open == 0) begin
+        look_r = 1'b0;
+      end
+    end
     if (look_b) begin
       b_count++;
       if (writes_open == 0) begin
@@ -356,6 +370,79 @@ module mlse_tb_axi (
     request_tick = ar_tick;
     response_tick = response.tick;
     aborted = 1'b0;
+  endtask
+
+  // HELD OVER A RESET
+  // Raises a write and a read eight core cycles (four clk_axi cycles) into an AXI reset, when the slave
+  // must already be in reset, and holds each until it is taken. Nothing may be taken before rst_axi_n
+  // rises. The core clock is counted because clk_axi stops during the reset.
+  task automatic offer_in_reset(input logic [11:0] write_address, input logic [31:0] data,
+                                input logic [11:0] read_address, output logic [1:0] write_resp,
+                                output logic [1:0] read_resp, output logic [31:0] read_data);
+    int        aw_before;
+    int        w_before;
+    int        ar_before;
+    int        waited;
+    bit        aw_done;
+    bit        w_done;
+    bit        ar_done;
+    response_t response;
+    write_resp = 2'b11;
+    read_resp = 2'b11;
+    read_data = '0;
+    wait (!rst_axi_n);
+    repeat (9) begin
+      @(negedge clk_core);
+    end
+    if (rst_axi_n) begin
+      report_error("AXI reset too short to offer a transfer inside it");
+      return;
+    end
+    aw_before = aw_count;
+    w_before = w_count;
+    ar_before = ar_count;
+    awaddr = write_address;
+    awprot = 3'($urandom_range(7));
+    wdata = data;
+    wstrb = 4'($urandom_range(15));
+    araddr = read_address;
+    arprot = 3'($urandom_range(7));
+    awvalid = 1'b1;
+    wvalid = 1'b1;
+    arvalid = 1'b1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    ar_done = 1'b0;
+    waited = 0;
+    while (!(aw_done && w_done && ar_done && b_queue.size() > 0 && r_queue.size() > 0)) begin
+      drive_point();
+      if (!aw_done && aw_count != aw_before) begin
+        aw_done = 1'b1;
+        awvalid = 1'b0;
+      end
+      if (!w_done && w_count != w_before) begin
+        w_done = 1'b1;
+        wvalid = 1'b0;
+      end
+      if (!ar_done && ar_count != ar_before) begin
+        ar_done = 1'b1;
+        arvalid = 1'b0;
+      end
+      waited++;
+      if (waited > TIMEOUT_EDGES) begin
+        report_error($sformatf("transfers held over an AXI reset not completed in %0d AXI cycles (aw %0b w %0b ar %0b)",
+                               TIMEOUT_EDGES, aw_done, w_done, ar_done));
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        arvalid = 1'b0;
+        return;
+      end
+    end
+    response = b_queue.pop_front();
+    write_resp = response.resp;
+    response = r_queue.pop_front();
+    read_resp = response.resp;
+    read_data = response.data;
   endtask
 
   // COMMANDS

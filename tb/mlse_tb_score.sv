@@ -1107,6 +1107,24 @@ module mlse_tb_score (
     end
   endtask
 
+  // PINS IN RESET
+  // Every upd_ pin is low during a core reset, the records as well as the valids.
+  task automatic check_pins_in_reset();
+    int high_bit;
+    for (int d = 0; d < 4; d++) begin
+      high_bit = -1;
+      for (int k = 231; k >= 0; k--) begin
+        if (upd_record[d][k]) begin
+          high_bit = k;
+        end
+      end
+      if (upd_valid[d] != '0 || high_bit >= 0) begin
+        report_error($sformatf("dim %0d: upd_ pins not low during the core reset (valid %02h, record bit %0d high)",
+                               d, upd_valid[d], high_bit));
+      end
+    end
+  endtask
+
   // MAIN LOOP
   // Everything runs on the falling edge of the forwarded core clock. A beat set
   // up at falling edge t (slot t) is sampled at the next rising edge, and its
@@ -1137,6 +1155,9 @@ module mlse_tb_score (
       rise_tick = tick;
     end
     processed_slot = tick - LATENCY;
+    if (in_core_reset && tick > cut_tick + CUT_TICKS) begin
+      check_pins_in_reset();
+    end
     for (int d = 0; d < 4; d++) begin
       check_dim(d);
       ring_accepted[d][processed_slot & (COUNT_RING - 1)] = count_accepted[d];

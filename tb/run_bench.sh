@@ -2,19 +2,21 @@
 # Builds the top-level testbench with Verilator and runs each of its runs.
 # Usage: tb/run_bench.sh [run ...], from the checkout root. The kit's cell
 # models are read as libraries for the cells that the RTL instantiates.
+# BENCH_OUT names the build folder and BENCH_RTL another copy of rtl/.
 set -e
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
+rtl=${BENCH_RTL:-rtl}
 mkdir -p $out
 
 runs="$*"
 if [ -z "$runs" ]; then
   runs="test=workload test=random,seed=1 test=saturate test=collide,seed=2 test=freeze,seed=3
         test=pllcfg,seed=4 test=core_reset,seed=5 test=axi_reset,seed=6 test=reset_min,reset=core,seed=7
-        test=reset_min,reset=axi,seed=8 test=reset_min,reset=both,seed=9"
+        test=reset_min,reset=axi,seed=8 test=reset_min,reset=both,seed=9 test=testmode,seed=10"
 fi
 
-files="rtl/mlse_pkg.sv $(ls rtl/*.sv | grep -v mlse_pkg.sv) views/mlse_pll.sv views/fakeregfile_128x64.sv
+files="$rtl/mlse_pkg.sv $(ls $rtl/*.sv | grep -v mlse_pkg.sv) views/mlse_pll.sv views/fakeregfile_128x64.sv
        tb/mlse_tb_axi.sv tb/mlse_tb_score.sv tb/mlse_tb.sv"
 
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
