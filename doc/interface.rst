@@ -136,7 +136,8 @@ Table accesses work as usual while frozen.
 Counters
 --------
 
-Each dimension has four 32-bit counters, which wrap and are cleared by a core reset. For every valid beat outside
+Each dimension has four 32-bit counters, which wrap and are cleared by a core reset. The frozen counter moves
+by eight, so its low three bits always read zero. For every valid beat outside
 the sweep, accepted + dropped + frozen grows by exactly eight.
 
 ==========  ======================================================================

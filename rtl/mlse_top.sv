@@ -271,12 +271,17 @@ module mlse_top
            dim_level_shift[0], dim_tbl_valid[0]})
   );
 
-  mlse_spine_stage #(.WIDTH(194), .RESET_BITS(2)) u_spine_stat_xi (
+  // The frozen count moves by eight, so its low three bits are zero and are not staged.
+  mlse_spine_stage #(.WIDTH(191), .RESET_BITS(2)) u_spine_stat_xi (
     .clk (clk_core),
     .rst (rst_core),
-    .d   ({dim_tbl_rdata[0], dim_counters[0], dim_stat_ready[0], dim_tbl_done[0]}),
-    .q   ({tbl_rdata[0], counters[0], stat_ready[0], tbl_done[0]})
+    .d   ({dim_tbl_rdata[0], dim_counters[0][3], dim_counters[0][2][31:3], dim_counters[0][1:0],
+           dim_stat_ready[0], dim_tbl_done[0]}),
+    .q   ({tbl_rdata[0], counters[0][3], counters[0][2][31:3], counters[0][1:0], stat_ready[0],
+           tbl_done[0]})
   );
+
+  assign counters[0][2][2:0] = 3'd0;
 
   mlse_dim u_dim_xi (
     .clk             (clk_core),
@@ -350,12 +355,17 @@ module mlse_top
            dim_level_shift[1], dim_tbl_valid[1]})
   );
 
-  mlse_spine_stage #(.WIDTH(194), .RESET_BITS(2)) u_spine_stat_xq (
+  // The frozen count moves by eight, so its low three bits are zero and are not staged.
+  mlse_spine_stage #(.WIDTH(191), .RESET_BITS(2)) u_spine_stat_xq (
     .clk (clk_core),
     .rst (rst_core),
-    .d   ({dim_tbl_rdata[1], dim_counters[1], dim_stat_ready[1], dim_tbl_done[1]}),
-    .q   ({tbl_rdata[1], counters[1], stat_ready[1], tbl_done[1]})
+    .d   ({dim_tbl_rdata[1], dim_counters[1][3], dim_counters[1][2][31:3], dim_counters[1][1:0],
+           dim_stat_ready[1], dim_tbl_done[1]}),
+    .q   ({tbl_rdata[1], counters[1][3], counters[1][2][31:3], counters[1][1:0], stat_ready[1],
+           tbl_done[1]})
   );
+
+  assign counters[1][2][2:0] = 3'd0;
 
   mlse_dim u_dim_xq (
     .clk             (clk_core),
@@ -429,12 +439,17 @@ module mlse_top
            dim_level_shift[2], dim_tbl_valid[2]})
   );
 
-  mlse_spine_stage #(.WIDTH(194), .RESET_BITS(2)) u_spine_stat_yi (
+  // The frozen count moves by eight, so its low three bits are zero and are not staged.
+  mlse_spine_stage #(.WIDTH(191), .RESET_BITS(2)) u_spine_stat_yi (
     .clk (clk_core),
     .rst (rst_core),
-    .d   ({dim_tbl_rdata[2], dim_counters[2], dim_stat_ready[2], dim_tbl_done[2]}),
-    .q   ({tbl_rdata[2], counters[2], stat_ready[2], tbl_done[2]})
+    .d   ({dim_tbl_rdata[2], dim_counters[2][3], dim_counters[2][2][31:3], dim_counters[2][1:0],
+           dim_stat_ready[2], dim_tbl_done[2]}),
+    .q   ({tbl_rdata[2], counters[2][3], counters[2][2][31:3], counters[2][1:0], stat_ready[2],
+           tbl_done[2]})
   );
+
+  assign counters[2][2][2:0] = 3'd0;
 
   mlse_dim u_dim_yi (
     .clk             (clk_core),
@@ -508,12 +523,17 @@ module mlse_top
            dim_level_shift[3], dim_tbl_valid[3]})
   );
 
-  mlse_spine_stage #(.WIDTH(194), .RESET_BITS(2)) u_spine_stat_yq (
+  // The frozen count moves by eight, so its low three bits are zero and are not staged.
+  mlse_spine_stage #(.WIDTH(191), .RESET_BITS(2)) u_spine_stat_yq (
     .clk (clk_core),
     .rst (rst_core),
-    .d   ({dim_tbl_rdata[3], dim_counters[3], dim_stat_ready[3], dim_tbl_done[3]}),
-    .q   ({tbl_rdata[3], counters[3], stat_ready[3], tbl_done[3]})
+    .d   ({dim_tbl_rdata[3], dim_counters[3][3], dim_counters[3][2][31:3], dim_counters[3][1:0],
+           dim_stat_ready[3], dim_tbl_done[3]}),
+    .q   ({tbl_rdata[3], counters[3][3], counters[3][2][31:3], counters[3][1:0], stat_ready[3],
+           tbl_done[3]})
   );
+
+  assign counters[3][2][2:0] = 3'd0;
 
   mlse_dim u_dim_yq (
     .clk             (clk_core),
