@@ -286,7 +286,7 @@ clock                period           source
 ===================  ===============  =================================================================
 ``ref_clk``          4.70589 ns       input, asynchronous to the others
 ``clk_core``         0.941176 ns      PLL output (x5), through the bypass mux and the root gate
-``clk_axi``          1.882353 ns      ``clk_core`` divided by two, rising with ``clk_core``
+``clk_axi``          1.882353 ns      every other ``clk_core`` pulse, 25% duty
 ``clk_scan``         4.0 ns           ``scan_clk`` through the bypass mux in ``test_mode``
 ===================  ===============  =================================================================
 
@@ -299,39 +299,39 @@ Top ports
 
 ``<d>`` is ``xi``, ``xq``, ``yi`` or ``yq``.
 
-===============================  ====  =====  =================================================================
-port                             dir   width  meaning
-===============================  ====  =====  =================================================================
-``ref_clk``                      in    1      PLL reference, 212.5 MHz
-``rst_core_n``                   in    1      core reset, asynchronous, active low
-``rst_axi_n``                    in    1      AXI reset, asynchronous, active low
-``test_mode``                    in    1      selects ``scan_clk``, opens the root gate, bypasses the divider
-``scan_clk``                     in    1      test clock
-``scan_en``                      in    1      scan shift enable
-``scan_in``                      in    8      chain inputs
-``scan_out``                     out   8      chain outputs
-``det_<d>_valid``                in    1      beat valid
-``det_<d>_dec``                  in    128    64 decisions
-``det_<d>_sample``               in    512    64 samples
-``upd_<d>_valid``                out   8      record valid, one per lane
-``upd_<d>_record``               out   232    eight records
-``clk_core_out``                 out   1      forwarded core clock
-``clk_axi_out``                  out   1      forwarded AXI clock
-``s_axi_awaddr``                 in    12
-``s_axi_awprot``                 in    3      ignored
-``s_axi_awvalid``, ``_awready``  in/out 1
-``s_axi_wdata``                  in    32
-``s_axi_wstrb``                  in    4      ignored
-``s_axi_wvalid``, ``_wready``    in/out 1
-``s_axi_bresp``                  out   2      OKAY 0, SLVERR 2
-``s_axi_bvalid``, ``_bready``    out/in 1
-``s_axi_araddr``                 in    12
-``s_axi_arprot``                 in    3      ignored
-``s_axi_arvalid``, ``_arready``  in/out 1
-``s_axi_rdata``                  out   32
-``s_axi_rresp``                  out   2
-``s_axi_rvalid``, ``_rready``    out/in 1
-===============================  ====  =====  =================================================================
+===============================  ======  =====  =================================================================
+port                             dir     width  meaning
+===============================  ======  =====  =================================================================
+``ref_clk``                      in      1      PLL reference, 212.5 MHz
+``rst_core_n``                   in      1      core reset, asynchronous, active low
+``rst_axi_n``                    in      1      AXI reset, asynchronous, active low
+``test_mode``                    in      1      selects ``scan_clk``, opens the root gate, bypasses the divider
+``scan_clk``                     in      1      test clock
+``scan_en``                      in      1      scan shift enable
+``scan_in``                      in      8      chain inputs
+``scan_out``                     out     8      chain outputs
+``det_<d>_valid``                in      1      beat valid
+``det_<d>_dec``                  in      128    64 decisions
+``det_<d>_sample``               in      512    64 samples
+``upd_<d>_valid``                out     8      record valid, one per lane
+``upd_<d>_record``               out     232    eight records
+``clk_core_out``                 out     1      forwarded core clock
+``clk_axi_out``                  out     1      forwarded AXI clock
+``s_axi_awaddr``                 in      12
+``s_axi_awprot``                 in      3      ignored
+``s_axi_awvalid``, ``_awready``  in/out  1
+``s_axi_wdata``                  in      32
+``s_axi_wstrb``                  in      4      ignored
+``s_axi_wvalid``, ``_wready``    in/out  1
+``s_axi_bresp``                  out     2      OKAY 0, SLVERR 2
+``s_axi_bvalid``, ``_bready``    out/in  1
+``s_axi_araddr``                 in      12
+``s_axi_arprot``                 in      3      ignored
+``s_axi_arvalid``, ``_arready``  in/out  1
+``s_axi_rdata``                  out     32
+``s_axi_rresp``                  out     2
+``s_axi_rvalid``, ``_rready``    out/in  1
+===============================  ======  =====  =================================================================
 
 In scan, chain ``k`` runs from ``scan_in[k]`` through the top's segment ``k`` and then chain ``k`` of ``u_dim_xi``,
 ``u_dim_xq``, ``u_dim_yi`` and ``u_dim_yq`` in turn to ``scan_out[k]``. The scan ports stand in the RTL; the chains

@@ -90,9 +90,12 @@ Clocks
 
 ``ref_clk`` enters at the north edge and feeds the PLL at the north end of the spine. The PLL's ``clk_out`` passes
 the bypass mux (``test_mode`` selects ``scan_clk``) and the root clock gate, whose enable is ``clock_run`` from the
-``clk_ref`` domain, synchronized on the PLL output. The gate's output is ``clk_core``. A flip-flop divides it by two
-and a mux after the flip-flop, bypassed in ``test_mode``, gives ``clk_axi``, so ``clk_axi`` rises with ``clk_core``
-and the two are timed together. The reference is asynchronous to both.
+``clk_ref`` domain, synchronized on the PLL output. The gate's output is ``clk_core``. A second clock gate on
+``clk_core``, enabled by a divide-by-two flip-flop and held open in ``test_mode``, gives ``clk_axi``. It passes every
+other ``clk_core`` pulse, so ``clk_axi`` rises with ``clk_core`` from the same tree level, has a duty cycle of 25%,
+and is timed with ``clk_core`` as a generated clock with edges 1, 2 and 5 of its master. A flip-flop output as the
+clock would rise a clock-to-output later than the core registers, and in RTL simulation after them. The
+reference is asynchronous to both.
 
 The core clock trunk runs from the PLL down the spine. It taps the four partition clock pins, which stand at the
 same height in each mirrored pair, the spine stages, the AXI logic near the PLL and the south pin registers. The
@@ -124,9 +127,9 @@ Resets
 logic sees are therefore synchronous, and no synchronous-reset D input or the AXI divider can change inside its
 setup window. Logic resets synchronously, since no ASAP7 scan flip-flop has an asynchronous reset.
 
-The AXI reset is synchronized on the undivided core clock. It holds the divider for its whole length, and the AXI
-logic's own reset is stretched by two ``clk_axi`` cycles after the divider restarts, so that every AXI register sees
-a reset edge. The core reset reaches the partitions through the spine stage as ``rst_n``.
+The AXI reset is synchronized on the undivided core clock. The AXI logic sees it on two ``clk_axi`` edges before it
+holds the divider, and its own reset is stretched by two ``clk_axi`` cycles after the divider restarts, so that
+every AXI register sees a reset edge on both sides of the stop. The core reset reaches the partitions through the spine stage as ``rst_n``.
 
 The PLL control is reset only while both resets are asserted, through synchronizers of its own on ``ref_clk``.
 The AXI copy of the PLL word is reset by the same condition, synchronized on the core clock.
