@@ -28,3 +28,9 @@ The top failed the bar of 26 of 30. Survivors and what followed:
   as a survivor that no short test reaches.
 
 The bench changes are recorded with the commit that adds them; the next mutant run is CI's.
+
+After the bench changes of commit d014bc8 (upd pins checked through a core reset, a ``testmode`` run, the PLL
+loaded to x4 before each reset of both domains, requests held through an AXI reset, lock loss by a stopped
+reference), ``signoff run signoff/mlse_top.toml --only mutants`` caught 29 of 30 and 19 of 20 control mutants.
+The two survivors are the bank's ``done_valid`` reset above and a new draw in the AXI slave's write-address
+capture condition, which differs only if the master changes AWADDR while AWVALID is held, which AXI forbids.

@@ -34,7 +34,7 @@ not been declared.
 | static IR drop | at most 2% per rail, VDDA included | not run | |
 | line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | `mutants_1`, f40c12d |
 | mutants caught, `mlse_dim` | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `mutants_1` |
-| mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 25 of 30, 17 of 20 before the bench was strengthened | `mutants_1` |
+| mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff --only mutants`, d014bc8 |
 | sign-off | SIGNOFF PASS at both levels | not run in full | |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
