@@ -9,7 +9,7 @@ partitions. Each partition holds eight 128 x 64 register-file macros; the design
 
 <img src="runs/top_place_small.png" alt="mlse_top placed" width="480">
 
-The placed top (run `top_place_2`): four partitions around the 110 um spine, the PLL at its north end.
+The placed top (run `top_place_3`): four partitions around the 110 um spine, the PLL at its north end.
 
 ## Status
 
@@ -23,10 +23,10 @@ not been declared.
 | random traffic, updates per valid beat | reported | 7.11 (42,540 accepted, 5,324 dropped) | bench `random`, 26c349b |
 | detector pins to update pins | at most 13 cycles | 12, checked on every record | bench, every run |
 | setup at SS, 5% OCV, 941.18 ps, `mlse_dim` | WNS no worse than -47 ps at placement | -6.6 ps (estimate) | `dim_place_1`, e5385ef |
-| setup at SS, 5% OCV, 941.18 ps, `mlse_top` | WNS no worse than -47 ps at placement | -16.1 ps (estimate) | `top_place_2` re-timed, e6d0760 |
+| setup at SS, 5% OCV, 941.18 ps, `mlse_top` | WNS no worse than -47 ps at placement | +8.2 ps (estimate, partitions by abstract) | `top_place_3`, bf4f46a |
 | hold at FF | no violation | not run | |
 | cells per partition as placed | about 26,000 (limit 52,000) | 34,077 and 2,196 taps | `dim_place_1`, e5385ef |
-| top cells as placed | about 12,000 (limit 24,000) | 25,686 and 4,111 taps (20,037 at synthesis) | `top_place_2`, 38f9871 |
+| top cells as placed | about 12,000 (limit 24,000) | 26,781 and 4,111 taps (19,972 at synthesis) | `top_place_3`, bf4f46a |
 | partition start utilization | 53% | 52.9% | `dim_place_1` |
 | top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
