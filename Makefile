@@ -106,6 +106,45 @@ $(dim_abstract)/mlse_dim.lef: build/dim/stamps/abstract.sum
 .PHONY: dim-abstract
 dim-abstract: $(dim_abstract)/mlse_dim.lef
 
+# CLOCK TREE, ROUTING AND FINISH
+# These stages run on more threads than the rest. The final reports run once a corner, each in a
+# session of its own.
+ROUTE_THREADS ?= 8
+KLAYOUT ?= klayout
+openroad_route = $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS)
+
+build/dim/stamps/cts.sum: build/dim/place.odb FORCE
+	$(call stamp,flow/openroad/cts.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/place.odb)
+
+build/dim/cts.odb: build/dim/stamps/cts.sum
+	$(call run,dim,cts,$(openroad_route) flow/openroad/cts.tcl)
+
+build/dim/stamps/route.sum: build/dim/cts.odb FORCE
+	$(call stamp,flow/openroad/route.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/cts.odb)
+
+build/dim/route.odb: build/dim/stamps/route.sum
+	$(call run,dim,route,$(openroad_route) flow/openroad/route.tcl)
+
+build/dim/stamps/finish.sum: build/dim/route.odb FORCE
+	$(call stamp,flow/openroad/finish.tcl flow/klayout/def2gds.py $(call openroad_common,dim) build/dim/route.odb)
+
+build/dim/final.odb: build/dim/stamps/finish.sum
+	$(call run,dim,finish,KLAYOUT=$(KLAYOUT) $(openroad_route) flow/openroad/finish.tcl)
+
+build/dim/stamps/report_final.sum: build/dim/final.odb FORCE
+	$(call stamp,flow/openroad/report_final.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/final.odb)
+
+build/dim/reports/final_summary.rpt: build/dim/stamps/report_final.sum
+	$(call run,dim,report_final_ss,CORNER=ss $(openroad_route) flow/openroad/report_final.tcl)
+	$(call run,dim,report_final_ff,CORNER=ff $(openroad_route) flow/openroad/report_final.tcl)
+	cat build/dim/reports/final_ss.rpt build/dim/reports/final_ff.rpt > $@
+
+.PHONY: dim-cts dim-route dim-finish
+dim-cts: build/dim/cts.odb
+dim-route: build/dim/route.odb
+dim-finish: build/dim/final.odb build/dim/reports/final_summary.rpt
+	@cat build/dim/reports/final_summary.rpt
+
 # TOP LEVEL
 # The top has stage scripts of its own and reads the partition as a hardened block and the PLL as a
 # black box.
