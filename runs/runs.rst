@@ -14,8 +14,8 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_place_2``        placed     -81.3     -11,250   +15.3       n/a       n/a    346.0 x 247.1 um    38f9871
 ``top_place_2`` (a)    placed     -16.1     -18.4     +15.3       n/a       n/a    346.0 x 247.1 um    e6d0760
 ``dim_place_2``        placed     -9.9      -66.2     +13.0       n/a       n/a    116.9 x 105.6 um    e6d0760
-``dim_cts_1``          cts        +7.1      0         +2.2 (FF)   n/a       n/a    116.9 x 105.6 um    this commit
-``dim_route_1``        global     -226.5    -5,088    -48.5 (FF)  0         n/a    116.9 x 105.6 um    this commit
+``dim_cts_1``          cts        +7.1      0         +2.2 (FF)   n/a       n/a    116.9 x 105.6 um    636bdd6
+``dim_route_1``        global     -226.5    -5,088    -48.5 (FF)  0         n/a    116.9 x 105.6 um    636bdd6
 ``top_place_3``        placed     +8.2      0         +19.1       n/a       n/a    346.0 x 247.1 um    bf4f46a
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
