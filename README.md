@@ -13,9 +13,9 @@ The placed top (run `top_place_3`): four partitions around the 110 um spine, the
 
 ## Status
 
-The design is at full size and placed at both levels. It is not signed off: the clock trees, routing, GDS and the
-whole `signoff` run are still to come, and the figures below are from placement with ideal clocks. RTL freeze has
-not been declared.
+The design is at full size and placed at both levels, and the partition has its clock tree. It is not signed
+off: routing, GDS and the whole `signoff` run are still to come, and the figures below are from placement with
+ideal clocks unless they say otherwise. RTL freeze has not been declared.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -24,7 +24,7 @@ not been declared.
 | detector pins to update pins | at most 13 cycles | 12, checked on every record | bench, every run |
 | setup at SS, 5% OCV, 941.18 ps, `mlse_dim` | WNS no worse than -47 ps at placement | -6.6 ps (estimate) | `dim_place_1`, e5385ef |
 | setup at SS, 5% OCV, 941.18 ps, `mlse_top` | WNS no worse than -47 ps at placement | +8.2 ps (estimate, partitions by abstract) | `top_place_3`, bf4f46a |
-| hold at FF | no violation | not run | |
+| hold at FF, `mlse_dim` after its clock tree | no violation | +2.2 ps (estimate) | `dim_cts_1`, 636bdd6 |
 | cells per partition as placed | about 26,000 (limit 52,000) | 34,077 and 2,196 taps | `dim_place_1`, e5385ef |
 | top cells as placed | about 12,000 (limit 24,000) | 26,781 and 4,111 taps (19,972 at synthesis) | `top_place_3`, bf4f46a |
 | partition start utilization | 53% | 52.9% | `dim_place_1` |
@@ -39,7 +39,8 @@ not been declared.
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, and placement of both levels
-within the timing target. What is open: clock trees, routing, GDS, hand-off views from the routed partition,
+within the timing target. What is open: the top's clock tree, routing of both levels (the partition's first global route lost 226 ps of
+setup, `runs/dim_cts_route_1.rst`), GDS, hand-off views from the routed partition,
 power grid feed points and IR drop, flat timing, the scan shift and four-state simulations, and the whole
 sign-off run. `signoff/pending` lists no item yet because no whole run has been made.
 
