@@ -20,6 +20,7 @@ MACRO_COUNT = 8
 MACROS_PER_ROW = 4
 ROW_ORIENTATIONS = ["MY", "R0", "MY", "R0"]
 TAP_ROW_MIN = 14.0  # um, a shorter row beside a macro gets no tap
+FLUSH_TOLERANCE = 0.048  # um, one M4 pitch: the rows move inward to put the macro pins on tracks
 SCAN_CHAINS = 8
 LIMITS = Path("signoff/mlse_dim.limits.toml")
 
@@ -144,8 +145,8 @@ def check_macros(report, fail):
             fail(f"macro {name} is {status}, not fixed")
         if box[0] < core[0] - 1e-3 or box[2] > core[2] + 1e-3 or box[1] < core[1] - 1e-3 or box[3] > core[3] + 1e-3:
             fail(f"macro {name} lies outside the core")
-    north = sorted((m for m in macros if abs(m[3][3] - core[3]) < 1e-3), key=lambda m: m[3][0])
-    south = sorted((m for m in macros if abs(m[3][1] - core[1]) < 1e-3), key=lambda m: m[3][0])
+    north = sorted((m for m in macros if abs(m[3][3] - core[3]) < FLUSH_TOLERANCE), key=lambda m: m[3][0])
+    south = sorted((m for m in macros if abs(m[3][1] - core[1]) < FLUSH_TOLERANCE), key=lambda m: m[3][0])
     for label, row in (("north", north), ("south", south)):
         if len(row) != MACROS_PER_ROW:
             fail(f"{len(row)} macros flush with the {label} core edge, expected {MACROS_PER_ROW}")

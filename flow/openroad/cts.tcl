@@ -51,9 +51,14 @@ foreach iterm $macro_clock_pins {
 puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
 # CLOCK TREE
-# LVT buffers keep the insertion delay, and with it the derated part of the skew, short.
+# LVT buffers keep the insertion delay, and with it the derated part of the skew, short. Leaf
+# clusters are held to 20 um across. A gated bank's flops stand both in its channel and beside the
+# output pins, and with the default diameter one leaf net spanned both and crossed a macro, which
+# put 95 ps of slew on its clock pins at TT.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cluster_diameter 20                 ;# um
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_max_diameter $cluster_diameter \
   -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers
 
 # Each macro clock pin gets a buffer of its own, since a pin loads the tree with 25 fF. The buffers
@@ -116,7 +121,7 @@ foreach iterm $macro_clock_pins {
   for {set level 0} {$level < $macro_clock_lift && [llength [$feed getBTerms]] == 0} {incr level} {
     set feed [[[driver_of $feed] findITerm A] getNet]
   }
-  set name [string map {. _ [ _ ] _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+  regsub -all {[^A-Za-z0-9]+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _ name
   set buffer [odb::dbInst_create $block $macro_clock_master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
@@ -142,7 +147,7 @@ set_propagated_clock [all_clocks]
 # TIMING REPAIR
 # Setup is repaired at the slow corner and hold at both, with the fast corner loaded beside the slow
 # one. The partition has one clock and no generated clock, so the corners share no latency.
-set setup_margin 10                     ;# ps, kept for routing
+set setup_margin 25                     ;# ps, extraction read 23 ps worse than global route
 set hold_margin 10                      ;# ps, flat timing reads hold a few ps worse
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose

@@ -111,12 +111,29 @@ if {[llength $macros] != $macro_rows * $macros_per_row} {
 set core_lx $margin_x
 set core_ly $margin_y
 set core_uy [expr {$margin_y + $core_height}]
+
+# The macro pins are 24 nm squares on M4, and the router reaches none whose centre is off the M4
+# tracks. Each row is moved inward by less than one track pitch to put the pin centres on tracks.
+set pin_tracks [$block findTrackGrid [[$db getTech] findLayer M4]]
+set track_origin [lindex [$pin_tracks getGridY] 0]
+set track_pitch [expr {[lindex [$pin_tracks getGridY] 1] - $track_origin}]
+foreach mterm [$macro getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    break
+  }
+}
+
 set position 0
 foreach name $macros {
   set row [expr {$position / $macros_per_row}]
   set slot [expr {$position % $macros_per_row}]
   set x [expr {$core_lx + $slot * $macro_width + ($slot + 1) / 2 * $bank_channel}]
-  set y [expr {$row == 0 ? $core_uy - $macro_height : $core_ly}]
+  set y [expr {round(($row == 0 ? $core_uy - $macro_height : $core_ly) * $dbu)}]
+  set off_track [expr {($y + $pin_offset - $track_origin) % $track_pitch}]
+  set y [expr {$row == 0 ? $y - $off_track : $y + ($track_pitch - $off_track) % $track_pitch}]
+  set y [expr {$y / double($dbu)}]
   set orientation [expr {$slot % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [$block findInst $name] setPlacementStatus FIRM

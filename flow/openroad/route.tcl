@@ -53,9 +53,11 @@ proc legalize_and_reroute {report} {
   estimate_parasitics -global_routing
 }
 
-set setup_margin 5                      ;# ps
-set hold_margin 10                      ;# ps
-repair_design -slew_margin 20 -cap_margin 20
+# Extracted parasitics read setup 23 ps worse and slews up to 7% higher than the global routes, so
+# the margins here cover that.
+set setup_margin 25                     ;# ps
+set hold_margin 15                      ;# ps
+repair_design -slew_margin 30 -cap_margin 20
 legalize_and_reroute $reports/route_congestion_design.rpt
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
