@@ -166,9 +166,13 @@ and crossbar sit in the middle band next to the pin edge, and the output registe
 the east edge in the R0 frame, which faces the spine; the west instances are placed R0 and the east ones MY, so
 that a pin has the same height on both sides.
 
-Top. The top's outline is 1.4:1, wide side south. Two partition rows of about 105 x 95 um on each side of a
-110 um spine with a channel of at most 12 um between the north and the south partition, and a south strip of
-about 20 um for the pin registers, give about 2 x 105 + 110 = 320 um by 2 x 95 + 12 + 20 + 7 = 229 um.
+Top. The top's die follows from the partitions. The first synthesis gave 32,174 cells, and at 53% start
+utilization with the eight macros and their halos the partition came out at 116.9 x 105.6 um (``dim_place_1``).
+Two partitions on each side of a 110 um spine and two 1.08 um core margins give a die 2 x 116.9 + 110 + 2.2 =
+346.0 um wide. The 1.4:1 outline, wide side south, then sets the height to 346.0 / 1.4 = 247.1 um. The north pair
+stands flush with the core's north edge and the south pair one channel of 11.55 um below it (11.5 um snapped to
+the M4 and M6 tracks, under the 12 um limit). That leaves 247.1 - 2.2 - 2 x 105.6 - 11.55 = 22.2 um for the south
+strip, where the pin registers stand. The planned 20 um strip fits, so the outline costs no extra area.
 
 Spine width. Every ``det_`` and ``upd_`` bit (3,524) must reach a partition pin on a spine edge, and the top has no
 horizontal signal layer over a partition. The bits enter the spine from the south strip on M3, M5 and M7 (about

@@ -47,3 +47,17 @@ input_ns = [0.0, 1.8]
 output_ns = [0.0, 1.8]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# The frozen counter moves by eight, the whole beat's candidates, so its three low bits stay zero.
+[[allow]]
+what = "constant_output"
+names = ["stat_frozen[0]", "stat_frozen[1]", "stat_frozen[2]"]
+reason = "the frozen counter counts whole beats of eight candidates, so bits 2 to 0 are always zero"
+
+# Synthesis merges the eight banks' P4 copies of the broadcast write word into one register, and
+# offer_from_r's constant bit into a tie. The lane pointers of the allocator's generate blocks keep
+# their names, yet the check lists them on both sides without pairing them. What these registers
+# feed rests on the check's random runs.
+[[retimed]]
+registers = ["g_bank*.u_bank.p4_wdata*", "u_alloc.g_pick*.pointer*", "u_alloc.offer_from_r*"]
+reason = "merged by synthesis (write word, constant bit) or not paired by name (lane pointers)"
