@@ -95,8 +95,8 @@ $(LEVELS:%=%-check): %-check: build/%/reports/floorplan_check.rpt
 # a session of its own.
 dim_abstract = build/dim/abstract
 
-build/dim/stamps/abstract.sum: build/dim/place.odb FORCE
-	$(call stamp,flow/openroad/abstract.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/place.odb)
+build/dim/stamps/abstract.sum: build/dim/reports/final_summary.rpt FORCE
+	$(call stamp,flow/openroad/abstract.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/final.odb build/dim/final_ss.spef)
 
 $(dim_abstract)/mlse_dim.lef: build/dim/stamps/abstract.sum
 	$(call run,dim,abstract_ss,CORNER=ss $(openroad_run) flow/openroad/abstract.tcl)
@@ -105,6 +105,18 @@ $(dim_abstract)/mlse_dim.lef: build/dim/stamps/abstract.sum
 
 .PHONY: dim-abstract
 dim-abstract: $(dim_abstract)/mlse_dim.lef
+
+# Views from the placed partition, for the top's early checks in CI only.
+build/dim/stamps/abstract_place.sum: build/dim/place.odb FORCE
+	$(call stamp,flow/openroad/abstract.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/place.odb)
+
+build/dim/abstract_place/mlse_dim.lef: build/dim/stamps/abstract_place.sum
+	$(call run,dim,abstract_place_ss,VIEW_SOURCE=place CORNER=ss $(openroad_run) flow/openroad/abstract.tcl)
+	$(call run,dim,abstract_place_tt,VIEW_SOURCE=place CORNER=tt $(openroad_run) flow/openroad/abstract.tcl)
+	$(call run,dim,abstract_place_ff,VIEW_SOURCE=place CORNER=ff $(openroad_run) flow/openroad/abstract.tcl)
+
+.PHONY: dim-abstract-place
+dim-abstract-place: build/dim/abstract_place/mlse_dim.lef
 
 # CLOCK TREE, ROUTING AND FINISH
 # These stages run on more threads than the rest. The final reports run once a corner, each in a

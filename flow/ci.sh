@@ -46,10 +46,10 @@ step dim_flow_checks python3 flow/check_flow.py --level dim --odb build/dim/plac
 step dim_floorplan python3 flow/check_floorplan.py --report build/dim/reports/floorplan_check.rpt
 step dim_early signoff_step build/ci/early_dim.out signoff/mlse_dim.toml --early build/dim/place.odb \
   --out build/signoff/ci_early_dim -j 4
-step dim_abstract make dim-abstract THREADS=4
+step dim_abstract make dim-abstract-place THREADS=4
 step top_synth make top-synth THREADS=4
 step top_early signoff_step build/ci/early_top.out signoff/mlse_top.toml --early build/top/synth.v \
-  --out build/signoff/ci_early_top -j 4
+  --out build/signoff/ci_early_top -j 4 -D dim_views=abstract_place
 
 step function_dim wait $dim_function
 step function_top wait $top_function

@@ -1,11 +1,19 @@
-include = "signoff/mlse_top.limits.toml"
+include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.power.toml"]
 design = "designs/mlse_top.json"
 patience = 4
+
+# The partition's views: "abstract" from the routed partition, "abstract_place" for early checks.
+[vars]
+dim_views = "abstract"
 
 [files]
 synth = "build/top/synth.v"
 odb = "build/top/final.odb"
 gds = "build/top/final.gds"
+
+# Each table macro inside the partitions counts as 3 mW.
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -19,9 +27,9 @@ model = ["views/mlse_pll.sv"]
 
 [[macro]]
 name = "mlse_dim"
-lef = "build/dim/abstract/mlse_dim.lef"
+lef = "build/dim/$dim_views/mlse_dim.lef"
 gds = "build/dim/final.gds"
-lib = { slow = "build/dim/abstract/mlse_dim_ss.lib", typical = "build/dim/abstract/mlse_dim_tt.lib", fast = "build/dim/abstract/mlse_dim_ff.lib" }
+lib = { slow = "build/dim/$dim_views/mlse_dim_ss.lib", typical = "build/dim/$dim_views/mlse_dim_tt.lib", fast = "build/dim/$dim_views/mlse_dim_ff.lib" }
 
 [[mode]]
 name = "func"

@@ -1,9 +1,23 @@
 set corners [list [string tolower $::env(CORNER)]]
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
 source flow/openroad/load.tcl
-read_db $build/place.odb
+read_db $build/$source.odb
 
-set views $build/abstract
+set views [expr {$source eq "final" ? "$build/abstract" : "$build/abstract_$source"}]
 file mkdir $views
+
+# PARASITICS
+# The hand-off views come from the routed partition and its extracted parasitics. The kit has one set
+# of extraction rules, so the slow corner's SPEF serves every corner. Views from the placed partition
+# only let the top's early checks run before routing.
+if {$source eq "final"} {
+  set ::clock_tree_built 1
+  read_spef $build/final_ss.spef
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 
 # CONSTRAINTS
 # write_timing_model counts the ports' driving cell into every arc, so the views are written from a copy
@@ -18,11 +32,6 @@ foreach line [split [read $source_sdc] \n] {
 close $source_sdc
 close $view_sdc
 read_sdc $views/$design.sdc
-
-# PARASITICS
-source $platform/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
 
 # VIEWS
 # Each corner is written in a session of its own, since with several corners loaded every view takes

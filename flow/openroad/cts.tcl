@@ -105,6 +105,11 @@ if {[llength $leaf_buffers] == 0} {
 }
 
 set macro_clock_lift 2                     ;# buffer levels above the nearest leaf buffer
+
+# A macro's two clock buffers stand apart and away from the row ends at its pins. Side by side at a
+# row end they dropped VSS by 0.58% there, over the partition's share of 0.5%.
+set macro_buffer_step_x 4.0             ;# um, into the channel
+set macro_buffer_step_y 1.08            ;# um, up for the read clock and down for the write clock
 set macro_clock_master [$db findMaster BUFx12_ASAP7_75t_L]
 foreach iterm $macro_clock_pins {
   lassign [$iterm getAvgXY] found x y
@@ -128,11 +133,67 @@ foreach iterm $macro_clock_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation $x $y
+  set macro_box [[$iterm getInst] getBBox]
+  set inward [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  set rise [expr {[string match *rclk* [[$iterm getMTerm] getName]] ? 1 : -1}]
+  $buffer setLocation [expr {$x + $inward * round($macro_buffer_step_x * $dbu)}] \
+    [expr {$y + $rise * round($macro_buffer_step_y * $dbu)}]
   $buffer setPlacementStatus PLACED
   puts [format "%s/%s clocked from %s, nearest leaf buffer %s" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$feed getName] [$best getName]]
 }
+
+# DISTANT CLOCK DRIVERS
+# The tree builder can leave a buffer more than 20 um from the flops that it drives, next to a dummy
+# load of its own, and the long leaf wire then reached 106 ps of slew at TT against the 60 ps limit.
+# Such a leaf buffer is moved, with its dummy load, to the middle of its other loads, where the wire
+# before it carries one input pin.
+set driver_reach 8.0                    ;# um, from the driver to the middle of its loads
+set moved_drivers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [driver_of $net]] eq ""
+      || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  set flop_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $driver || [$iterm getIoType] ne "INPUT"
+        || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+    if {[regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      incr flop_loads
+    }
+  }
+  if {$flop_loads == 0} {
+    continue
+  }
+  set middle_x [expr {$sum_x / $loads}]
+  set middle_y [expr {$sum_y / $loads}]
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  if {abs($middle_x - $driver_x) + abs($middle_y - $driver_y) > $driver_reach * $dbu} {
+    set half_width [expr {[[$driver getMaster] getWidth] / 2}]
+    set half_height [expr {[[$driver getMaster] getHeight] / 2}]
+    $driver setLocation [expr {round($middle_x) - $half_width}] [expr {round($middle_y) - $half_height}]
+    $driver setPlacementStatus PLACED
+    foreach iterm [$net getITerms] {
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        [$iterm getInst] setLocation [expr {round($middle_x)}] [expr {round($middle_y)}]
+      }
+    }
+    incr moved_drivers
+  }
+}
+puts "clock drivers moved to their loads: $moved_drivers"
 
 detailed_placement
 estimate_parasitics -placement
