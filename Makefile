@@ -137,8 +137,17 @@ build/dim/stamps/route.sum: build/dim/cts.odb FORCE
 build/dim/route.odb: build/dim/stamps/route.sum
 	$(call run,dim,route,$(openroad_route) flow/openroad/route.tcl)
 
-build/dim/stamps/finish.sum: build/dim/route.odb FORCE
-	$(call stamp,flow/openroad/finish.tcl flow/klayout/def2gds.py $(call openroad_common,dim) build/dim/route.odb)
+# The ECO repairs the last misses of the extracted routes. Extraction runs in a session of its own,
+# since it drops the router's patches.
+build/dim/stamps/eco.sum: build/dim/route.odb FORCE
+	$(call stamp,flow/openroad/eco.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/route.odb)
+
+build/dim/eco.odb: build/dim/stamps/eco.sum
+	$(call run,dim,eco_extract,ECO_STEP=extract $(openroad_route) flow/openroad/eco.tcl)
+	$(call run,dim,eco,ECO_STEP=repair $(openroad_route) flow/openroad/eco.tcl)
+
+build/dim/stamps/finish.sum: build/dim/eco.odb FORCE
+	$(call stamp,flow/openroad/finish.tcl flow/klayout/def2gds.py $(call openroad_common,dim) build/dim/eco.odb)
 
 build/dim/final.odb: build/dim/stamps/finish.sum
 	$(call run,dim,finish,KLAYOUT=$(KLAYOUT) $(openroad_route) flow/openroad/finish.tcl)
@@ -151,9 +160,10 @@ build/dim/reports/final_summary.rpt: build/dim/stamps/report_final.sum
 	$(call run,dim,report_final_ff,CORNER=ff $(openroad_route) flow/openroad/report_final.tcl)
 	cat build/dim/reports/final_ss.rpt build/dim/reports/final_ff.rpt > $@
 
-.PHONY: dim-cts dim-route dim-finish
+.PHONY: dim-cts dim-route dim-eco dim-finish
 dim-cts: build/dim/cts.odb
 dim-route: build/dim/route.odb
+dim-eco: build/dim/eco.odb
 dim-finish: build/dim/final.odb build/dim/reports/final_summary.rpt
 	@cat build/dim/reports/final_summary.rpt
 

@@ -6,9 +6,11 @@ import pya
 
 # INPUTS
 # Set by klayout -rd: tech (the platform's .lyt), def_file, lef_files and gds_files (space-separated),
-# top, out, and allow_empty (a pattern for cells that have no layout).
+# top, out, allow_empty (space-separated patterns for cells that have no layout), and optionally
+# block_gds (space-separated layouts of hardened blocks).
 lef_list = [os.path.abspath(name) for name in lef_files.split()]
 gds_list = [os.path.abspath(name) for name in gds_files.split()]
+block_list = [os.path.abspath(name) for name in globals().get("block_gds", "").split()]
 
 # DEF WITH THE PLATFORM'S LAYER MAP
 # The .lyt names its LEFs relative to the DEF's folder, so they are given here by absolute path.
@@ -32,15 +34,39 @@ for cell in layout.each_cell():
 for name in gds_list:
     layout.read(name)
 
+# HARDENED BLOCKS
+# A block's layout replaces its abstract cell. Its library cells and vias replace those of the same
+# name too, so each of them must have the same shapes as the cell that it replaces.
+def signature(owner, cell):
+    return sorted(
+        (str(owner.get_info(index)), cell.shapes(index).size(), str(cell.bbox_per_layer(index)))
+        for index in owner.layer_indexes()
+        if not cell.shapes(index).is_empty()
+    )
+
+errors = 0
+for name in block_list:
+    block = pya.Layout()
+    block.read(name)
+    for cell in block.each_cell():
+        existing = layout.cell(cell.name)
+        if existing is None or existing.is_empty():
+            continue
+        if signature(layout, existing) != signature(block, cell):
+            print(f"error: cell {cell.name} of {name} differs from the one in {top}")
+            errors += 1
+    options = pya.LoadLayoutOptions()
+    options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+    layout.read(name, options)
+
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(layout.cell(top))
 
-errors = 0
-empty_allowed = re.compile(allow_empty) if allow_empty else None
+empty_allowed = [re.compile(pattern) for pattern in allow_empty.split()]
 for cell in result.each_cell():
     if cell.is_empty():
-        if empty_allowed and empty_allowed.fullmatch(cell.name):
+        if any(pattern.fullmatch(cell.name) for pattern in empty_allowed):
             print(f"cell {cell.name} has no layout and stays an abstract instance")
         else:
             print(f"error: cell {cell.name} has no layout")

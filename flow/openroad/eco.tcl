@@ -1,0 +1,159 @@
+set corners {ss ff}
+source flow/openroad/load.tcl
+read_db $build/route.odb
+
+set block [ord::get_db_block]
+set reports $build/reports
+
+# EXTRACTION
+# Extraction drops the router's patches, so it runs in a session of its own that writes no database.
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/route.spef
+  exit
+}
+
+foreach corner $corners {
+  read_spef -corner $corner $build/route.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+
+proc slacks {} {
+  global corners
+  set result {}
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    dict set result $corner setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    dict set result $corner hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+  }
+  return $result
+}
+
+proc pin_map {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc slew_violations {file_name} {
+  report_check_types -max_slew -max_capacitance -violators > $file_name
+  set report [open $file_name]
+  set count [llength [lsearch -all [split [read $report] \n] "*VIOLATED*"]]
+  close $report
+  return $count
+}
+
+set before [slacks]
+set file [open $reports/eco.rpt w]
+dict for {corner figures} $before {
+  puts $file [format "before %s setup WNS %8.2f ps  hold WNS %8.2f ps" $corner \
+    [dict get $figures setup] [dict get $figures hold]]
+}
+set slew_before [slew_violations $reports/eco_electrical_before.rpt]
+puts $file "before slew and capacitance violations $slew_before"
+
+# REPAIR
+# Only the last few misses of the extracted database are repaired here. A miss deeper than the floor
+# has its cause earlier in the flow.
+set eco_floor -30                       ;# ps
+set setup_margin 5                      ;# ps
+set hold_margin 5                       ;# ps
+set misses 0
+dict for {corner figures} $before {
+  foreach side {setup hold} {
+    set slack [dict get $figures $side]
+    if {$slack < 0} {
+      incr misses
+    }
+    if {$slack < $eco_floor} {
+      close $file
+      error [format "%s %s WNS %.1f ps is below the ECO floor of %s ps" $corner $side $slack $eco_floor]
+    }
+  }
+}
+
+incr misses $slew_before
+
+if {$misses > 0} {
+  source $platform/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  foreach pattern $repair_dont_use {
+    set_dont_use [get_lib_cells $pattern]
+  }
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
+  set old_pins [pin_map $block]
+  set old_insts {}
+  foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] [$inst getMaster]
+  }
+
+  # Extracted wires put up to 480 ps of slew on a few long nets that repair at global route had
+  # left alone, against the 320 ps limit.
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -setup -setup_margin $setup_margin -verbose
+
+  # Cells that the repair left alone are locked, so that legalization moves only new and resized ones.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_insts [$inst getName]] && [dict get $old_insts [$inst getName]] eq [$inst getMaster]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Every net whose pins changed or moved loses its wires and is routed again.
+  set new_pins [pin_map $block]
+  set rerouted 0
+  dict for {name terms} $new_pins {
+    if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne $terms} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  global_connect
+  set markers 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set drc [open $reports/eco_drc.rpt]
+    set markers [llength [lsearch -all [split [read $drc] \n] "violation type*"]]
+    close $drc
+  }
+  puts $file "cells added [expr {[llength [$block getInsts]] - [dict size $old_insts]}], nets rerouted $rerouted"
+  puts $file "router markers $markers"
+  if {$markers > 0} {
+    close $file
+    error "$markers router markers after the ECO, see $reports/eco_drc.rpt"
+  }
+} else {
+  puts $file "no miss, nothing changed"
+}
+close $file
+
+write_db $build/eco.odb
