@@ -219,3 +219,42 @@ top-check: build/top/reports/floorplan_check.rpt
 .PHONY: ci
 ci:
 	flow/ci.sh
+
+# OWN CHECKS
+include flow/checks/checks.mk
+
+# SIGN-OFF
+# Every level is built to GDS, then signoff runs on each level and the own checks run after it. A
+# failing step does not stop the others; the target fails at the end if any of them failed.
+own_checks = check-scan-dim check-scan-top check-xstate check-flat check-vt check-scripts-selftest
+
+.PHONY: signoff
+signoff: dim-finish dim-abstract top-finish
+	@failed=""; \
+	for level in mlse_dim mlse_top; do \
+	  signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	done; \
+	for check in $(own_checks); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# HAND-OFF
+# The top's GDS, netlist, SPEF and SDC, the partition's abstract, views, netlist and SPEF, the PLL's
+# views and the flat timing reports.
+handoff = build/handoff
+
+.PHONY: handoff
+handoff: dim-finish dim-abstract top-finish check-flat
+	rm -rf $(handoff)
+	mkdir -p $(handoff)/mlse_top $(handoff)/mlse_dim $(handoff)/mlse_pll $(handoff)/flat_timing
+	cp build/top/final.gds build/top/final.v build/top/final_ss.spef build/top/final_ff.spef \
+	  constraints/mlse_top.sdc constraints/mlse_top_shift.sdc $(handoff)/mlse_top/
+	cp build/dim/final.gds build/dim/final.v build/dim/final_ss.spef build/dim/final_ff.spef \
+	  build/dim/abstract/mlse_dim.lef build/dim/abstract/mlse_dim_ss.lib build/dim/abstract/mlse_dim_tt.lib \
+	  build/dim/abstract/mlse_dim_ff.lib build/dim/abstract/mlse_dim.sdc constraints/mlse_dim.sdc \
+	  constraints/mlse_dim_shift.sdc $(handoff)/mlse_dim/
+	cp views/mlse_pll.lef views/mlse_pll_ss.lib views/mlse_pll_tt.lib views/mlse_pll_ff.lib \
+	  views/mlse_pll.sv $(handoff)/mlse_pll/
+	cp build/checks/flat/top_summary.rpt $(handoff)/flat_timing/
+	cp -r build/checks/flat/top_* $(handoff)/flat_timing/

@@ -1,6 +1,7 @@
 #!/bin/bash
-# Continuous integration: function at both levels, the partition's flow to placement with its
-# checks, and the early sign-off of every level.
+# Continuous integration: function at both levels, the four-state run and the own checks' tests that
+# need no layout, the partition's flow to placement with its checks, and the early sign-off of every
+# level.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -40,6 +41,9 @@ signoff_step build/ci/function_top.out signoff/mlse_top.toml --only $function_ch
 top_function=$!
 
 step model python3 -m pytest -q model
+step four_state make check-xstate
+step four_state_selftest tests/checks/test_four_state.sh
+step vt_share_selftest python3 tests/checks/test_vt_share.py
 step dim_place make dim-place THREADS=6
 step dim_flow_checks python3 flow/check_flow.py --level dim --odb build/dim/place.odb \
   --sdc constraints/mlse_dim.sdc

@@ -1,0 +1,66 @@
+Partition routed, first whole sign-off runs
+===========================================
+
+``dim_route_2`` (commit 6fca496). Three changes took the partition through detailed routing: the macro rows move
+inward by less than one M4 pitch so that every macro pin centre lies on a track, leaf clusters of the clock tree
+are held to 20 um across, and the routing stage keeps 25 ps of setup margin and 30 ps of slew margin because the
+extracted wires read worse than the global routes. Global route ended with no overflow, and detailed routing
+with 0 markers in 43 minutes on eight threads. Extracted figures (``build/dim/reports/final_summary.rpt``)::
+
+    ss setup WNS     1.72 ps  TNS       0.00 ps
+    ss hold  WNS    25.13 ps  TNS       0.00 ps
+    ff hold  WNS     8.52 ps  TNS       0.00 ps
+    ss flops clock arrival 262.3 to 351.0 ps
+
+The first whole ``signoff run`` on it failed five checks:
+
+=============  ==================================================================  ============================
+check          item                                                                cause
+=============  ==================================================================  ============================
+structure      ``stat_frozen[2:0]`` constant                                        by specification (steps of 8)
+rtl            648 registers' next states                                          merged or unpaired registers
+ir             VDD 1.08%, VSS 0.96% at the macros (limit 0.5%)                      one or two M5 straps a macro
+clocks         106.5 ps of clock slew at TT on 36 pins (limit 60)                   leaf buffer 25 um from flops
+record         no row in ``runs/signoff.csv``                                       first run
+=============  ==================================================================  ============================
+
+Structure and rtl were settled in the configuration (commit a7f7c60): the frozen counter's low bits are allowed
+as constant outputs, and the registers that synthesis merged (the eight banks' P4 copies of the broadcast write
+word) or that the check does not pair by name (the allocator's lane pointers) are listed, so that what they
+feed rests on the check's random runs (208 of 18,978 points).
+
+IR was first tried on a copy of the routed database with only the grid rebuilt and ``signoff --only ir``:
+
+====================================================================  =========  =========
+grid                                                                  VDD        VSS
+====================================================================  =========  =========
+as routed: M5 every 5.4 um, M4 bars of the macros to the core's M5    1.08%      0.96%
+M5 straps of the macros' own every 1.08 um                            0.52%      0.73%
+the same, core M5 every 2.7 um                                        0.45%      0.61%
+the same, core grid up to the macro edges                             0.31%      0.58%
+====================================================================  =========  =========
+
+The last hot spot was four pins under the two clock buffers of one macro, side by side at a row end. The buffers
+now stand 4 um into the channel and one on each side of the pin row.
+
+``dim_route_3`` (commits 10535e4 and 6dc4b83) took the new grid, the moved macro clock buffers, and a move of
+every leaf clock buffer more than 8 um from the middle of its flops to that middle (117 buffers). After routing,
+the ECO stage on the extracted routes repaired 16 slew violations and two hold misses with 9 cells and rerouted
+18 nets, with 0 router markers. Extracted figures after the ECO::
+
+    ss setup WNS    14.58 ps  TNS       0.00 ps
+    ss hold  WNS    26.59 ps  TNS       0.00 ps
+    ff hold  WNS     6.80 ps  TNS       0.00 ps
+    ss flops clock arrival 257.8 to 379.0 ps
+
+Its whole sign-off run passed 26 checks, IR (VDD and VSS under 0.5%), slack, drc, lvs, equiv and rtl among
+them, and failed three:
+
+- ``clocks``: port skew 88.7 ps at SS against 47.1 ps on 72 of 1,435 port registers, and clock slew of 139 ps at
+  TT on 3 pins. The leaf buffer moves cured the slew of ``dim_route_2`` but spread the flop arrivals by 30 ps.
+- ``electrical``: 9 pins at SS with up to 367.5 ps of slew (limit 320) on three long nets, which the ECO's
+  ``repair_design`` judged met on its own estimate.
+- ``record``: no row yet; a run with ``--record`` follows.
+
+These stand in ``signoff/pending``. The clock tree needs the port registers balanced as a group, rather than a
+move of single leaf buffers. A trial with the move limited to buffers more than 20 um away has not finished.
