@@ -226,7 +226,8 @@ include flow/checks/checks.mk
 # SIGN-OFF
 # Every level is built to GDS, then signoff runs on each level and the own checks run after it. A
 # failing step does not stop the others; the target fails at the end if any of them failed.
-own_checks = check-scan-dim check-scan-top check-xstate check-flat check-vt check-scripts-selftest
+own_checks = check-scan-dim check-scan-top check-xstate check-flat check-vt check-pll-layers \
+  check-scripts-selftest
 
 .PHONY: signoff
 signoff: dim-finish dim-abstract top-finish

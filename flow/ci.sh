@@ -44,6 +44,7 @@ step model python3 -m pytest -q model
 step four_state make check-xstate
 step four_state_selftest tests/checks/test_four_state.sh
 step vt_share_selftest python3 tests/checks/test_vt_share.py
+step pll_layers_selftest "${PYTHON_EXE:-python3}" tests/checks/test_pll_layers.py
 step dim_place make dim-place THREADS=6
 step dim_flow_checks python3 flow/check_flow.py --level dim --odb build/dim/place.odb \
   --sdc constraints/mlse_dim.sdc

@@ -3,7 +3,7 @@ PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 checks_macro_lib = $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: check-scan-dim check-scan-top check-xstate check-flat check-vt check-scripts-selftest
+.PHONY: check-scan-dim check-scan-top check-xstate check-flat check-vt check-pll-layers check-scripts-selftest
 
 # SCAN SHIFT
 # Shift holds scan_en high, and at the top also test_mode, which passes scan_clk through the bypass mux.
@@ -38,6 +38,13 @@ check-vt:
 	$(PYTHON) flow/checks/vt_share.py --netlist build/top/final.v --netlist build/dim/final.v --top mlse_top \
 	  --macro fakeregfile_128x64 --macro mlse_pll
 
+# LAYERS OVER THE PLL
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+check-pll-layers:
+	$(KLAYOUT_PYTHON) flow/checks/pll_layers.py --gds build/top/final.gds --def build/top/final.def \
+	  --lef views/mlse_pll.lef
+
 # SELF-TEST
 # Every bad input must fail its check; the target fails if any check passes one.
 check-scripts-selftest:
@@ -45,3 +52,4 @@ check-scripts-selftest:
 	$(PYTHON) tests/checks/test_scan_flush.py
 	tests/checks/test_four_state.sh
 	$(PYTHON) tests/checks/test_flat_timing.py
+	$(KLAYOUT_PYTHON) tests/checks/test_pll_layers.py
