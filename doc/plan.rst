@@ -191,8 +191,9 @@ Power
 
 Each SRAM counts as 3 mW and the PLL as 5 mW. One partition draws 8 x 3 mW for its SRAMs and 8 to 15 mW of
 logic, 32 to 39 mW over about 10,000 um2, or 3.2 to 3.9 W/mm2. The first routed run measured 84.2 mW on the bench's
-workload at TT (signoff ``power``, ``dim_route_3``), SRAMs included, over 12,342 um2, or 6.8 W/mm2. This is about
-twice the estimate, and it is the figure that the grids below must carry.
+workload at TT (signoff ``power``, ``dim_route_3``), SRAMs included, over 12,342 um2, or 6.8 W/mm2. Of this, 67.5 mW
+is the macros: the specification's 3 mW each, which sign-off adds, and on top of it the internal power of the
+macro's own Liberty view. The logic draws 16.7 mW, close to the estimate. The grids below must carry the total.
 
 The partition has M1 and M2 rails and M5 and M6 straps, with supply pins on M6 over its whole area. Its IR-drop
 share is 0.5%. The top has its own rails and M5 and M6 straps, an M8 and M9 mesh over the whole die joined to the

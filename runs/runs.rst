@@ -3,8 +3,8 @@ Runs
 
 One row per run that reached a stage of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
 28 ps of setup uncertainty and scan flip-flops; before the clock tree the clocks are ideal and the parasitics are
-placement estimates. Figures that rest on the table macro's typical-only Liberty or on the partition's placed
-abstract are estimates.
+placement estimates. Routed rows are extracted with the platform's rules, ``dim_route_3`` after the ECO stage.
+Figures that rest on the table macro's typical-only Liberty or on the partition's placed abstract are estimates.
 
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC    area                commit
@@ -17,9 +17,11 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``dim_cts_1``          cts        +7.1      0         +2.2 (FF)   n/a       n/a    116.9 x 105.6 um    636bdd6
 ``dim_route_1``        global     -226.5    -5,088    -48.5 (FF)  0         n/a    116.9 x 105.6 um    636bdd6
 ``top_place_3``        placed     +8.2      0         +19.1       n/a       n/a    346.0 x 247.1 um    bf4f46a
+``dim_route_2``        routed     +1.7      0         +8.5 (FF)   0         0      116.9 x 105.6 um    6fca496
+``dim_route_3``        routed     +14.6     0         +6.8 (FF)   0         0      116.9 x 105.6 um    6dc4b83
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
 low (``flow/openroad/report_timing.tcl``).
 
-Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``bank_count.rst``, ``mutants_1.rst``.
+Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3``), ``bank_count.rst``, ``mutants_1.rst``.
