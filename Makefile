@@ -215,6 +215,48 @@ top-place: build/top/place.odb build/top/reports/floorplan_check.rpt
 top-check: build/top/reports/floorplan_check.rpt
 	$(PYTHON) flow/check_floorplan_top.py --report $<
 
+# The top's clock tree is balanced against the partitions' insertion delay from their final report.
+# Hold on the AXI clock's paths is repaired once a corner, each in a session of its own, since with
+# both corners loaded the generated clock's latency mixes them.
+build/top/stamps/cts.sum: build/top/place.odb build/dim/reports/final_summary.rpt FORCE
+	$(call stamp,flow/openroad/cts_top.tcl flow/openroad/hold_top.tcl $(top_openroad) $(top_block_views) constraints/mlse_top.sdc build/dim/reports/final_summary.rpt build/top/place.odb)
+
+build/top/cts.odb: build/top/stamps/cts.sum
+	$(call run,top,cts,$(openroad_route) flow/openroad/cts_top.tcl)
+	$(call run,top,cts_hold_ff,STAGE=cts CORNER=ff $(openroad_route) flow/openroad/hold_top.tcl)
+	$(call run,top,cts_hold_ss,STAGE=cts CORNER=ss $(openroad_route) flow/openroad/hold_top.tcl)
+
+build/top/stamps/route.sum: build/top/cts.odb FORCE
+	$(call stamp,flow/openroad/route_top.tcl $(top_openroad) $(top_block_views) constraints/mlse_top.sdc build/top/cts.odb)
+
+build/top/route.odb: build/top/stamps/route.sum
+	$(call run,top,route,$(openroad_route) flow/openroad/route_top.tcl)
+
+build/top/stamps/finish.sum: build/top/route.odb build/dim/final.odb FORCE
+	$(call stamp,flow/openroad/finish_top.tcl flow/klayout/def2gds.py $(top_openroad) $(top_block_views) build/dim/final.gds build/top/route.odb)
+
+build/top/final.odb: build/top/stamps/finish.sum
+	$(call run,top,finish,KLAYOUT=$(KLAYOUT) $(openroad_route) flow/openroad/finish_top.tcl)
+
+build/top/stamps/report_final.sum: build/top/final.odb FORCE
+	$(call stamp,flow/openroad/report_final_top.tcl $(top_openroad) $(top_block_views) constraints/mlse_top.sdc build/dim/reports/final_summary.rpt build/top/final.odb)
+
+build/top/reports/final_summary.rpt: build/top/stamps/report_final.sum
+	$(call run,top,report_final_ss,CORNER=ss $(openroad_route) flow/openroad/report_final_top.tcl)
+	$(call run,top,report_final_ff,CORNER=ff $(openroad_route) flow/openroad/report_final_top.tcl)
+	cat build/top/reports/final_ss.rpt build/top/reports/final_ff.rpt > $@
+
+# The IR-drop check feeds the top at its bumps, which stand on the M9 straps of the power grid.
+signoff/mlse_top.power.toml: build/top/pdn.odb flow/bump_sources.py
+	DATABASE=build/top/pdn.odb OUTPUT=$@ $(OPENROAD) -python -exit flow/bump_sources.py
+
+.PHONY: top-cts top-route top-finish top-bumps
+top-bumps: signoff/mlse_top.power.toml
+top-cts: build/top/cts.odb
+top-route: build/top/route.odb
+top-finish: build/top/final.odb build/top/reports/final_summary.rpt
+	@cat build/top/reports/final_summary.rpt
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

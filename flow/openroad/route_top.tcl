@@ -1,0 +1,205 @@
+set corners {ss ff}
+source flow/openroad/load_top.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+
+# PARASITICS
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+foreach pattern $repair_dont_use {
+  set_dont_use [get_lib_cells $pattern]
+}
+
+# With both corners loaded the AXI clock's latency mixes them, so hold to and from it is left out of
+# this session, as in the clock tree stage, which repairs it once a corner with a margin for routing.
+set_false_path -hold -from [get_clocks clk_axi]
+set_false_path -hold -to [get_clocks clk_axi]
+
+# The clock_run synchronizer, clocked ahead of the root gate, got its hold delay in the clock tree
+# stage, and repair here stalls on its paths as it did there.
+set early_registers {}
+set core_mean [mean_clock_arrival clk_core ss]
+dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+  if {[dict get $times ss] * 1e12 < 0.5 * $core_mean} {
+    lappend early_registers [get_full_name [$pin instance]]
+  }
+}
+puts "registers ahead of the root gate: $early_registers"
+if {[llength $early_registers]} {
+  set_false_path -hold -from [get_cells $early_registers]
+}
+
+proc report_corners {file_name} {
+  global corners
+  set file [open $file_name w]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    foreach {side label} {max setup min hold} {
+      puts $file [format "%s %-5s WNS %8.2f ps  TNS %10.2f ps" $corner $label \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+  close $file
+}
+
+# MACRO KEEP-OUTS
+# The partitions and the PLL obstruct M1 to M6 in their abstracts, so only M7 crosses them. The check
+# below fails where a signal wire below M7 lies inside one of them, apart from the access to its pins
+# at the edge.
+set keepout_layers {M1 M2 M3 M4 M5 M6}
+set keepout_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set edge [expr {round(0.4 * $dbu)}]
+    lappend keepout_boxes [list [$inst getName] [expr {[$box xMin] + $edge}] [expr {[$box yMin] + $edge}] \
+      [expr {[$box xMax] - $edge}] [expr {[$box yMax] - $edge}]]
+  }
+}
+
+foreach master [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : ""}}]] {
+  if {$master eq ""} {
+    continue
+  }
+  set covered {}
+  foreach obstruction [[[ord::get_db] findMaster $master] getObstructions] {
+    lappend covered [[$obstruction getTechLayer] getName]
+  }
+  foreach layer $keepout_layers {
+    if {$layer ni $covered} {
+      error "$master does not obstruct $layer"
+    }
+  }
+}
+
+# GLOBAL ROUTE
+# Global routing stops with an error where it cannot clear the overflow.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corners $reports/route_global.rpt
+
+# REPAIR AT GLOBAL ROUTE
+proc legalize_and_reroute {report} {
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $report
+  estimate_parasitics -global_routing
+}
+
+# Extracted parasitics read setup about 23 ps worse than the global routes in the partition, so the
+# margins cover that.
+set setup_margin 25                     ;# ps
+set hold_margin 15                      ;# ps
+repair_design -slew_margin 30 -cap_margin 20
+legalize_and_reroute $reports/route_congestion_design.rpt
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+# The smaller delay cells only, as in the clock tree stage, for the detector inputs' narrow window.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+legalize_and_reroute $reports/route_congestion_timing.rpt
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+legalize_and_reroute $reports/route_congestion_final.rpt
+report_corners $reports/route_repaired.rpt
+
+# Detailed routing starts only with timing nearly met at global route.
+set route_setup_floor -30               ;# ps
+set worst_setup [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
+if {$worst_setup < $route_setup_floor} {
+  write_db $build/route_failed.odb
+  report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $reports/route_failed.rpt
+  report_checks -path_delay max -scenes ss -fields {slew capacitance fanout} -digits 1 >> $reports/route_failed.rpt
+  error [format "setup WNS %.1f ps after repair at global route, below %s ps" $worst_setup $route_setup_floor]
+}
+
+# ANTENNAS
+# ASAP7 states no antenna rules, so the check is expected to find nothing. Diodes go in only if it does.
+if {[check_antennas -report_file $reports/route_antennas_global.rpt] > 0} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement -verbose
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
+  -drc_report_iter_step 10 -verbose 1
+
+if {[check_antennas -report_file $reports/route_antennas.rpt] > 0} {
+  error "antenna violations after detailed route, see $reports/route_antennas.rpt"
+}
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "[llength $unrouted] nets have no wire, the first [lrange $unrouted 0 4]"
+}
+
+set crossings {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] ni {SIGNAL CLOCK} || $wire eq "NULL"} {
+    continue
+  }
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni $keepout_layers} {
+        continue
+      }
+      foreach keepout $keepout_boxes {
+        lassign $keepout name x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+          lappend crossings "[$net getName] [[$shape getTechLayer] getName] $name"
+        }
+      }
+    }
+  }
+}
+if {[llength $crossings] > 0} {
+  error "[llength $crossings] wires below M7 cross a macro, the first [lrange $crossings 0 4]"
+}
+
+write_db $build/route.odb
+
+# REPORTS
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set file [open $reports/route_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $file
+}
+set file [open $reports/route_summary.rpt w]
+puts $file "router markers $markers"
+puts $file "wires below M7 over a macro [llength $crossings]"
+close $file
+puts "router markers: $markers"
+
+tee -quiet -file $reports/route_area.rpt {report_design_area}
