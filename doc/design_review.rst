@@ -147,7 +147,8 @@ Second review
      - The forwarded clocks are taken from the same tree level as their port registers and balanced with them;
        their offset is limited and measured at every corner with extracted parasitics, and the remainder is
        counted in the port budgets.
-     - not built yet: needs the clock tree (the flat timing run after routing)
+     - open: the top's clock tree is built (``top_cts_1``), and the offset is to be measured on the routed top
+       at every corner
    * - S4
      - After a reload the old lock flag, still high, passes a lock filter of 8 cycles if the PLL takes 16 to drop
        it, and ``clock_run`` rises while the PLL slews.
@@ -163,4 +164,6 @@ Second review
      - serious
      - Feed points at 30 um per rail (1.14% at 3.9 W/mm2), and each partition's measured workload power, SRAMs
        included, applied at its M6 supply pins in the top's IR run.
-     - not built yet: the top's IR run (signoff ``ir``, which takes a hardened block's power from its own run)
+     - partly built: the bump feed points (30 um per rail, VDDA over the PLL) stand in
+       ``signoff/mlse_top.power.toml``, and signoff ``ir`` takes each partition's power from its own run
+       (84.2 mW, ``dim_route_3``); the top's IR run needs the routed top

@@ -7,42 +7,73 @@ the detector's decisions and samples. The top level, `mlse_top`, holds the PLL, 
 half the core clock, clock and reset generation, and the spine pipelining between the south pins and the
 partitions. Each partition holds eight 128 x 64 register-file macros; the design has 32 of them and one PLL.
 
-<img src="runs/top_place_small.png" alt="mlse_top placed" width="480">
+<img src="runs/dim_final.png" alt="mlse_dim routed" width="480">
 
-The placed top (run `top_place_3`): four partitions around the 110 um spine, the PLL at its north end.
+The routed partition (run `dim_route_3`): the eight macros in facing pairs along the north and south edges, the
+pins on the east edge.
 
 ## Status
 
-The design is at full size and placed at both levels, and the partition has its clock tree. It is not signed
-off: routing, GDS and the whole `signoff` run are still to come, and the figures below are from placement with
-ideal clocks unless they say otherwise. RTL freeze has not been declared.
+The partition is routed, filled and streamed to GDS, and its whole `signoff` run passes 26 checks and leaves two
+open, `clocks` and `electrical`, which stand in `signoff/pending`. The top is placed on the routed partition's
+views and has its clock tree, but its global route overflows in the south strip and its detector inputs miss
+setup at SS by 76 ps (`runs/top_cts_1.rst`), so it has no routed database, no GDS and no whole `signoff` run yet.
+RTL freeze has not been declared, since the fix for the top may reach the RTL's spine stages.
+Timing figures of both levels rest on the table macro's typical-only Liberty, derated by 10%, and are estimates in
+that sense.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | updates per cycle, worst dimension, full-rate workload | at least 8.0 | 8.0 | bench `workload`, 26c349b (RTL) |
 | random traffic, updates per valid beat | reported | 7.11 (42,540 accepted, 5,324 dropped) | bench `random`, 26c349b |
 | detector pins to update pins | at most 13 cycles | 12, checked on every record | bench, every run |
-| setup at SS, 5% OCV, 941.18 ps, `mlse_dim` | WNS no worse than -47 ps at placement | -6.6 ps (estimate) | `dim_place_1`, e5385ef |
-| setup at SS, 5% OCV, 941.18 ps, `mlse_top` | WNS no worse than -47 ps at placement | +8.2 ps (estimate, partitions by abstract) | `top_place_3`, bf4f46a |
-| hold at FF, `mlse_dim` after its clock tree | no violation | +2.2 ps (estimate) | `dim_cts_1`, 636bdd6 |
-| cells per partition as placed | about 26,000 (limit 52,000) | 34,077 and 2,196 taps | `dim_place_1`, e5385ef |
-| top cells as placed | about 12,000 (limit 24,000) | 26,781 and 4,111 taps (19,972 at synthesis) | `top_place_3`, bf4f46a |
-| partition start utilization | 53% | 52.9% | `dim_place_1` |
-| top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
-| channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
-| SLVT share | at most 35% | 16.0% in `mlse_dim`, none in the top | `dim_place_1` |
-| static IR drop | at most 2% per rail, VDDA included | not run | |
-| line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | `mutants_1`, f40c12d |
+| setup at SS, 5% OCV, 941.18 ps, `mlse_dim`, extracted | no violation | +14.6 ps | signoff `slack`, `dim_route_3`, 6dc4b83 |
+| hold at FF, `mlse_dim`, extracted | no violation | +6.8 ps | signoff `slack`, `dim_route_3` |
+| port skew at port registers, `mlse_dim` | at most 47.1 ps | 88.7 ps at SS (open) | signoff `clocks`, `dim_route_3` |
+| clock slew, `mlse_dim` | at most 60 ps | 139.1 ps at TT on 3 pins (open) | signoff `clocks`, `dim_route_3` |
+| data slew, `mlse_dim` | at most 320 ps | 367.5 ps at SS on 9 pins (open) | signoff `electrical`, `dim_route_3` |
+| static IR drop, `mlse_dim` | at most 0.5% | 0.30% (2.07 mV) at 84.2 mW | signoff `ir`, `dim_route_3` |
+| routing, `mlse_dim` | no marker, M6 and below | 0 markers, 320,000 um of wire | signoff `routing`, `dim_route_3` |
+| DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_3` |
+| cells per partition as placed | about 26,000 (limit 52,000) | 37,955 with taps and tree | signoff `size`, `dim_route_3` |
+| partition start utilization | 53% | 52.9% | `dim_place_1`, e5385ef |
+| SLVT share | at most 35% | 15.3% in `mlse_dim` | `dim_route_3` final report |
+| scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_3` |
+| four-state run, `mlse_top` RTL | no control output unknown after reset | passes | `make check-xstate`, 006c601 |
+| line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | `mutants_1`, f40c12d; in CI |
 | mutants caught, `mlse_dim` | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `mutants_1` |
 | mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff --only mutants`, d014bc8 |
-| sign-off | SIGNOFF PASS at both levels | not run in full | |
+| setup at SS, `mlse_top` after its clock tree | no violation | -75.7 ps on `det_*` inputs (placement parasitics) | `top_cts_1`, 762ef8d |
+| hold at FF, `mlse_top` after its clock tree | no violation | -8.0 ps | `top_cts_1`, 762ef8d |
+| top global route | no overflow | overflow in the south strip at the spine's mouths (3,232 g-cells) | `top_cts_1`, 762ef8d |
+| top cells as placed | about 12,000 (limit 24,000) | 37,153 with taps and 12,447 repair buffers | `top_cts_1`, 762ef8d |
+| top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
+| channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
+| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | not run (bump points in `signoff/mlse_top.power.toml`) | |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` and `electrical` fail and stand in `signoff/pending`; `mlse_top` not run | `dim_route_3`, 6dc4b83 |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
-the self-checking bench with its runs, the constraints of both modes at both levels, and placement of both levels
-within the timing target. What is open: the top's clock tree, routing of both levels (the partition's first global route lost 226 ps of
-setup, `runs/dim_cts_route_1.rst`), GDS, hand-off views from the routed partition,
-power grid feed points and IR drop, flat timing, the scan shift and four-state simulations, and the whole
-sign-off run. `signoff/pending` lists no item yet because no whole run has been made.
+the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
+GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own from an SDC
+without `set_driving_cell`, netlist, SPEF), and the own checks with their bad-input tests. What is open: the top's routing, GDS and
+whole sign-off run, and with them the top's flat timing, scan flush, IR and forwarded-clock measurements; the
+partition items in `signoff/pending`; and the weak points below.
+
+Known weak points:
+
+- The top's clock tree is 572 ps deep at SS because the top's registers are balanced to the partitions'
+  registers, and the OCV derate on it takes about 57 ps from every detector input. The hold repair that follows
+  fills the south strip, where global routing overflows.
+- The partition's clock tree is balanced over all flops, and the port registers spread by 88.7 ps at SS against
+  the 47.1 ps limit. The tree needs the port registers balanced as a group.
+- Synthesis merges equal registers (the eight banks' copies of the broadcast write word). The `rtl` check pairs
+  what these registers feed only by its random runs (208 of 18,978 points), as listed in the configuration.
+- The top's cell count is above the 12,000 estimate, mostly scan flops with inverted outputs and their inverters.
+- `clk_axi` has a 25% duty cycle, since it is gated from `clk_core`.
+- In the functional mode `scan_en` is held by case analysis, and its tree is timed only in shift.
+- Two mutants survive at the top: the AXI write-address capture condition and the bank's `done_valid` reset.
+- OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the flat timing script sets
+  those enables to unknown in shift. The flow's own shift reports have that blind spot, and signoff does not.
 
 ## Layout of the repository
 
@@ -52,32 +83,41 @@ sign-off run. `signoff/pending` lists no item yet because no whole run has been 
 | `rtl/` | SystemVerilog, one module per file |
 | `views/` | the PLL's LEF, Liberty and model; the table macro's model |
 | `model/` | the Python reference model, its tests and the generator of `tests/cases/` |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench and the four-state bench |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Yosys and OpenROAD stage scripts, configuration by level, checks |
-| `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's locked limits |
-| `runs/` | the runs table, a record of each run that decided something, layout pictures |
+| `flow/` | Yosys and OpenROAD stage scripts, configuration by level, flow checks; `flow/checks/` holds the own sign-off scripts |
+| `signoff/` | sign-off configurations and `pending`; the `*.limits.toml` files are the specification's locked limits; `mlse_top.power.toml` is generated by `flow/bump_sources.py` |
+| `tests/` | vector cases, and the bad-input tests of the own checks |
+| `runs/` | the runs table, a record of each run that decided something, layout pictures, `signoff.csv` |
 
 ## Tools
 
-The project needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3.11 with
-pytest, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Sign-off is
-the installed `signoff` command (1.6d), configured by `signoff/mlse_dim.toml` and `signoff/mlse_top.toml`.
+The project needs OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module,
+Python 3.11 with pytest, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff` command (1.6d), configured by
+`signoff/mlse_dim.toml` and `signoff/mlse_top.toml`. It is the only sign-off; the own checks cover what it does
+not measure.
 
 ## Building and testing
 
-The test command is `make ci` (`.ci/run` installs what is missing and calls it). It runs the model's tests,
-`signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow to placement with
-its flow and floorplan checks, and `signoff run --early` at both levels.
+The test command is `make ci` (`.ci/run` installs what is missing and calls it). It runs the model's tests, the
+four-state run and the own checks' bad-input tests that need no layout, `signoff run --only
+lock,design,bench,mutants,coverage` at both levels, the partition's flow to placement with its flow and floorplan
+checks, and `signoff run --early` at both levels. A fresh clone passed it in about 12 minutes (commit 6f56560).
 
 | command | result |
 |---|---|
-| `tb/run_bench.sh` | builds the bench with Verilator and runs every run |
-| `python3 -m pytest -q model` | the reference model's tests |
+| `make signoff` | both levels to GDS, `signoff run` on each, then every own check |
+| `make handoff` | the hand-off set in `build/handoff` |
+| `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO (partition), fill, GDS and final reports |
+| `make dim-abstract` | the partition's LEF and one Liberty view a corner, from the routed partition |
 | `make dim-place`, `make top-place` | synthesis, floorplan, power grid and placement in `build/dim`, `build/top` |
-| `make dim-abstract` | the partition's LEF and one Liberty view a corner, for the top |
-| `make dim-check`, `make top-check` | the floorplan and scan checks on a placed level |
-| `python3 flow/check_flow.py --level dim --odb build/dim/place.odb --sdc constraints/mlse_dim.sdc` | unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies |
+| `make check-scan-dim`, `check-scan-top` | scan shift flush through every chain of a final netlist |
+| `make check-xstate` | four-state Icarus run of the top RTL |
+| `make check-flat` | flat timing of the top with the partition netlists and SPEF, SS and FF, both modes |
+| `make check-vt`, `check-pll-layers` | SLVT share; no shape below M7 over the PLL |
+| `make check-scripts-selftest` | every own check fails on its bad inputs |
+| `tb/run_bench.sh` | builds the bench with Verilator and runs every run |
 
 A stage runs again only when the content of one of its inputs changes. `build/` may be a link to a folder
 outside the checkout.
