@@ -125,17 +125,22 @@ ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
 openroad_route = $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS)
 
+# The partition's clock tree, routing and ECO ran on four threads for its current database, and they
+# repeat exactly only at the same count.
+DIM_ROUTE_THREADS ?= 4
+openroad_dim_route = $(OPENROAD) -exit -no_init -threads $(DIM_ROUTE_THREADS)
+
 build/dim/stamps/cts.sum: build/dim/place.odb FORCE
 	$(call stamp,flow/openroad/cts.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/place.odb)
 
 build/dim/cts.odb: build/dim/stamps/cts.sum
-	$(call run,dim,cts,$(openroad_route) flow/openroad/cts.tcl)
+	$(call run,dim,cts,$(openroad_dim_route) flow/openroad/cts.tcl)
 
 build/dim/stamps/route.sum: build/dim/cts.odb FORCE
 	$(call stamp,flow/openroad/route.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/cts.odb)
 
 build/dim/route.odb: build/dim/stamps/route.sum
-	$(call run,dim,route,$(openroad_route) flow/openroad/route.tcl)
+	$(call run,dim,route,$(openroad_dim_route) flow/openroad/route.tcl)
 
 # The ECO repairs the last misses of the extracted routes. Extraction runs in a session of its own,
 # since it drops the router's patches.
@@ -143,8 +148,8 @@ build/dim/stamps/eco.sum: build/dim/route.odb FORCE
 	$(call stamp,flow/openroad/eco.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/route.odb)
 
 build/dim/eco.odb: build/dim/stamps/eco.sum
-	$(call run,dim,eco_extract,ECO_STEP=extract $(openroad_route) flow/openroad/eco.tcl)
-	$(call run,dim,eco,ECO_STEP=repair $(openroad_route) flow/openroad/eco.tcl)
+	$(call run,dim,eco_extract,ECO_STEP=extract $(openroad_dim_route) flow/openroad/eco.tcl)
+	$(call run,dim,eco,ECO_STEP=repair $(openroad_dim_route) flow/openroad/eco.tcl)
 
 build/dim/stamps/finish.sum: build/dim/eco.odb FORCE
 	$(call stamp,flow/openroad/finish.tcl flow/klayout/def2gds.py $(call openroad_common,dim) build/dim/eco.odb)

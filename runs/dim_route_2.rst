@@ -62,5 +62,27 @@ them, and failed three:
   ``repair_design`` judged met on its own estimate.
 - ``record``: no row yet; a run with ``--record`` follows.
 
-These stand in ``signoff/pending``. The clock tree needs the port registers balanced as a group, rather than a
-move of single leaf buffers. A trial with the move limited to buffers more than 20 um away has not finished.
+``dim_route_4`` (the commit that adds this section) repeats ``dim_route_3`` from the same placement with the leaf
+buffer move limited to buffers more than 20 um from the middle of their flops, on four threads for the clock
+tree, routing and ECO. Routing ended with 0 markers. Before the ECO the extracted routes missed SS setup by
+21.6 ps and had 4 slew violations; the ECO added 9 cells, rerouted 22 nets and left::
+
+    ss setup WNS     5.83 ps  TNS       0.00 ps
+    ss hold  WNS    27.07 ps  TNS       0.00 ps
+    ff hold  WNS     6.13 ps  TNS       0.00 ps
+    ss flops clock arrival 266.5 to 380.7 ps
+
+=====================================  ===================  ===================
+signoff item                           ``dim_route_3``      ``dim_route_4``
+=====================================  ===================  ===================
+port skew at SS (limit 47.1 ps)        88.7 ps, 72 over     passes
+clock slew at TT (limit 60 ps)         139.1 ps, 3 pins     95.6 ps, 6 pins
+data slew at SS (limit 320 ps)         367.5 ps, 9 pins     passes
+=====================================  ===================  ===================
+
+The flop arrivals spread about as far as in ``dim_route_3``, yet port skew passes. That points at the nearer moves
+of ``dim_route_3`` rather than at the spread. They lengthened the wires into some leaf buffers of the port
+registers, such as ``clkbuf_leaf_2_clk_regs``, which took 105 ps at SS there. The clock slew that
+is left sits on six clock pins, worst ``done_index[12]_reg``. One leaf net of bank 1's P7 clock
+(``clknet_3_4_0_g_bank[1].u_bank.p7_clk``) serves flops 52 um apart, in the bank's channel and beside the east
+pins, so neither the 20 um cluster limit nor the buffer move split it. The miss stands in ``signoff/pending``.

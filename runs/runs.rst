@@ -3,7 +3,7 @@ Runs
 
 One row per run that reached a stage of the flow. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
 28 ps of setup uncertainty and scan flip-flops; before the clock tree the clocks are ideal and the parasitics are
-placement estimates. Routed rows are extracted with the platform's rules, ``dim_route_3`` after the ECO stage.
+placement estimates. Routed rows are extracted with the platform's rules, ``dim_route_3`` and ``dim_route_4`` after the ECO stage.
 Figures that rest on the table macro's typical-only Liberty or on the partition's placed abstract are estimates.
 
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
@@ -19,6 +19,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_place_3``        placed     +8.2      0         +19.1       n/a       n/a    346.0 x 247.1 um    bf4f46a
 ``dim_route_2``        routed     +1.7      0         +8.5 (FF)   0         0      116.9 x 105.6 um    6fca496
 ``dim_route_3``        routed     +14.6     0         +6.8 (FF)   0         0      116.9 x 105.6 um    6dc4b83
+``dim_route_4``        routed     +5.8      0         +6.1 (FF)   0         0      116.9 x 105.6 um    DIM4
 ``top_cts_1``          cts        -75.7     -14,227   -8.0 (FF)   yes (b)   n/a    346.0 x 247.1 um    762ef8d
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
@@ -27,4 +28,4 @@ low (``flow/openroad/report_timing.tcl``).
 
 (b) 3,232 overflowed g-cells in the router's congestion report when it was stopped; no detailed route.
 
-Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3``), ``top_cts_1.rst``, ``bank_count.rst``, ``mutants_1.rst``.
+Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``bank_count.rst``, ``mutants_1.rst``.

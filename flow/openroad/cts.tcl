@@ -148,7 +148,7 @@ foreach iterm $macro_clock_pins {
 # load of its own, and the long leaf wire then reached 106 ps of slew at TT against the 60 ps limit.
 # Such a leaf buffer is moved, with its dummy load, to the middle of its other loads, where the wire
 # before it carries one input pin.
-set driver_reach 8.0                    ;# um, from the driver to the middle of its loads
+set driver_reach 20.0                   ;# um, from the driver to the middle of its loads
 set moved_drivers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [set driver [driver_of $net]] eq ""

@@ -9,13 +9,13 @@ partitions. Each partition holds eight 128 x 64 register-file macros; the design
 
 <img src="runs/dim_final.png" alt="mlse_dim routed" width="480">
 
-The routed partition (run `dim_route_3`): the eight macros in facing pairs along the north and south edges, the
+The routed partition (run `dim_route_4`): the eight macros in facing pairs along the north and south edges, the
 pins on the east edge.
 
 ## Status
 
-The partition is routed, filled and streamed to GDS, and its whole `signoff` run passes 26 checks and leaves two
-open, `clocks` and `electrical`, which stand in `signoff/pending`. The top is placed on the routed partition's
+The partition is routed, filled and streamed to GDS, and its whole `signoff` run passes 27 checks and leaves one
+open, `clocks` (clock slew on six pins), which stands in `signoff/pending`. The top is placed on the routed partition's
 views and has its clock tree, but its global route overflows in the south strip and its detector inputs miss
 setup at SS by 76 ps (`runs/top_cts_1.rst`), so it has no routed database, no GDS and no whole `signoff` run yet.
 RTL freeze has not been declared, since the fix for the top may reach the RTL's spine stages.
@@ -27,18 +27,18 @@ that sense.
 | updates per cycle, worst dimension, full-rate workload | at least 8.0 | 8.0 | bench `workload`, 26c349b (RTL) |
 | random traffic, updates per valid beat | reported | 7.11 (42,540 accepted, 5,324 dropped) | bench `random`, 26c349b |
 | detector pins to update pins | at most 13 cycles | 12, checked on every record | bench, every run |
-| setup at SS, 5% OCV, 941.18 ps, `mlse_dim`, extracted | no violation | +14.6 ps | signoff `slack`, `dim_route_3`, 6dc4b83 |
-| hold at FF, `mlse_dim`, extracted | no violation | +6.8 ps | signoff `slack`, `dim_route_3` |
-| port skew at port registers, `mlse_dim` | at most 47.1 ps | 88.7 ps at SS (open) | signoff `clocks`, `dim_route_3` |
-| clock slew, `mlse_dim` | at most 60 ps | 139.1 ps at TT on 3 pins (open) | signoff `clocks`, `dim_route_3` |
-| data slew, `mlse_dim` | at most 320 ps | 367.5 ps at SS on 9 pins (open) | signoff `electrical`, `dim_route_3` |
-| static IR drop, `mlse_dim` | at most 0.5% | 0.30% (2.07 mV) at 84.2 mW | signoff `ir`, `dim_route_3` |
-| routing, `mlse_dim` | no marker, M6 and below | 0 markers, 320,000 um of wire | signoff `routing`, `dim_route_3` |
-| DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_3` |
-| cells per partition as placed | about 26,000 (limit 52,000) | 37,955 with taps and tree | signoff `size`, `dim_route_3` |
+| setup at SS, 5% OCV, 941.18 ps, `mlse_dim`, extracted | no violation | +5.8 ps | signoff `slack`, `dim_route_4`, DIM4 |
+| hold at FF, `mlse_dim`, extracted | no violation | +6.1 ps | signoff `slack`, `dim_route_4` |
+| port skew at port registers, `mlse_dim` | at most 47.1 ps | 46.6 ps at SS | signoff `clocks`, `dim_route_4` |
+| clock slew, `mlse_dim` | at most 60 ps | 95.6 ps at TT on 6 pins (open) | signoff `clocks`, `dim_route_4` |
+| data slew, `mlse_dim` | at most 320 ps | met | signoff `electrical`, `dim_route_4` |
+| static IR drop, `mlse_dim` | at most 0.5% | 0.28% (1.97 mV) at 84.2 mW | signoff `ir`, `dim_route_4` |
+| routing, `mlse_dim` | no marker, M6 and below | 0 markers, 317,000 um of wire | signoff `routing`, `dim_route_4` |
+| DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_4` |
+| cells per partition as placed | about 26,000 (limit 52,000) | 37,859 with taps and tree | signoff `size`, `dim_route_4` |
 | partition start utilization | 53% | 52.9% | `dim_place_1`, e5385ef |
-| SLVT share | at most 35% | 15.3% in `mlse_dim` | `dim_route_3` final report |
-| scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_3` |
+| SLVT share | at most 35% | 15.4% in `mlse_dim` | `make check-vt`, `dim_route_4` |
+| scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_4` |
 | four-state run, `mlse_top` RTL | no control output unknown after reset | passes | `make check-xstate`, 006c601 |
 | line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | `mutants_1`, f40c12d; in CI |
 | mutants caught, `mlse_dim` | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `mutants_1` |
@@ -50,22 +50,24 @@ that sense.
 | top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
 | static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | not run (bump points in `signoff/mlse_top.power.toml`) | |
-| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` and `electrical` fail and stand in `signoff/pending`; `mlse_top` not run | `dim_route_3`, 6dc4b83 |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` not run | `dim_route_4`, DIM4 |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own from an SDC
-without `set_driving_cell`, netlist, SPEF), and the own checks with their bad-input tests. What is open: the top's routing, GDS and
-whole sign-off run, and with them the top's flat timing, scan flush, IR and forwarded-clock measurements; the
-partition items in `signoff/pending`; and the weak points below.
+without `set_driving_cell`, netlist, SPEF), and the own checks with their bad-input tests. What is open:
+the top's routing, GDS and whole sign-off run, and with them the top's flat timing, scan flush, IR and forwarded-clock measurements; the
+partition's clock slew in `signoff/pending`; and the weak points below.
 
 Known weak points:
 
 - The top's clock tree is 572 ps deep at SS because the top's registers are balanced to the partitions'
   registers, and the OCV derate on it takes about 57 ps from every detector input. The hold repair that follows
   fills the south strip, where global routing overflows.
-- The partition's clock tree is balanced over all flops, and the port registers spread by 88.7 ps at SS against
-  the 47.1 ps limit. The tree needs the port registers balanced as a group.
+- The partition's clock tree is balanced over all flops, and the port registers' skew (46.6 ps at SS) passes the
+  47.1 ps limit by half a picosecond. One leaf net of bank 1's P7 clock spans 52 um and breaks the clock slew
+  limit. The top was placed and given its tree on the views of `dim_route_3`, one run older than the partition's
+  current views.
 - Synthesis merges equal registers (the eight banks' copies of the broadcast write word). The `rtl` check pairs
   what these registers feed only by its random runs (208 of 18,978 points), as listed in the configuration.
 - The top's cell count is above the 12,000 estimate, mostly scan flops with inverted outputs and their inverters.
