@@ -19,7 +19,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_place_3``        placed     +8.2      0         +19.1       n/a       n/a    346.0 x 247.1 um    bf4f46a
 ``dim_route_2``        routed     +1.7      0         +8.5 (FF)   0         0      116.9 x 105.6 um    6fca496
 ``dim_route_3``        routed     +14.6     0         +6.8 (FF)   0         0      116.9 x 105.6 um    6dc4b83
-``dim_route_4``        routed     +5.8      0         +6.1 (FF)   0         0      116.9 x 105.6 um    DIM4
+``dim_route_4``        routed     +5.8      0         +6.1 (FF)   0         0      116.9 x 105.6 um    3aefd97
 ``top_cts_1``          cts        -75.7     -14,227   -8.0 (FF)   yes (b)   n/a    346.0 x 247.1 um    762ef8d
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 

@@ -27,7 +27,7 @@ that sense.
 | updates per cycle, worst dimension, full-rate workload | at least 8.0 | 8.0 | bench `workload`, 26c349b (RTL) |
 | random traffic, updates per valid beat | reported | 7.11 (42,540 accepted, 5,324 dropped) | bench `random`, 26c349b |
 | detector pins to update pins | at most 13 cycles | 12, checked on every record | bench, every run |
-| setup at SS, 5% OCV, 941.18 ps, `mlse_dim`, extracted | no violation | +5.8 ps | signoff `slack`, `dim_route_4`, DIM4 |
+| setup at SS, 5% OCV, 941.18 ps, `mlse_dim`, extracted | no violation | +5.8 ps | signoff `slack`, `dim_route_4`, 3aefd97 |
 | hold at FF, `mlse_dim`, extracted | no violation | +6.1 ps | signoff `slack`, `dim_route_4` |
 | port skew at port registers, `mlse_dim` | at most 47.1 ps | 46.6 ps at SS | signoff `clocks`, `dim_route_4` |
 | clock slew, `mlse_dim` | at most 60 ps | 95.6 ps at TT on 6 pins (open) | signoff `clocks`, `dim_route_4` |
@@ -50,7 +50,7 @@ that sense.
 | top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
 | static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | not run (bump points in `signoff/mlse_top.power.toml`) | |
-| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` not run | `dim_route_4`, DIM4 |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` not run | `dim_route_4`, 3aefd97 |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
