@@ -86,3 +86,10 @@ registers, such as ``clkbuf_leaf_2_clk_regs``, which took 105 ps at SS there. Th
 is left sits on six clock pins, worst ``done_index[12]_reg``. One leaf net of bank 1's P7 clock
 (``clknet_3_4_0_g_bank[1].u_bank.p7_clk``) serves flops 52 um apart, in the bank's channel and beside the east
 pins, so neither the 20 um cluster limit nor the buffer move split it. The miss stands in ``signoff/pending``.
+
+A trial on a scratch copy of ``dim_route_4`` gave every leaf net with a flop clock pin over 60 ps at SS a copy of
+its leaf buffer for the far group of loads, inside the ECO stage. Four nets were split (17 cells added, 41 nets
+rerouted, 0 router markers), but the extracted FF hold fell from +6.1 to -22.3 ps, since the split branches run
+early and the ECO's hold repair saw them only with estimated wires. The trial was not taken into the flow. The
+clock slew needs the split in the clock-tree stage, ahead of hold repair.
+
