@@ -167,3 +167,43 @@ Second review
      - partly built: the bump feed points (30 um per rail, VDDA over the PLL) stand in
        ``signoff/mlse_top.power.toml``, and signoff ``ir`` takes each partition's power from its own run
        (84.2 mW, ``dim_route_3``); the top's IR run needs the routed top
+
+Changes from the first top layout
+---------------------------------
+
+Three changes to the plan came from the top's first clock tree and global route (``top_cts_1``). Each is given in
+the same form, with the run that showed the failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - With the top's registers balanced to the partitions (mean arrival 572 ps at SS, 331 ps at FF), a
+       detector input has no common clock path with its reference register, so the 5% derate costs 57 ps of
+       setup and 33 ps of hold. Each of 2,564 inputs needed about 56 ps of delay at FF, which costs 2.5 times
+       as much at SS: setup -75.7 ps and 5,317 hold buffers.
+     - serious
+     - The detector pin registers hang on a tap of their own and lead the budgets' reference register by about
+       45 ps at FF (93 ps at SS), listed under ``[[timing.offset]]``. The hop to the spine stages takes the
+       difference.
+     - ``top_cts_2`` (clock tree summary and single-corner hold sessions); signoff ``timing`` on the routed top
+   * - T2
+     - The south pins on every other track spanned 230 um, so 920 bits on each side of the 110 um spine turned
+       into it within the 22 um strip. Global routing overflowed at the spine's edges (3,232 g-cells).
+     - serious
+     - Two tracks in three of M5 and M7, over 150 um; 20 um on each side lies beyond the spine.
+     - ``top_cts_2`` global route; ``flow/check_floorplan_top.py`` (pin sides)
+   * - T3
+     - Left free, the placer spread the pin registers and spine stages along their buses: a third of the
+       detector pin registers stood above the strip and a quarter of the detector spine stages inside it, so
+       the pin registers' tree had 70 ps of skew and the hops between stages had no wire to give hold.
+     - moderate
+     - Placement regions for the first pass: south pin blocks in the strip, each partition's spine stages in
+       the half of the spine beside it.
+     - ``top_cts_2`` (pin registers' arrival spread 14 ps at SS)

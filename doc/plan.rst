@@ -101,6 +101,15 @@ The core clock trunk runs from the PLL down the spine. It taps the four partitio
 same height in each mirrored pair, the spine stages, the AXI logic near the PLL and the south pin registers. The
 top's tree is balanced against the partitions' insertion delay as their timing views give it.
 
+The detector pin registers are the exception. An input port's budget counts from the mean register arrival, and
+the 5% derate falls on the whole latency of both the reference register and the capturing one, with no common
+path to credit. At a mean of about 570 ps (SS) and 330 ps (FF) that costs 57 ps of setup and 33 ps of hold, so
+that, balanced with the rest, each detector bit needed about 56 ps of hold delay at FF, which costs 2.5 times as
+much at SS. The detector pin registers therefore hang on a tap of their own, fed from the root gate's output, and
+lead the mean by about 50 ps at SS. The hop from them to the spine stages, with up to 200 um of buffered wire and
+ample setup slack, takes the difference. This lead is outside the port-skew window, so sign-off lists these
+registers as clocked apart for pin timing. The update pin registers stay on the main tree.
+
 Setup uncertainty is 28 ps on ``clk_core`` (it covers the PLL's 15 ps period jitter) and 55 ps on ``clk_axi``.
 Hold uncertainty is 8 ps.
 
@@ -179,9 +188,16 @@ horizontal signal layer over a partition. The bits enter the spine from the sout
 36 vertical tracks per um) and through the two 12 um channel mouths (about 875 horizontal tracks). At 70% use,
 3,524 bits need (3,524 / 0.7 - 875) / 36 = 115 um, so the spine is 110 um with the channel mouths' spare.
 
-South pins. The 3,525 south pins use M5 and M7 every other track, about 18 pins per um against the 12 per um that
-a 300 um edge needs, and are placed in the middle of the edge, centred on the spine, in four groups ordered as
-the partition pins.
+South pins. The 3,525 south pins use two tracks in three of M5 and M7, about 24 pins per um, over 150 um in the
+middle of the edge, centred on the spine, in four groups ordered as the partition pins. With every other track
+they needed 230 um, and the 920 bits on each side beyond the spine's width all turned into it within the strip,
+where global routing overflowed at the spine's edges (``top_cts_1``). At 150 um, 20 um on each side lies beyond
+the spine. The leftover third of the tracks keeps the pin rows under the router's 75% capacity.
+
+Pin registers and spine stages. The placer is given regions for its first pass: each south pin block in the
+south strip, and each partition's spine stages in the half of the spine beside that partition, over its height.
+Left free, it spread both along the buses, so that the pin registers' tree spanned 120 um and the hops between
+stages had no wire to give hold. The regions are removed after global placement.
 
 PLL. It sits at the north end of the spine with a 10 um hard placement blockage around it. The AXI slave, the
 clock generation and the ``clk_ref`` bank sit beside and south of the keep-out.

@@ -45,6 +45,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after synthesis"
 
+# The detector pin registers are clocked about 50 ps (SS) ahead of the mean of the core registers, more
+# than the port skew window allows, so that the detector inputs meet hold at FF without delay cells;
+# flow/openroad/cts_top.tcl sets the lead.
+[[timing.offset]]
+name = ["u_south_*.det_*_reg"]
+reason = "detector pin registers clocked ahead of the core registers' mean for the detector inputs' hold window; the hop to the spine stages takes the difference"
+
 # Ports that the specification leaves to the project. scan_en comes from the tester through the top's
 # own buffer tree, so it gets a fifth of the period outside.
 [[timing.port]]

@@ -49,8 +49,12 @@ set pll_keepout 10.0                    ;# um, hard placement blockage around th
 # so a bus that keeps its order from the south pins to the partition pins must run west to east in that
 # order, and an east partition's bus the other way. The south pair's groups take the outer places,
 # because their buses turn off the spine below those of the north pair.
+# The south pins take two tracks in three of M5 and M7, 24 pins per um, so that 150 um holds them. With
+# every other track they spanned 230 um, and the 920 bits on each side beyond the spine's width turned
+# into it in the strip, where global routing overflowed at the spine's edges (top_cts_1).
 set pin_layers {M5 M7}
-set south_pin_span 230.0                ;# um, centred on the spine
+set south_pin_span 150.0                ;# um, centred on the spine
+set south_pin_group 3                   ;# tracks a group, the last of them free
 set south_pin_groups {
   {ascending  {det_yi_* upd_yi_*}}
   {ascending  {det_xi_* upd_xi_*}}

@@ -62,6 +62,21 @@ proc driver_of {net} {
   return ""
 }
 
+proc location {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc new_buffer {master name location} {
+  global block db dbu
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  lassign $location x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # SINKS TAKEN OFF THE TREE
 # The tree builder clocks the partitions like flops, about 290 ps too late at SS, and hangs the AXI
 # clock gate at a leaf, so that its branch runs a gate and three levels behind the core registers. It
@@ -101,6 +116,56 @@ foreach sink $forwarded {
 }
 puts "taken off the tree: [llength $partition_pins] partition pins, [$axi_gate getName], [llength $forwarded] forwarded clocks"
 
+# DETECTOR PIN REGISTERS
+# The detector inputs are timed from the mean clock arrival of all the core registers, and on that
+# path the 5% derate falls on the whole tree, launch and capture, with no common path to credit: about
+# 57 ps at SS and 33 ps at FF. Balanced with the rest (top_cts_1), their registers needed about 56 ps
+# of hold delay at FF, which cost 2.5 times as much at SS and took setup to -76 ps. Their registers
+# therefore get a tree of their own below a tap buffer, which is hung on the trunk below so that they
+# are clocked ahead of the budgets' reference register by det_clock_lead. The hold that the inputs
+# need at FF falls by about the lead less the derate on it; at 30 ps the pin registers' spread left
+# the worst at -1 ps (SDFHx1 holds 7.8 ps), so the lead is 45 ps. The hop from the pin registers to the
+# spine stages, whose wires are long and whose setup slack is ample, takes it instead. The lead is
+# more than the port skew window of 47 ps allows at SS, so signoff/mlse_top.toml lists these
+# registers under [[timing.offset]].
+set det_register_pattern {u_south_*.det_*_reg}
+set det_clock_lead {ss 80 ff 45}        ;# ps, a corner, from the budgets' reference register
+set det_registers {}
+set x_sum 0.0
+set y_sum 0.0
+foreach inst [$block getInsts] {
+  if {[string match $det_register_pattern [$inst getName]]
+      && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    lappend det_registers $inst
+    lassign [location [$inst findITerm CLK]] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+}
+if {![llength $det_registers]} {
+  error "no register matches $det_register_pattern"
+}
+set det_tap [new_buffer BUFx12_ASAP7_75t_L det_clock_tap \
+  [list [expr {$x_sum / [llength $det_registers]}] [expr {$y_sum / [llength $det_registers]}]]]
+set det_net [odb::dbNet_create $block det_clock]
+$det_net setSigType CLOCK
+foreach inst $det_registers {
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] ne $root_net} {
+    error "[$inst getName]/CLK is not on [$root_net getName]"
+  }
+  $iterm disconnect
+  $iterm connect $det_net
+}
+[$det_tap findITerm Y] connect $det_net
+[$det_tap findITerm A] connect $root_net
+detailed_placement
+set det_names {}
+foreach inst $det_registers {
+  dict set det_names [$inst getName] 1
+}
+puts "detector pin registers on their own tap: [llength $det_registers]"
+
 # CLOCK TREE
 # The builder's latency balancing is left off, since it crashes on the gated branches here, and the
 # gated branch and the partitions are balanced by hand below.
@@ -127,13 +192,20 @@ proc arrival {iterm corner} {
   return [expr {[dict get $times clk_core $corner] * 1e12}]
 }
 
+# Mean arrivals (ps) of three groups: "axi", the AXI registers; "det", the detector pin registers;
+# "core", the other core registers, which include the spine stages that face the partitions; and
+# "clock", all registers of clk_core, the detector pin registers too, as the port budgets count them.
 proc register_means {} {
-  global axi_registers
+  global axi_registers det_names
   set times {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
-    set group [expr {[dict exists $axi_registers [[sta::sta_to_db_inst [$pin instance]] getName]] ? "axi" : "core"}]
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    set group [expr {[dict exists $axi_registers $name] ? "axi" : [dict exists $det_names $name] ? "det" : "core"}]
     dict for {corner time} $corners {
       dict lappend times "$group $corner" $time
+      if {$group ne "axi"} {
+        dict lappend times "clock $corner" $time
+      }
     }
   }
   return [dict map {key values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}}]
@@ -143,7 +215,8 @@ proc core_mean {corner} {
   return [dict get $::means "core $corner"]
 }
 
-# Nets of the core tree that a buffer drives, from the root down, without clock gates.
+# Nets of the core tree that a buffer drives, from the root down, without clock gates and without the
+# detector pin registers' tree.
 proc tree_nets {net} {
   set found {}
   set queue [list $net]
@@ -153,7 +226,8 @@ proc tree_nets {net} {
     lappend found $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]
+          && [$inst getName] ne "det_clock_tap"} {
         set next [[$inst findITerm Y] getNet]
         if {$next ne "NULL"} {
           lappend queue $next
@@ -170,20 +244,6 @@ proc distance {iterm_a iterm_b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-proc location {iterm} {
-  global dbu
-  lassign [$iterm getAvgXY] found x y
-  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-
-proc new_buffer {master name location} {
-  global block db dbu
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  lassign $location x y
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
 
 proc update_timing {} {
   estimate_parasitics -placement
@@ -311,6 +371,73 @@ foreach iterm [$trunk_net getITerms] {
 }
 set trunk_delays [balance trunk $trunk_loads [location [$tree_root findITerm Y]] top_ahead 8]
 
+# DETECTOR TAP
+# The tap leaves the leaf where the builder hung it and takes the root gate's output, ahead of the
+# tree's root buffer, with delay buffers of its own beside it until its registers lead the budgets'
+# reference register by det_clock_lead.
+set det_input [$det_tap findITerm A]
+$det_input disconnect
+$det_input connect $root_net
+
+# The wire from the root gate down to the tap is about 230 um long. Bare, its delay changed little
+# between corners, and the tap's lead at FF came out a quarter of that at SS. Repeaters every
+# det_feed_span keep the branch's delay in cells, as the rest of the tree's is.
+set det_feed_span 70.0                  ;# um
+lassign [location [$root_gate findITerm GCLK]] source_x source_y
+lassign [location $det_input] sink_x sink_y
+set det_repeaters [expr {int((abs($sink_x - $source_x) + abs($sink_y - $source_y)) / $det_feed_span)}]
+set sink $det_input
+for {set index $det_repeaters} {$index >= 1} {incr index -1} {
+  set fraction [expr {double($index) / ($det_repeaters + 1)}]
+  set repeater [new_buffer BUFx12_ASAP7_75t_L det_clock_feed_$index \
+    [list [expr {$source_x + $fraction * ($sink_x - $source_x)}] [expr {$source_y + $fraction * ($sink_y - $source_y)}]]]
+  set feed_net [odb::dbNet_create $block det_clock_feed_$index]
+  $feed_net setSigType CLOCK
+  $sink disconnect
+  $sink connect $feed_net
+  [$repeater findITerm A] connect $root_net
+  [$repeater findITerm Y] connect $feed_net
+  set sink [$repeater findITerm A]
+}
+puts "detector tap fed through $det_repeaters repeaters"
+detailed_placement
+update_timing
+
+# The port budgets count from one register, the one nearest the mean (at_mean_arrival in the signoff
+# SDC helper), which sign-off picks in a session of one corner. With the pin registers ahead of the rest,
+# no register stands at the mean, and the one picked lay 9 ps after it at FF, so the lead is set against
+# that register at each corner.
+proc reference_arrivals {} {
+  global axi_registers corners
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+  set found {}
+  foreach corner $corners {
+    set mean [dict get $::means "clock $corner"]
+    set best ""
+    dict for {pin times} $pins {
+      if {[dict exists $axi_registers [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+        continue
+      }
+      set time [expr {[dict get $times $corner] * 1e12}]
+      if {$best eq "" || abs($time - $mean) < abs($best - $mean)} {
+        set best $time
+      }
+    }
+    dict set found $corner $best
+  }
+  return $found
+}
+
+proc det_ahead {} {
+  global corners det_clock_lead
+  set reference [reference_arrivals]
+  return [lmap corner $corners {
+    expr {[dict get $reference $corner] - [dict get $det_clock_lead $corner] - [dict get $::means "det $corner"]}
+  }]
+}
+
+set det_delays [balance det [list $det_input] [location $det_input] det_ahead 12]
+
 # AXI CLOCK GATE
 # The gate gets a buffer beside it, fed from the tree's root buffer like the partitions, and delay
 # buffers ahead of that buffer bring the AXI registers' mean to the core registers' mean.
@@ -379,6 +506,10 @@ set_propagated_clock [all_clocks]
 # hold repair stalled on misses that setup at SS would not let it fix.
 set_false_path -hold -from [get_clocks clk_axi]
 set_false_path -hold -to [get_clocks clk_axi]
+
+# With two corners loaded, at_mean_arrival picks one reference register for both, which is not the one
+# that each single-corner session picks, so hold at the detector inputs is left to hold_top.tcl too.
+set_false_path -hold -from [get_ports det_*]
 
 set setup_margin 25                     ;# ps
 set hold_margin 0                       ;# ps
@@ -484,12 +615,12 @@ foreach corner $corners {
   puts $file [format "%s hold  WNS %8.2f ps  TNS %10.2f ps" $corner \
     [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
     [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-  puts $file [format "%s mean register arrival clk_core %.1f ps, AXI registers %.1f ps" $corner \
-    [core_mean $corner] [dict get $means "axi $corner"]]
+  puts $file [format "%s mean register arrival clk_core %.1f ps, spine and other core registers %.1f ps, detector pin registers %.1f ps, AXI registers %.1f ps" $corner \
+    [dict get $means "clock $corner"] [core_mean $corner] [dict get $means "det $corner"] [dict get $means "axi $corner"]]
   puts $file [format "%s partition registers from the top's %+.1f ps, AXI registers from the core's %+.1f ps" \
     $corner [partition_offset $corner] [lindex [axi_offsets] [lsearch $corners $corner]]]
 }
-puts $file "delay buffers: trunk $trunk_delays, AXI gate $axi_delays"
+puts $file "delay buffers: trunk $trunk_delays, detector tap $det_delays, AXI gate $axi_delays"
 
 # Clock arrival ranges of the top's registers by clock. The AXI clock is left out, since its latency
 # mixes the corners here.
@@ -506,6 +637,11 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
 }
 dict for {key times} $arrivals {
   puts $file [format "%s clock arrival %.1f to %.1f ps" $key \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+foreach corner $corners {
+  set times [lmap inst $det_registers {arrival [$inst findITerm CLK] $corner}]
+  puts $file [format "%s detector pin registers' clock arrival %.1f to %.1f ps" $corner \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 foreach iterm $partition_pins {

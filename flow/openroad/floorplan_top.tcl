@@ -204,8 +204,10 @@ tapcell -distance $tap_distance \
   -halo_width_y $partition_halo_y
 
 # PINS
-# Every other track of each pin layer is a slot. An edge's pins take evenly spaced slots between two
-# limits, in the order given, and by name and bit within one pattern.
+# A pin layer's tracks are taken in groups, of which the last is left free and the rest are slots:
+# two tracks in three on the south edge, and every other track on the north edge, where room is ample.
+# An edge's pins take evenly spaced slots between two limits, in the order given, and by name and bit
+# within one pattern.
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -242,14 +244,14 @@ proc ordered_ports {patterns} {
 }
 
 set pin_count 0
-proc place_edge_pins {names edge low high} {
+proc place_edge_pins {names edge low high {group 2}} {
   global block tech pin_layers die_height pin_count
   set slots {}
   foreach layer_name $pin_layers {
     set grid [$block findTrackGrid [$tech findLayer $layer_name]]
     set index 0
     foreach track [$grid getGridX] {
-      if {$track >= $low && $track <= $high && [incr index] % 2 == 0} {
+      if {$track >= $low && $track <= $high && [incr index] % $group != 0} {
         lappend slots [list $track $layer_name]
       }
     }
@@ -283,7 +285,8 @@ foreach group $south_pin_groups {
 }
 set spine_centre [expr {($spine_lx + $spine_ux) / 2}]
 set half_span [expr {[dbu $south_pin_span] / 2}]
-place_edge_pins $south south [expr {$spine_centre - $half_span}] [expr {$spine_centre + $half_span}]
+place_edge_pins $south south [expr {$spine_centre - $half_span}] [expr {$spine_centre + $half_span}] \
+  $south_pin_group
 
 # North edge
 set margin [dbu $north_pin_margin]

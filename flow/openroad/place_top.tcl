@@ -16,9 +16,79 @@ foreach pattern $repair_dont_use {
   set_dont_use [get_lib_cells $pattern]
 }
 
+# REGIONS
+# Left to the placer, the pin registers and spine stages spread along their buses, a third of the
+# detector pin registers above the strip and a quarter of the detector spine stages inside it
+# (top_cts_1). The pin registers' tree then spanned 120 um and 70 ps of skew, and the hops between the
+# stages lost the wire delay that hold counts on. Each south pin block is held to the south strip, and
+# each partition's spine stages to the half of the spine beside that partition.
+set core [$block getCoreArea]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    dict set partition_boxes [$inst getName] [$inst getBBox]
+  }
+}
+set strip_top [tcl::mathfunc::min {*}[lmap box [dict values $partition_boxes] {$box yMin}]]
+set strip_top [expr {$strip_top - round($partition_halo_y * $dbu)}]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set west_edges {}
+set east_edges {}
+dict for {name box} $partition_boxes {
+  if {[$box xMax] <= $core_middle} {
+    lappend west_edges [$box xMax]
+  } else {
+    lappend east_edges [$box xMin]
+  }
+}
+set spine_lx [tcl::mathfunc::max {*}$west_edges]
+set spine_ux [tcl::mathfunc::min {*}$east_edges]
+set spine_middle [expr {($spine_lx + $spine_ux) / 2}]
+
+proc fence {name box_list patterns} {
+  global block
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $box_list {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "region $name: $count cells"
+}
+
+fence south_pins [list [list [$core xMin] [$core yMin] [$core xMax] $strip_top]] {u_south_*}
+dict for {name box} $partition_boxes {
+  set dimension [string range $name [string length u_dim_] end]
+  if {[$box xMax] <= $core_middle} {
+    set spine_box [list $spine_lx [$box yMin] $spine_middle [$box yMax]]
+  } else {
+    set spine_box [list $spine_middle [$box yMin] $spine_ux [$box yMax]]
+  }
+  fence spine_$dimension [list $spine_box] [list "u_spine_*_$dimension.*"]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density \
   -keep_resize_below_overflow 0
+
+# The regions have done their work once the cells are placed. Kept, they stopped detailed placement
+# for over 15 minutes after repair, so they are removed here and legalization keeps the cells near.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # SCAN CHAINS
 # The top's scan flops are cut into equal chains by height, from south to north, and each chain runs

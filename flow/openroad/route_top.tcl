@@ -1,8 +1,6 @@
 set corners {ss ff}
 source flow/openroad/load_top.tcl
 read_db $build/cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -13,6 +11,13 @@ set reports $build/reports
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# CONSTRAINTS
+# Read once the clock wires have parasitics, since the port budgets' reference register is picked by
+# its clock arrival at that moment.
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
 
 foreach pattern $repair_dont_use {
   set_dont_use [get_lib_cells $pattern]
@@ -22,6 +27,11 @@ foreach pattern $repair_dont_use {
 # this session, as in the clock tree stage, which repairs it once a corner with a margin for routing.
 set_false_path -hold -from [get_clocks clk_axi]
 set_false_path -hold -to [get_clocks clk_axi]
+
+# The detector inputs' hold is read against the reference register of one corner, which a session of
+# two corners does not have, so it is left to the clock tree stage's one-corner sessions and the final
+# report.
+set_false_path -hold -from [get_ports det_*]
 
 # The clock_run synchronizer, clocked ahead of the root gate, got its hold delay in the clock tree
 # stage, and repair here stalls on its paths as it did there.
@@ -82,8 +92,12 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMas
 }
 
 # GLOBAL ROUTE
-# Global routing stops with an error where it cannot clear the overflow.
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Global routing stops with an error where it cannot clear the overflow. The overflow lies at the
+# spine's edges just above the south strip, where the spine stages reach the partitions' lowest pins
+# and the strip's bits turn into the spine; with 0.25 on every layer, 2,652 g-cells overflowed after
+# three passes and the router had not cleared them after 23. Overall use is 30%, so the upper layers
+# are derated less: with 0.1 from M4 up, 243 g-cells overflowed after ten passes.
+set layer_adjustments {M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
