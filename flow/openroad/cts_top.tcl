@@ -463,11 +463,17 @@ set axi_delays [balance axi [list [$axi_buffer findITerm A]] [location $axi_gate
 
 # FORWARDED CLOCKS
 # Each output buffer is hung on the leaf of its own clock nearest to it, so that the port follows the
-# registers' clock.
+# registers' clock. The detector's clock, clk_core_out, takes a leaf of the detector pin registers'
+# tree, which runs ahead of the mean, and delay buffers ahead of its output buffer bring the port to
+# the mean arrival of the core registers, from which the detector's budgets count.
+set det_tree [[$det_tap findITerm Y] getNet]
 foreach sink $forwarded {
   lassign $sink iterm old_net
+  set port [[[[$iterm getInst] findITerm Y] getNet] getBTerms]
+  set port_name [[lindex $port 0] getName]
+  set candidates [expr {$port_name eq "clk_core_out" ? [tree_nets $det_tree] : [tree_nets $old_net]}]
   set best ""
-  foreach net [tree_nets $old_net] {
+  foreach net $candidates {
     set driver [driver_of $net]
     set leaf 0
     foreach load [$net getITerms] {
@@ -483,8 +489,20 @@ foreach sink $forwarded {
   }
   $iterm connect $best
   puts "[[$iterm getInst] getName] hung on [$best getName]"
+  if {$port_name eq "clk_core_out"} {
+    set forward_input $iterm
+    set forward_output [[$iterm getInst] findITerm Y]
+  }
+}
+detailed_placement
+update_timing
+
+proc forward_ahead {} {
+  global corners forward_output
+  return [lmap corner $corners {expr {[dict get $::means "clock $corner"] - [arrival $forward_output $corner]}}]
 }
 
+set forward_delays [balance clk_core_out [list $forward_input] [location $forward_input] forward_ahead 6]
 detailed_placement
 update_timing
 set partition_result [top_ahead]
@@ -620,7 +638,7 @@ foreach corner $corners {
   puts $file [format "%s partition registers from the top's %+.1f ps, AXI registers from the core's %+.1f ps" \
     $corner [partition_offset $corner] [lindex [axi_offsets] [lsearch $corners $corner]]]
 }
-puts $file "delay buffers: trunk $trunk_delays, detector tap $det_delays, AXI gate $axi_delays"
+puts $file "delay buffers: trunk $trunk_delays, detector tap $det_delays, AXI gate $axi_delays, clk_core_out $forward_delays"
 
 # Clock arrival ranges of the top's registers by clock. The AXI clock is left out, since its latency
 # mixes the corners here.

@@ -81,6 +81,19 @@ foreach inst [$block getInsts] {
     [$inst getName] $pin_time [expr {$pin_time + $insertion}] [expr {$pin_time + $insertion - $core_mean}]]
 }
 
+# FORWARDED CLOCKS
+# Each forwarded clock, a generated clock on its port, is compared with the mean arrival at the
+# registers of its master, which the port budgets count from.
+foreach {port clock} {clk_core_out clk_core clk_axi_out clk_axi} {
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $port] vertices] 0] rise]
+  if {![dict exists $times $port]} {
+    error "no $port arrival at its port"
+  }
+  set time [expr {[lindex [dict get $times $port] 1] * 1e12}]
+  puts $file [format "%s forwarded %-12s %.1f ps, %+.1f ps from the mean %s register arrival" $corner $port \
+    $time [expr {$time - [mean_clock_arrival $clock]}] $clock]
+}
+
 # THRESHOLD VOLTAGES
 set flavours {}
 foreach inst [$block getInsts] {
