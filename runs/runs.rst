@@ -21,6 +21,9 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``dim_route_3``        routed     +14.6     0         +6.8 (FF)   0         0      116.9 x 105.6 um    6dc4b83
 ``dim_route_4``        routed     +5.8      0         +6.1 (FF)   0         0      116.9 x 105.6 um    3aefd97
 ``top_cts_1``          cts        -75.7     -14,227   -8.0 (FF)   yes (b)   n/a    346.0 x 247.1 um    762ef8d
+``dim_route_5`` (c)    routed     +6.7      0         +5.9 (FF)   0         0      116.9 x 105.6 um    none
+``top_cts_2``          cts        -1.9      -1.9      +15.4 (FF)  n/a       n/a    346.0 x 247.1 um    74f6406
+``top_route_1``        global     +10.9     0         +1.0 (FF)   0 (d)     n/a    346.0 x 247.1 um    74f6406
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -28,4 +31,12 @@ low (``flow/openroad/report_timing.tcl``).
 
 (b) 3,232 overflowed g-cells in the router's congestion report when it was stopped; no detailed route.
 
-Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``bank_count.rst``, ``mutants_1.rst``.
+(c) A trial in a separate checkout, not committed: clock leaves split in the tree stage. Figures are the tree
+stage's; its ECO stopped on a router error (``dim_route_5.rst``).
+
+(d) After 30 passes with the layer derating of ``flow/openroad/route_top.tcl``. Timing after repair at global
+route, two corners in one session, with the detector inputs' hold left to the one-corner sessions. Detailed
+routing stopped at pin access on the PLL's ``ref_clk`` (``top_route_1.rst``).
+
+Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``dim_route_5.rst``, ``checks_1.rst``,
+``bank_count.rst``, ``mutants_1.rst``.

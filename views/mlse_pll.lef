@@ -210,28 +210,28 @@ MACRO mlse_pll
     LAYER M4 ;
       RECT 0.000 0.000 40.000 30.000 ;
     LAYER M5 ;
-      RECT 0.000 0.312 40.000 29.688 ;
-      RECT 0.000 0.000 19.980 0.312 ;
-      RECT 20.052 0.000 23.964 0.312 ;
-      RECT 24.036 0.000 40.000 0.312 ;
-      RECT 0.000 29.688 10.044 30.000 ;
-      RECT 10.116 29.688 10.428 30.000 ;
-      RECT 10.500 29.688 10.812 30.000 ;
-      RECT 10.884 29.688 11.196 30.000 ;
-      RECT 11.268 29.688 11.580 30.000 ;
-      RECT 11.652 29.688 11.964 30.000 ;
-      RECT 12.036 29.688 12.348 30.000 ;
-      RECT 12.420 29.688 12.732 30.000 ;
-      RECT 12.804 29.688 13.116 30.000 ;
-      RECT 13.188 29.688 13.500 30.000 ;
-      RECT 13.572 29.688 13.884 30.000 ;
-      RECT 13.956 29.688 14.268 30.000 ;
-      RECT 14.340 29.688 14.652 30.000 ;
-      RECT 14.724 29.688 15.036 30.000 ;
-      RECT 15.108 29.688 15.420 30.000 ;
-      RECT 15.492 29.688 15.804 30.000 ;
-      RECT 15.876 29.688 19.980 30.000 ;
-      RECT 20.052 29.688 40.000 30.000 ;
+      RECT 0.000 0.360 40.000 29.640 ;
+      RECT 0.000 0.000 19.932 0.360 ;
+      RECT 20.100 0.000 23.916 0.360 ;
+      RECT 24.084 0.000 40.000 0.360 ;
+      RECT 0.000 29.640 9.996 30.000 ;
+      RECT 10.164 29.640 10.380 30.000 ;
+      RECT 10.548 29.640 10.764 30.000 ;
+      RECT 10.932 29.640 11.148 30.000 ;
+      RECT 11.316 29.640 11.532 30.000 ;
+      RECT 11.700 29.640 11.916 30.000 ;
+      RECT 12.084 29.640 12.300 30.000 ;
+      RECT 12.468 29.640 12.684 30.000 ;
+      RECT 12.852 29.640 13.068 30.000 ;
+      RECT 13.236 29.640 13.452 30.000 ;
+      RECT 13.620 29.640 13.836 30.000 ;
+      RECT 14.004 29.640 14.220 30.000 ;
+      RECT 14.388 29.640 14.604 30.000 ;
+      RECT 14.772 29.640 14.988 30.000 ;
+      RECT 15.156 29.640 15.372 30.000 ;
+      RECT 15.540 29.640 15.756 30.000 ;
+      RECT 15.924 29.640 19.932 30.000 ;
+      RECT 20.100 29.640 40.000 30.000 ;
     LAYER M6 ;
       RECT 0.000 0.000 40.000 3.868 ;
       RECT 0.000 5.132 40.000 10.868 ;
