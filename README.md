@@ -15,10 +15,16 @@ pins on the east edge.
 ## Status
 
 The partition is routed, filled and streamed to GDS, and its whole `signoff` run passes 27 checks and leaves one
-open, `clocks` (clock slew on six pins), which stands in `signoff/pending`. The top is placed on the routed partition's
-views and has its clock tree, but its global route overflows in the south strip and its detector inputs miss
-setup at SS by 76 ps (`runs/top_cts_1.rst`), so it has no routed database, no GDS and no whole `signoff` run yet.
-RTL freeze has not been declared, since the fix for the top may reach the RTL's spine stages.
+open, `clocks` (clock slew on six pins), which stands in `signoff/pending`. The top has a new clock structure
+(`runs/top_cts_2.rst`): the detector pin registers lead the budgets' reference register on a tap of their own,
+the south pins span 150 um, and placement regions hold the pin registers in the strip and the spine stages beside
+their partitions. Its global route now ends with no overflow and, after repair, +10.9 ps of setup at SS and
++1.0 ps of hold at FF (`runs/top_route_1.rst`). Detailed routing stopped at pin access on the PLL, whose abstract
+left too little room beside its pins; the abstract is fixed, and the top is being built again from the
+floorplan. The top therefore has no routed database, GDS or whole `signoff` run in this commit.
+
+RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
+closed in the clock tree, floorplan and abstracts.
 Timing figures of both levels rest on the table macro's typical-only Liberty, derated by 10%, and are estimates in
 that sense.
 
@@ -43,10 +49,13 @@ that sense.
 | line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | `mutants_1`, f40c12d; in CI |
 | mutants caught, `mlse_dim` | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `mutants_1` |
 | mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff --only mutants`, d014bc8 |
-| setup at SS, `mlse_top` after its clock tree | no violation | -75.7 ps on `det_*` inputs (placement parasitics) | `top_cts_1`, 762ef8d |
-| hold at FF, `mlse_top` after its clock tree | no violation | -8.0 ps | `top_cts_1`, 762ef8d |
-| top global route | no overflow | overflow in the south strip at the spine's mouths (3,232 g-cells) | `top_cts_1`, 762ef8d |
-| top cells as placed | about 12,000 (limit 24,000) | 37,153 with taps and 12,447 repair buffers | `top_cts_1`, 762ef8d |
+| setup at SS, `mlse_top` after its clock tree | no violation | -1.9 ps on one `det_*` input (placement parasitics, one-corner session) | `top_cts_2`, 74f6406 |
+| hold at FF, `mlse_top` after its clock tree | no violation | +15.4 ps (one-corner session) | `top_cts_2`, 74f6406 |
+| setup at SS and hold at FF, `mlse_top` at global route | no violation | +10.9 ps and +1.0 ps (global-route parasitics, two corners) | `top_route_1`, 8c14467 |
+| top global route | no overflow | no overflow after 30 passes | `top_route_1`, 8c14467 |
+| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | -8.6 ps at SS, -3.4 ps at FF (placement parasitics) | `top_cts_2`, 74f6406 |
+| top cells, synthesized | at most 1.5 x 24,000 | 19,972 | `top_place_3` |
+| top cells as placed, with the tree | about 12,000 (planned) | 35,400 with taps, 2,444 hold buffers | `top_cts_2`, 74f6406 |
 | top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
 | static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | not run (bump points in `signoff/mlse_top.power.toml`) | |
@@ -55,19 +64,24 @@ that sense.
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own from an SDC
-without `set_driving_cell`, netlist, SPEF), and the own checks with their bad-input tests. What is open:
-the top's routing, GDS and whole sign-off run, and with them the top's flat timing, scan flush, IR and forwarded-clock measurements; the
-partition's clock slew in `signoff/pending`; and the weak points below.
+without `set_driving_cell`, netlist, SPEF), the own checks with their bad-input tests (excerpts in
+`runs/checks_1.rst`), and the top's clock tree and global route. What is open: the top's detailed routing, GDS and
+whole sign-off run, and with them the top's flat timing, scan flush, IR and routed forwarded-clock
+measurements; the partition's clock slew in `signoff/pending`; and the weak points below.
 
 Known weak points:
 
-- The top's clock tree is 572 ps deep at SS because the top's registers are balanced to the partitions'
-  registers, and the OCV derate on it takes about 57 ps from every detector input. The hold repair that follows
-  fills the south strip, where global routing overflows.
+- The top's detector inputs are timed from the mean of all core registers with no common clock path. The 5%
+  derate on a tree of about 590 ps (SS) and their pin registers' lead cost them about 165 ps of setup at SS
+  against the reference register. The lead, about 45 ps at FF, is what leaves them hold without delay cells; it
+  is more than the port skew window, and the registers are listed under `[[timing.offset]]`. Hold at these
+  inputs is repaired only in one-corner sessions.
 - The partition's clock tree is balanced over all flops, and the port registers' skew (46.6 ps at SS) passes the
   47.1 ps limit by half a picosecond. One leaf net of bank 1's P7 clock spans 52 um and breaks the clock slew
-  limit. The top was placed and given its tree on the views of `dim_route_3`, one run older than the partition's
-  current views.
+  limit. Splitting such leaves in the tree stage routed clean, but its ECO stopped on a router error
+  (`runs/dim_route_5.rst`), so it was not taken.
+- The top places about 4,500 repeaters on the long hops between the strip and the spine stages, and the strip
+  cannot hold every pin's buffer beside its pin: 647 port buffers were moved back to their pins at global route.
 - Synthesis merges equal registers (the eight banks' copies of the broadcast write word). The `rtl` check pairs
   what these registers feed only by its random runs (208 of 18,978 points), as listed in the configuration.
 - The top's cell count is above the 12,000 estimate, mostly scan flops with inverted outputs and their inverters.
