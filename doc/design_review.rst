@@ -147,8 +147,9 @@ Second review
      - The forwarded clocks are taken from the same tree level as their port registers and balanced with them;
        their offset is limited and measured at every corner with extracted parasitics, and the remainder is
        counted in the port budgets.
-     - open: the top's clock tree is built (``top_cts_1``), and the offset is to be measured on the routed top
-       at every corner
+     - ``clk_core_out`` hangs on the detector pin registers' tree with delay buffers that bring it to the mean:
+       -8.6 ps at SS and -3.4 ps at FF after the tree (``top_cts_2``); the final report of the top measures
+       both forwarded clocks at each corner on the routed top
    * - S4
      - After a reload the old lock flag, still high, passes a lock filter of 8 cycles if the PLL takes 16 to drop
        it, and ``clock_run`` rises while the PLL slews.
