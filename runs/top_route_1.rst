@@ -54,4 +54,34 @@ ASAP7's M5 spacing table asks 72 nm next to anything wider than 25 nm, and the t
 legal access (``ref_clk`` and, once its notch alone was widened, ``cfg[0]``); the router stops at the first. The same pin access, run alone on
 the placed database and on a DEF copy with the changed abstract, failed on the old abstract and passed on the
 new one, whose notches leave 72 nm on each side and below every pin. The PLL abstract changes the top's
-floorplan input, so the top is built again from the floorplan on.
+floorplan input, so the top was built again from the floorplan on (commit 8c14467). Placement, the clock tree and
+the global route came out as before: no overflow after 30 passes, and after repair at global route +11.1 ps of
+setup at SS and +2.4 ps of hold at FF.
+
+Detailed route, second attempt
+------------------------------
+
+Pin access passed, and the router started on eight threads. When this record was written it had run three passes
+without converging, so the top has no routed database, GDS or whole sign-off run yet::
+
+    pass   violations   minutes
+    0      36,619       11.7
+    1      22,076       14.4
+    2      22,183        9.4
+
+After pass 1 the violations by type and layer were::
+
+    Viol/Layer      M2     M3     V3     M4     V4     M5     M6    M7
+    CutSpcTbl        0      0    962      0    624      0      0     0
+    EOL            469    673      0    591      0    234     74    14
+    Metal Spacing  408   1735      0    517      0    197     70    14
+    Short         1273   1726     64   1562     46    446    195    15
+    eolKeepOut    1962   2133      0   3744      0   1183    370    42
+
+The global route fits only with the layers derated by 0.05 to 0.15, and the detailed router finds far less room
+than that: the derating that let global routing finish hides the congestion from it rather than removing it.
+The pin registers, their port buffers and the 4,558 repeaters of the long hops crowd the strip below the spine,
+where the 3,525 south pins also land. The next run has to give that area room, not the router: a taller south
+strip, which the 1.4:1 outline allows only with a wider die (a wider spine), fewer repeaters on the hops, or pins
+over a wider span with a global route at a derating of 0.25. The violation map of a pass is needed to choose between them;
+the router writes one every tenth pass, and this run did not reach it.
