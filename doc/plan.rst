@@ -106,7 +106,7 @@ the 5% derate falls on the whole latency of both the reference register and the 
 path to credit. At a mean of about 570 ps (SS) and 330 ps (FF) that costs 57 ps of setup and 33 ps of hold, so
 that, balanced with the rest, each detector bit needed about 56 ps of hold delay at FF, which costs 2.5 times as
 much at SS. The detector pin registers therefore hang on a tap of their own, fed from the root gate's output, and
-lead the mean by about 50 ps at SS. The hop from them to the spine stages, with up to 200 um of buffered wire and
+lead the mean by about 90 ps at SS and 45 ps at FF. The hop from them to the spine stages, with up to 200 um of buffered wire and
 ample setup slack, takes the difference. This lead is outside the port-skew window, so sign-off lists these
 registers as clocked apart for pin timing. The update pin registers stay on the main tree.
 

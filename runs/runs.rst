@@ -24,7 +24,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``dim_route_5`` (c)    routed     +6.7      0         +5.9 (FF)   0         0      116.9 x 105.6 um    none
 ``top_cts_2``          cts        -1.9      -1.9      +15.4 (FF)  n/a       n/a    346.0 x 247.1 um    74f6406
 ``top_route_1``        global     +10.9     0         +1.0 (FF)   0 (d)     n/a    346.0 x 247.1 um    74f6406
-``top_route_2`` (e)    detailed   +11.1     0         +2.4 (FF)   0 (d)     22183  346.0 x 247.1 um    8c14467
+``top_route_2`` (e)    detailed   +11.1     0         +2.4 (FF)   0 (d)     4204   346.0 x 247.1 um    8c14467
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -39,8 +39,8 @@ stage's; its ECO stopped on a router error (``dim_route_5.rst``).
 route, two corners in one session, with the detector inputs' hold left to the one-corner sessions. Detailed
 routing stopped at pin access on the PLL's ``ref_clk`` (``top_route_1.rst``).
 
-(e) The detailed router's violations after its third pass, not converged; timing is that of the global route
-after repair (``top_route_1.rst``, second attempt).
+(e) The detailed router's violations after eleven passes, when it was stopped unfinished; timing is that of the
+global route after repair (``top_route_1.rst``, second attempt).
 
 Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``dim_route_5.rst``, ``checks_1.rst``,
 ``bank_count.rst``, ``mutants_1.rst``.

@@ -61,13 +61,16 @@ setup at SS and +2.4 ps of hold at FF.
 Detailed route, second attempt
 ------------------------------
 
-Pin access passed, and the router started on eight threads. When this record was written it had run three passes
-without converging, so the top has no routed database, GDS or whole sign-off run yet::
+Pin access passed, and the router started on eight threads. It ran eleven passes in 105 minutes and was then
+stopped unfinished, so the top has no routed database, GDS or whole sign-off run yet::
 
-    pass   violations   minutes
-    0      36,619       11.7
-    1      22,076       14.4
-    2      22,183        9.4
+    pass   violations        pass   violations
+    0      36,619            6       9,118
+    1      22,076            7       8,188
+    2      22,183            8       7,797
+    3      13,715            9       6,758
+    4      11,374            10      4,204
+    5      10,061
 
 After pass 1 the violations by type and layer were::
 
@@ -78,10 +81,21 @@ After pass 1 the violations by type and layer were::
     Short         1273   1726     64   1562     46    446    195    15
     eolKeepOut    1962   2133      0   3744      0   1183    370    42
 
+The router's report after pass 10 (``route_drc.rpt-10.rpt``) places them, in 20 um squares by their lower left
+corner::
+
+    x 120, y 40    869        x 220, y 0     491
+    x 120, y 0     825        x 200, y 0     447
+    x 120, y 20    821        x 100, y 0     298
+
+That is the strip below the spine and the spine's two lower corners, the same places where global routing
+overflowed at a derating of 0.25. The commonest kinds were end-of-line keep-out on M2 to M4 (1,553) and shorts
+on M2 to M4 (919).
+
 The global route fits only with the layers derated by 0.05 to 0.15, and the detailed router finds far less room
 than that: the derating that let global routing finish hides the congestion from it rather than removing it.
 The pin registers, their port buffers and the 4,558 repeaters of the long hops crowd the strip below the spine,
 where the 3,525 south pins also land. The next run has to give that area room, not the router: a taller south
 strip, which the 1.4:1 outline allows only with a wider die (a wider spine), fewer repeaters on the hops, or pins
-over a wider span with a global route at a derating of 0.25. The violation map of a pass is needed to choose between them;
-the router writes one every tenth pass, and this run did not reach it.
+over a wider span with a global route at a derating of 0.25. A trial of the first, a spine of 130 um that gives a die of 366.0 x 261.4 um
+and a strip of 36.4 um, was started in a separate checkout and stopped before the end of its placement, so it has no figures.

@@ -20,11 +20,11 @@ open, `clocks` (clock slew on six pins), which stands in `signoff/pending`. The 
 the south pins span 150 um, and placement regions hold the pin registers in the strip and the spine stages beside
 their partitions. Its global route now ends with no overflow and, after repair, +11.1 ps of setup at SS and
 +2.4 ps of hold at FF (`runs/top_route_1.rst`, run `top_route_2`). The first detailed route stopped at pin access
-on the PLL, whose abstract left too little room beside its pins; with the abstract fixed, the second had run three
-passes (36,619, 22,076 and 22,183 violations) without converging when this commit was made. The global route fits only
-with the layers derated by 0.05 to 0.15, so the crowding below the spine, where the pin registers, their port
-buffers and the hop repeaters meet the 3,525 south pins, has to be relieved in the floorplan. The top therefore
-has no routed database, GDS or whole `signoff` run in this commit, and issue items that need them (the top's
+on the PLL, whose abstract left too little room beside its pins; with the abstract fixed, the second ran eleven
+passes, from 36,619 violations down to 4,204, and was stopped unfinished. The global route fits only with the
+layers derated by 0.05 to 0.15, so the crowding below the spine, where the pin registers, their port buffers and
+the hop repeaters meet the 3,525 south pins, has to be relieved in the floorplan. The top therefore
+has no routed database, GDS or whole `signoff` run in this commit, and the checks that need them (the top's
 scan flush, flat timing, IR, layers over the PLL and routed picture) stay open.
 
 RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
@@ -57,7 +57,7 @@ that sense.
 | hold at FF, `mlse_top` after its clock tree | no violation | +15.4 ps (one-corner session) | `top_cts_2`, 74f6406 |
 | setup at SS and hold at FF, `mlse_top` at global route | no violation | +11.1 ps and +2.4 ps (global-route parasitics, two corners) | `top_route_2`, 8c14467 |
 | top global route | no overflow | no overflow after 30 passes, layers derated 0.05 to 0.15 | `top_route_2`, 8c14467 |
-| top detailed route | no violation | not converged: 22,183 violations after three passes | `top_route_2`, 8c14467 |
+| top detailed route | no violation | unfinished: 4,204 violations after eleven passes, below the spine | `top_route_2`, 8c14467 |
 | `clk_core_out` from the mean core register arrival | measured, counted in the budgets | -8.6 ps at SS, -3.4 ps at FF (placement parasitics) | `top_cts_2`, 74f6406 |
 | top cells, synthesized | at most 1.5 x 24,000 | 19,972 | `top_place_3` |
 | top cells as placed, with the tree | about 12,000 (planned) | 35,400 with taps, 2,444 hold buffers | `top_cts_2`, 74f6406 |
