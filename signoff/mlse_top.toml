@@ -45,9 +45,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after synthesis"
 
-# The detector pin registers are clocked about 50 ps (SS) ahead of the mean of the core registers, more
-# than the port skew window allows, so that the detector inputs meet hold at FF without delay cells;
-# flow/openroad/cts_top.tcl sets the lead.
+# The detector pin registers are clocked about 90 ps (SS) and 45 ps (FF) ahead of the mean of the core
+# registers, more than the port skew window allows, so that the detector inputs meet hold at FF without
+# delay cells; flow/openroad/cts_top.tcl sets the lead.
 [[timing.offset]]
 name = ["u_south_*.det_*_reg"]
 reason = "detector pin registers clocked ahead of the core registers' mean for the detector inputs' hold window; the hop to the spine stages takes the difference"
