@@ -234,8 +234,14 @@ build/top/cts.odb: build/top/stamps/cts.sum
 build/top/stamps/route.sum: build/top/cts.odb FORCE
 	$(call stamp,flow/openroad/route_top.tcl $(top_openroad) $(top_block_views) constraints/mlse_top.sdc build/top/cts.odb)
 
-build/top/route.odb: build/top/stamps/route.sum
+build/top/route_global.odb: build/top/stamps/route.sum
 	$(call run,top,route,$(openroad_route) flow/openroad/route_top.tcl)
+
+build/top/stamps/droute.sum: build/top/route_global.odb FORCE
+	$(call stamp,flow/openroad/droute_top.tcl $(top_openroad) $(top_block_views) build/top/route_global.odb)
+
+build/top/route.odb: build/top/stamps/droute.sum
+	$(call run,top,droute,$(openroad_route) flow/openroad/droute_top.tcl)
 
 build/top/stamps/finish.sum: build/top/route.odb build/dim/final.odb FORCE
 	$(call stamp,flow/openroad/finish_top.tcl flow/klayout/def2gds.py $(top_openroad) $(top_block_views) build/dim/final.gds build/top/route.odb)
@@ -255,9 +261,10 @@ build/top/reports/final_summary.rpt: build/top/stamps/report_final.sum
 signoff/mlse_top.power.toml: build/top/pdn.odb flow/bump_sources.py
 	DATABASE=build/top/pdn.odb OUTPUT=$@ $(OPENROAD) -python -exit flow/bump_sources.py
 
-.PHONY: top-cts top-route top-finish top-bumps
+.PHONY: top-cts top-groute top-route top-finish top-bumps
 top-bumps: signoff/mlse_top.power.toml
 top-cts: build/top/cts.odb
+top-groute: build/top/route_global.odb
 top-route: build/top/route.odb
 top-finish: build/top/final.odb build/top/reports/final_summary.rpt
 	@cat build/top/reports/final_summary.rpt

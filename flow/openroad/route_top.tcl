@@ -203,72 +203,9 @@ if {[check_antennas -report_file $reports/route_antennas_global.rpt] > 0} {
   check_placement -verbose
 }
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
-  -drc_report_iter_step 10 -verbose 1
-
-if {[check_antennas -report_file $reports/route_antennas.rpt] > 0} {
-  error "antenna violations after detailed route, see $reports/route_antennas.rpt"
-}
-
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-      && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted] > 0} {
-  error "[llength $unrouted] nets have no wire, the first [lrange $unrouted 0 4]"
-}
-
-set crossings {}
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set paths [odb::dbWirePathItr]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net getSigType] ni {SIGNAL CLOCK} || $wire eq "NULL"} {
-    continue
-  }
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia] || [[$shape getTechLayer] getName] ni $keepout_layers} {
-        continue
-      }
-      foreach keepout $keepout_boxes {
-        lassign $keepout name x0 y0 x1 y1
-        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
-          lappend crossings "[$net getName] [[$shape getTechLayer] getName] $name"
-        }
-      }
-    }
-  }
-}
-if {[llength $crossings] > 0} {
-  error "[llength $crossings] wires below M7 cross a macro, the first [lrange $crossings 0 4]"
-}
-
-write_db $build/route.odb
-
-# REPORTS
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-  set file [open $reports/route_drc.rpt]
-  foreach line [split [read $file] \n] {
-    if {[string match "violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $file
-}
-set file [open $reports/route_summary.rpt w]
+# The global routes and their repairs are this stage's result; detailed routing is a stage of its own
+# (flow/openroad/droute_top.tcl).
+set file [open $reports/route_global_summary.rpt w]
 puts $file "overflowed g-cells after global routing $overflowed"
-puts $file "router markers $markers"
-puts $file "wires below M7 over a macro [llength $crossings]"
 close $file
-puts "router markers: $markers"
-
-tee -quiet -file $reports/route_area.rpt {report_design_area}
+write_db $build/route_global.odb

@@ -1,0 +1,112 @@
+source flow/openroad/load_top.tcl
+read_db $build/route_global.odb
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+
+# MACRO KEEP-OUTS
+# The partitions and the PLL obstruct M1 to M6 in their abstracts, so only M7 crosses them. The check
+# below fails where a signal wire below M7 lies inside one of them, apart from the access to its pins
+# at the edge.
+set keepout_layers {M1 M2 M3 M4 M5 M6}
+set keepout_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set edge [expr {round(0.4 * $dbu)}]
+    lappend keepout_boxes [list [$inst getName] [expr {[$box xMin] + $edge}] [expr {[$box yMin] + $edge}] \
+      [expr {[$box xMax] - $edge}] [expr {[$box yMax] - $edge}]]
+  }
+}
+
+foreach master [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : ""}}]] {
+  if {$master eq ""} {
+    continue
+  }
+  set covered {}
+  foreach obstruction [[[ord::get_db] findMaster $master] getObstructions] {
+    lappend covered [[$obstruction getTechLayer] getName]
+  }
+  foreach layer $keepout_layers {
+    if {$layer ni $covered} {
+      error "$master does not obstruct $layer"
+    }
+  }
+}
+
+# DETAILED ROUTE
+# The router stops after a set number of passes, clean or not, so that a run that does not converge
+# still ends in a database whose remaining markers are listed. It had not cleared the crowding below the
+# spine after fifteen passes (2,737 violations), so the first full pass to GDS and sign-off takes two, and
+# the floorplan is to relieve the strip before the router gets more.
+set detailed_route_passes 2
+detailed_route -output_drc $reports/droute_drc.rpt -output_maze $build/logs/droute_maze.log \
+  -drc_report_iter_step 10 -droute_end_iter $detailed_route_passes -verbose 1
+
+if {[check_antennas -report_file $reports/droute_antennas.rpt] > 0} {
+  error "antenna violations after detailed route, see $reports/droute_antennas.rpt"
+}
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "[llength $unrouted] nets have no wire, the first [lrange $unrouted 0 4]"
+}
+
+set crossings {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] ni {SIGNAL CLOCK} || $wire eq "NULL"} {
+    continue
+  }
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni $keepout_layers} {
+        continue
+      }
+      foreach keepout $keepout_boxes {
+        lassign $keepout name x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+          lappend crossings "[$net getName] [[$shape getTechLayer] getName] $name"
+        }
+      }
+    }
+  }
+}
+if {[llength $crossings] > 0} {
+  error "[llength $crossings] wires below M7 cross a macro, the first [lrange $crossings 0 4]"
+}
+
+write_db $build/route.odb
+
+# REPORTS
+set markers 0
+if {[file exists $reports/droute_drc.rpt]} {
+  set file [open $reports/droute_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $file
+}
+set file [open $reports/droute_summary.rpt w]
+puts $file "detailed routing passes at most $detailed_route_passes"
+puts $file "router markers $markers"
+puts $file "wires below M7 over a macro [llength $crossings]"
+close $file
+puts "router markers: $markers"
+
+tee -quiet -file $reports/droute_area.rpt {report_design_area}
