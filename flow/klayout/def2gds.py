@@ -37,9 +37,11 @@ for name in gds_list:
 # HARDENED BLOCKS
 # A block's layout replaces its abstract cell. Its library cells and vias replace those of the same
 # name too, so each of them must have the same shapes as the cell that it replaces.
+# Layers are compared by number and datatype: the DEF reader names its layers, a GDS read alone does not.
 def signature(owner, cell):
     return sorted(
-        (str(owner.get_info(index)), cell.shapes(index).size(), str(cell.bbox_per_layer(index)))
+        ((owner.get_info(index).layer, owner.get_info(index).datatype), cell.shapes(index).size(),
+         str(cell.bbox_per_layer(index)))
         for index in owner.layer_indexes()
         if not cell.shapes(index).is_empty()
     )

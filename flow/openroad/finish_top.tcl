@@ -16,6 +16,22 @@ check_placement -verbose
 
 global_connect
 
+# NAMES
+# Verilog gives instances and nets one name space, and a net named as an instance stops a netlist
+# reader. The clock tree stage names the detector tap's repeaters and their output nets alike,
+# and such a net gets the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+      error "net $name has the name of an instance and cannot be renamed"
+    }
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # DATABASE, DEF AND NETLIST
 # These are written before any extraction, which would drop the router's patches.
 write_db $build/final.odb

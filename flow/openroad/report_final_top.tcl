@@ -76,7 +76,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [sta::find_pin [$inst getName]/clk]
-  set pin_time [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core $corner] * 1e12}]
+  # One corner is loaded, so the arrival is the only scene's.
+  set pin_time [expr {[lindex [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core] 1] * 1e12}]
   puts $file [format "%s %s clock pin %.1f ps, registers %.1f ps, %+.1f ps from the top's mean" $corner \
     [$inst getName] $pin_time [expr {$pin_time + $insertion}] [expr {$pin_time + $insertion - $core_mean}]]
 }
