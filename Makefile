@@ -145,11 +145,11 @@ build/dim/route.odb: build/dim/stamps/route.sum
 # The ECO repairs the last misses of the extracted routes. Extraction runs in a session of its own,
 # since it drops the router's patches.
 build/dim/stamps/eco.sum: build/dim/route.odb FORCE
-	$(call stamp,flow/openroad/eco.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/route.odb)
+	$(call stamp,flow/openroad/eco.tcl flow/openroad/eco_repeat.sh $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/route.odb)
 
 build/dim/eco.odb: build/dim/stamps/eco.sum
 	$(call run,dim,eco_extract,ECO_STEP=extract $(openroad_dim_route) flow/openroad/eco.tcl)
-	$(call run,dim,eco,ECO_STEP=repair $(openroad_dim_route) flow/openroad/eco.tcl)
+	$(call run,dim,eco,ECO_STEP=repair flow/openroad/eco_repeat.sh $(openroad_dim_route) flow/openroad/eco.tcl)
 
 build/dim/stamps/finish.sum: build/dim/eco.odb FORCE
 	$(call stamp,flow/openroad/finish.tcl flow/klayout/def2gds.py $(call openroad_common,dim) build/dim/eco.odb)

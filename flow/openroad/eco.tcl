@@ -136,8 +136,45 @@ if {$misses > 0} {
       incr rerouted
     }
   }
+
+  # The router can stop (DRT-1231) on a pin whose net the repair did not touch. Each such pin is written
+  # to a list, and flow/openroad/eco_repeat.sh runs this session again, with the nets of the listed pins
+  # routed again as well. A second try in the same session does not serve: the router keeps state from the
+  # failed one and stalls.
+  set access_list $build/eco_access_pins.txt
+  set access_nets 0
+  if {[file exists $access_list]} {
+    set list_file [open $access_list]
+    foreach pin_name [split [string trim [read $list_file]] \n] {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]] eq "NULL"
+          || [set net [$iterm getNet]] eq "NULL"} {
+        error "listed pin $pin_name is not in the database"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr access_nets
+        incr rerouted
+      }
+    }
+    close $list_file
+  }
+  puts $file "nets rerouted for pins that lost their access points before: $access_nets"
+
   global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set route_output ""
+  if {[catch {tee -variable route_output [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1]} message]} {
+    close $file
+    if {$message eq "DRT-1231" && [regexp {DRT-1231\] Pin (\S+) does not have access point} $route_output -> pin_name]} {
+      # The router prints the database's names, escapes included.
+      set list_file [open $access_list a]
+      puts $list_file $pin_name
+      close $list_file
+      error "no access point on $pin_name, listed in $access_list for the next attempt"
+    }
+    error "detailed routing after the ECO failed: $message"
+  }
   global_connect
   set markers 0
   if {[file exists $reports/eco_drc.rpt]} {
