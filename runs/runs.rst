@@ -24,7 +24,9 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``dim_route_5`` (c)    routed     +6.7      0         +5.9 (FF)   0         0      116.9 x 105.6 um    none
 ``top_cts_2``          cts        -1.9      -1.9      +15.4 (FF)  n/a       n/a    346.0 x 247.1 um    74f6406
 ``top_route_1``        global     +10.9     0         +1.0 (FF)   0 (d)     n/a    346.0 x 247.1 um    74f6406
-``top_route_2`` (e)    detailed   +11.1     0         +2.4 (FF)   0 (d)     4204   346.0 x 247.1 um    8c14467
+``top_route_2`` (e)    detailed   +11.1     0         +2.4 (FF)   0 (d)     2708   346.0 x 247.1 um    8c14467
+``top_route_3`` (f)    routed     -14.9     -94.6     -12.6 (FF)  0 (d)     22183  346.0 x 247.1 um    2b1d6f6
+``top_route_4`` (g)    global     n/a       n/a       n/a         3079      n/a    366.0 x 261.4 um    none
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -33,14 +35,25 @@ low (``flow/openroad/report_timing.tcl``).
 (b) 3,232 overflowed g-cells in the router's congestion report when it was stopped; no detailed route.
 
 (c) A trial in a separate checkout, not committed: clock leaves split in the tree stage. Figures are the tree
-stage's; its ECO stopped on a router error (``dim_route_5.rst``).
+stage's. Its ECO first stopped on a router error; with the ECO retry of 186e145 it routed clean, and its whole
+sign-off run failed ``clocks`` and ``electrical`` (``dim_route_5.rst``).
 
 (d) After 30 passes with the layer derating of ``flow/openroad/route_top.tcl``. Timing after repair at global
 route, two corners in one session, with the detector inputs' hold left to the one-corner sessions. Detailed
 routing stopped at pin access on the PLL's ``ref_clk`` (``top_route_1.rst``).
 
-(e) The detailed router's violations after eleven passes, when it was stopped unfinished; timing is that of the
-global route after repair (``top_route_1.rst``, second attempt).
+(e) The detailed router's violations after sixteen passes (eleven in the first attempt, then the same run again
+to pass 15), when it was stopped, no longer converging; timing is that of the global route after repair
+(``top_route_1.rst``, ``top_route_3.rst``).
 
-Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``dim_route_5.rst``, ``checks_1.rst``,
+(f) Detailed routing bounded to passes 0 to 2, markers left in the layout; timing from the final report on the
+extracted SPEF, one corner a session. The route ran on the stage scripts of bd4965d, the finish on those of
+2b1d6f6 (``top_route_3.rst``).
+
+(g) A trial in a separate checkout, not committed: the spine 130 um wide, so that the 1.4:1 outline gives a
+36.4 um strip. Three threads. The tree stage gave +11.8 ps setup at SS and 1,353 hold buffers (2,444 in
+``top_cts_2``), but global routing left 3,079 overflowed g-cells after 30 passes, nearly all at the west
+channel's mouth (x 80 to 140 um, y 100 to 180 um). Not taken.
+
+Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``dim_route_5.rst``, ``checks_1.rst``,
 ``bank_count.rst``, ``mutants_1.rst``.

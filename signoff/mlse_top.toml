@@ -11,9 +11,8 @@ synth = "build/top/synth.v"
 odb = "build/top/final.odb"
 gds = "build/top/final.gds"
 
-# Each table macro inside the partitions counts as 3 mW.
-[power]
-macro_mw.fakeregfile_128x64 = 3.0
+# The table macros stand inside the partitions, whose power is their own sign-off run's (3 mW a table
+# macro there); the PLL's 5 mW is in the specification's limits.
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -40,10 +39,10 @@ name = "shift"
 sdc = ["constraints/mlse_top_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_dim_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and the chains stitched after synthesis"
+reason = "scan flip-flops are swapped in and the chains stitched after synthesis; the RTL ties the partitions' scan inputs low, and the chains join them at layout, so they are compared held low, as in the functional mode with scan_en low"
 
 # The detector pin registers are clocked about 90 ps (SS) and 45 ps (FF) ahead of the mean of the core
 # registers, more than the port skew window allows, so that the detector inputs meet hold at FF without
@@ -53,11 +52,26 @@ name = ["u_south_*.det_*_reg"]
 reason = "detector pin registers clocked ahead of the core registers' mean for the detector inputs' hold window; the hop to the spine stages takes the difference"
 
 # Ports that the specification leaves to the project. scan_en comes from the tester through the top's
-# own buffer tree, so it gets a fifth of the period outside.
+# own buffer tree, so it gets a fifth of the period outside; the scan inputs get the same in the functional
+# mode, where they are still timed against clk_core, and the scan outputs the 45% of the core's outputs.
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.424]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -75,3 +89,36 @@ input_ns = [0.0, 1.8]
 output_ns = [0.0, 1.8]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp"]
+reason = "the slave answers OKAY (0) or SLVERR (2) to writes and OKAY to every read, as the interface's AXI4-Lite section states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AWPROT, ARPROT and WSTRB are ignored and the registers are word-aligned, as the interface's AXI4-Lite section states"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkgen.clock_run_reg", "u_clkgen.load_ack_reg", "u_clkgen.load_request_reg", "u_clkgen.lock_lost_toggle_reg", "u_clkgen.lock_synced_reg"]
+reason = "the clock generator's handshake and status bits between clk_core and clk_ref, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "the core reset pin, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+reason = "the AXI reset pin, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_word[*]_reg"]
+to = ["u_clkgen.u_pll_ctrl.word_held[*]_reg"]
+reason = "the PLL configuration word is held while load_request is high, and captured in clk_ref only once the synchronized request arrives"

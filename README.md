@@ -14,18 +14,25 @@ pins on the east edge.
 
 ## Status
 
-The partition is routed, filled and streamed to GDS, and its whole `signoff` run passes 27 checks and leaves one
-open, `clocks` (clock slew on six pins), which stands in `signoff/pending`. The top has a new clock structure
-(`runs/top_cts_2.rst`): the detector pin registers lead the budgets' reference register on a tap of their own,
-the south pins span 150 um, and placement regions hold the pin registers in the strip and the spine stages beside
-their partitions. Its global route now ends with no overflow and, after repair, +11.1 ps of setup at SS and
-+2.4 ps of hold at FF (`runs/top_route_1.rst`, run `top_route_2`). The first detailed route stopped at pin access
-on the PLL, whose abstract left too little room beside its pins; with the abstract fixed, the second ran eleven
-passes, from 36,619 violations down to 4,204, and was stopped unfinished. The global route fits only with the
-layers derated by 0.05 to 0.15, so the crowding below the spine, where the pin registers, their port buffers and
-the hop repeaters meet the 3,525 south pins, has to be relieved in the floorplan. The top therefore
-has no routed database, GDS or whole `signoff` run in this commit, and the checks that need them (the top's
-scan flush, flat timing, IR, layers over the PLL and routed picture) stay open.
+<img src="runs/top_final.png" alt="mlse_top routed" width="480">
+
+The routed top (run `top_route_3`): the spine between the four partitions, the PLL at its north end, the pin
+registers in the strip along the south edge.
+
+Both levels now have a routed database, a GDS from committed files and a whole `signoff` run with a verdict. The
+partition's run is OPEN: 27 checks pass and `clocks` (clock slew on six pins) stands in `signoff/pending`
+(`dim_route_4`). The top was routed for the first time (`runs/top_route_3.rst`): its detailed route does not
+converge on this floorplan (sixteen passes ended at 2,708 violations; at pass 10 most lay in the crowded strip below
+the spine and the spine's lower corners), so the stage now stops after three passes and leaves its 22,183 markers in the
+layout, and the GDS, final reports, sign-off and own checks ran on that dirty route. The top's first whole run
+failed 13 checks; five were gaps in the top's own sign-off configuration (allowed constants and unread AXI
+inputs, the crossings, the partitions' scan inputs, the power entry, the scan ports' budgets), which are now
+filled. The rest are the layout's and stand in `signoff/pending`: routing, DRC and LVS (the markers and their
+922 shorts), slack (-14.9 ps setup at SS, -13.8 ps hold at FF, -35.3 ps hold in shift), port skew (68.9 ps),
+slew, and IR drop (8.0%). A second whole run with the filled configuration passed 21 checks and failed only
+`routing`, on 4,623 shorts in its trace that the list had not named; they are listed now. The top's scan flush, SLVT share and PLL-layer checks pass; its flat timing fails.
+The strip below the spine has to be relieved in the floorplan before the top can route clean; a wider spine
+(130 um, `top_route_4`) moved the overflow to the west channel and was not taken.
 
 RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
 closed in the clock tree, floorplan and abstracts.
@@ -47,7 +54,7 @@ that sense.
 | DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_4` |
 | cells per partition as placed | about 26,000 (limit 52,000) | 37,859 with taps and tree | signoff `size`, `dim_route_4` |
 | partition start utilization | 53% | 52.9% | `dim_place_1`, e5385ef |
-| SLVT share | at most 35% | 15.4% in `mlse_dim` | `make check-vt`, `dim_route_4` |
+| SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.6% in the whole top | `make check-vt`, `dim_route_4`, `top_route_3` |
 | scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_4` |
 | four-state run, `mlse_top` RTL | no control output unknown after reset | passes | `make check-xstate`, 006c601 |
 | line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | `mutants_1`, f40c12d; in CI |
@@ -57,22 +64,32 @@ that sense.
 | hold at FF, `mlse_top` after its clock tree | no violation | +15.4 ps (one-corner session) | `top_cts_2`, 74f6406 |
 | setup at SS and hold at FF, `mlse_top` at global route | no violation | +11.1 ps and +2.4 ps (global-route parasitics, two corners) | `top_route_2`, 8c14467 |
 | top global route | no overflow | no overflow after 30 passes, layers derated 0.05 to 0.15 | `top_route_2`, 8c14467 |
-| top detailed route | no violation | unfinished: 4,204 violations after eleven passes, below the spine | `top_route_2`, 8c14467 |
-| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | -8.6 ps at SS, -3.4 ps at FF (placement parasitics) | `top_cts_2`, 74f6406 |
+| top detailed route | no violation | not converged: 2,708 violations after sixteen passes; 22,183 markers after the bounded three passes of the committed flow | `top_route_2`, 8c14467; `top_route_3`, 2b1d6f6 |
+| setup at SS, `mlse_top`, extracted (dirty route) | no violation | -14.9 ps, 14 of 1,006 outputs | signoff `slack`, `top_route_3`, 2b1d6f6 |
+| hold at FF, `mlse_top`, extracted (dirty route) | no violation | -13.8 ps, 457 endpoints (detector inputs); shift -35.3 ps | signoff `slack`, `top_route_3` |
+| port skew at port registers, `mlse_top` | at most 47.1 ps | 68.9 ps at SS (open) | signoff `clocks`, `top_route_3` |
+| data slew, `mlse_top` | at most 320 ps | 494 ps at SS, 140 pins (open) | signoff `electrical`, `top_route_3` |
+| routing, DRC and LVS, `mlse_top` | clean | 22,183 router markers, 922 shorts (open) | signoff `routing`, `drc`, `lvs`, `top_route_3` |
+| scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_route_3` |
+| flat timing, both levels, extracted | no violation | SS func setup -3.9 ps, FF func hold -14.2 ps; shift not trusted (see record) | `make check-flat`, `top_route_3` |
+| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_route_3` |
+| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +10.9 ps at SS, -1.3 ps at FF (extracted, dirty route) | `top_route_3`, 2b1d6f6 |
 | top cells, synthesized | at most 1.5 x 24,000 | 19,972 | `top_place_3` |
 | top cells as placed, with the tree | about 12,000 (planned) | 35,400 with taps, 2,444 hold buffers | `top_cts_2`, 74f6406 |
 | top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
-| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | not run (bump points in `signoff/mlse_top.power.toml`) | |
-| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` not run | `dim_route_4`, 3aefd97 |
+| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 8.0% VDD, 8.2% VSS at the partitions' feed points; 3.5% at the top's own cells (open) | signoff `ir`, `top_route_3` |
+| power, `mlse_top`, TT workload | reported | 370.5 mW (partitions at their own runs' figures) | signoff `power`, `top_route_3` |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` FAIL: 21 checks pass, `routing` fails on 4,623 traced shorts (since listed), and `ir`, `drc`, `lvs`, `slack`, `clocks`, `electrical` and `levels` are open | `dim_route_4`, 3aefd97; `top_route_3`, second whole run |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own from an SDC
 without `set_driving_cell`, netlist, SPEF), the own checks with their bad-input tests (excerpts in
-`runs/checks_1.rst`), and the top's clock tree and global route. What is open: the top's detailed routing (not
-converged), GDS and whole sign-off run, and with them the top's flat timing, scan flush, IR and routed forwarded-clock
-measurements; the partition's clock slew in `signoff/pending`; and the weak points below.
+`runs/checks_1.rst` and `runs/top_route_3.rst`), the top's clock tree, global route, a first routed database and
+GDS, and a whole sign-off run at both levels. What is open: a clean detailed route of the top, and with it the
+top's routing, DRC, LVS, timing, slew and port-skew misses in `signoff/pending`; the top's IR drop; the
+partition's clock slew; and the weak points below.
 
 Known weak points:
 
@@ -83,10 +100,23 @@ Known weak points:
   inputs is repaired only in one-corner sessions.
 - The partition's clock tree is balanced over all flops, and the port registers' skew (46.6 ps at SS) passes the
   47.1 ps limit by half a picosecond. One leaf net of bank 1's P7 clock spans 52 um and breaks the clock slew
-  limit. Splitting such leaves in the tree stage routed clean, but its ECO stopped on a router error
+  limit. Splitting such leaves in the tree stage closed that leaf but, to sign-off, moved the slew miss to another
+  leaf, raised port skew to 61.9 ps and left four clock-gate scan-enable pins at 430 ps of slew
   (`runs/dim_route_5.rst`), so it was not taken.
+- The partition's ECO now reruns its session when the router stops on a pin without access point. The
+  partition of `dim_route_4` was not rebuilt with it; `make` reruns that stage, whose result should equal the old
+  one, since no pin was listed there.
+- The top's strip below the spine holds the pin registers, about 1,300 port buffers and 1,800 hold buffers at 70
+  to 92% cell area over 170 um of its width, while the strip beside the partitions holds no cells. The detailed
+  router does not converge there, and the top's detailed route stops after three passes.
+- Sign-off's IR check feeds each partition's current in at one point of the top's grid, which reads 8% there;
+  the top's own cells read 3.5%. The grid has not been analysed against either figure.
+- The flat timing script's shift mode reads AXI input hold about 420 ps worse than sign-off does; the cause (the
+  clock gates' test enables set to unknown) is presumed, not shown.
 - The top places about 4,500 repeaters on the long hops between the strip and the spine stages, and the strip
   cannot hold every pin's buffer beside its pin: 647 port buffers were moved back to their pins at global route.
+- The top's clock tree balances the partitions on placement estimates; on the routed top their registers stand
+  28 to 43 ps (SS) after the top's mean, and the update pin registers up to 69 ps.
 - Synthesis merges equal registers (the eight banks' copies of the broadcast write word). The `rtl` check pairs
   what these registers feed only by its random runs (208 of 18,978 points), as listed in the configuration.
 - The top's cell count is above the 12,000 estimate, mostly scan flops with inverted outputs and their inverters.
@@ -131,6 +161,7 @@ checks, and `signoff run --early` at both levels. A fresh clone passed it in abo
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check |
 | `make handoff` | the hand-off set in `build/handoff` |
 | `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO (partition), fill, GDS and final reports |
+| `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then its detailed route, bounded to three passes |
 | `make dim-abstract` | the partition's LEF and one Liberty view a corner, from the routed partition |
 | `make dim-place`, `make top-place` | synthesis, floorplan, power grid and placement in `build/dim`, `build/top` |
 | `make check-scan-dim`, `check-scan-top` | scan shift flush through every chain of a final netlist |
