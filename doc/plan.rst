@@ -182,6 +182,11 @@ Two partitions on each side of a 110 um spine and two 1.08 um core margins give 
 stands flush with the core's north edge and the south pair one channel of 11.55 um below it (11.5 um snapped to
 the M4 and M6 tracks, under the 12 um limit). That leaves 247.1 - 2.2 - 2 x 105.6 - 11.55 = 22.2 um for the south
 strip, where the pin registers stand. The planned 20 um strip fits, so the outline costs no extra area.
+The strip did not hold what came with the registers: on the routed top (``top_route_3``) the part under the spine
+carries the pin registers, about 1,300 port buffers and 1,800 hold buffers at 70 to 92% cell area per 10 um bin,
+the strip beside the partitions stays empty, and the detailed router does not converge there. The strip's
+content, not its height alone, is the open floorplan question: a 130 um spine and a 36.4 um strip
+(``top_route_4``) overflowed the west channel at global route instead.
 
 Spine width. Every ``det_`` and ``upd_`` bit (3,524) must reach a partition pin on a spine edge, and the top has no
 horizontal signal layer over a partition. The bits enter the spine from the south strip on M3, M5 and M7 (about

@@ -172,6 +172,7 @@ The same database, with the configuration entries above and the layout's misses 
     electrical, levels
 
 ``routing`` failed on an item that the list did not name: ``shorts``, 4,623 shorts in the trace of wires, vias
-and pins, below the spine, from the same markers. That row is now in ``signoff/pending``. Figures of this run
+and pins, below the spine, from the same markers. That row is now in ``signoff/pending``, and ``--only routing``
+then read ``open: routing``. Figures of this run
 are in ``runs/signoff.csv`` (``power_mw`` 370.48, ``wire_length_um`` 841,670, ``setup_slack_ns`` -0.0149,
 ``hold_slack_ns`` -0.0353).
