@@ -103,9 +103,9 @@ Known weak points:
   limit. Splitting such leaves in the tree stage closed that leaf but, to sign-off, moved the slew miss to another
   leaf, raised port skew to 61.9 ps and left four clock-gate scan-enable pins at 430 ps of slew
   (`runs/dim_route_5.rst`), so it was not taken.
-- The partition's ECO now reruns its session when the router stops on a pin without access point. The
-  partition of `dim_route_4` was not rebuilt with it; `make` reruns that stage, whose result should equal the old
-  one, since no pin was listed there.
+- The partition's ECO now reruns its session when the router stops on a pin without access point. Rerun with it
+  on the partition of `dim_route_4`, the stage listed no pin and wrote a database byte for byte equal to the old
+  one, so the partition's views and figures stand.
 - The top's strip below the spine holds the pin registers, about 1,300 port buffers and 1,800 hold buffers at 70
   to 92% cell area over 170 um of its width, while the strip beside the partitions holds no cells. The detailed
   router does not converge there, and the top's detailed route stops after three passes.
@@ -159,7 +159,7 @@ checks, and `signoff run --early` at both levels. A fresh clone passed it in abo
 | command | result |
 |---|---|
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check |
-| `make handoff` | the hand-off set in `build/handoff` |
+| `make handoff` | the hand-off set in `build/handoff`; it stops while the top's flat timing fails, as it does now |
 | `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO (partition), fill, GDS and final reports |
 | `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then its detailed route, bounded to three passes |
 | `make dim-abstract` | the partition's LEF and one Liberty view a corner, from the routed partition |
