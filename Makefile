@@ -224,7 +224,7 @@ top-check: build/top/reports/floorplan_check.rpt
 # Hold on the AXI clock's paths is repaired once a corner, each in a session of its own, since with
 # both corners loaded the generated clock's latency mixes them.
 build/top/stamps/cts.sum: build/top/place.odb build/dim/reports/final_summary.rpt FORCE
-	$(call stamp,flow/openroad/cts_top.tcl flow/openroad/hold_top.tcl $(top_openroad) $(top_block_views) constraints/mlse_top.sdc build/dim/reports/final_summary.rpt build/top/place.odb)
+	$(call stamp,flow/openroad/cts_top.tcl flow/openroad/hold_top.tcl flow/openroad/hold_moves.tcl $(top_openroad) $(top_block_views) constraints/mlse_top.sdc build/dim/reports/final_summary.rpt build/top/place.odb)
 
 build/top/cts.odb: build/top/stamps/cts.sum
 	$(call run,top,cts,$(openroad_route) flow/openroad/cts_top.tcl)
@@ -232,7 +232,7 @@ build/top/cts.odb: build/top/stamps/cts.sum
 	$(call run,top,cts_hold_ss,STAGE=cts CORNER=ss $(openroad_route) flow/openroad/hold_top.tcl)
 
 build/top/stamps/route.sum: build/top/cts.odb FORCE
-	$(call stamp,flow/openroad/route_top.tcl $(top_openroad) $(top_block_views) constraints/mlse_top.sdc build/top/cts.odb)
+	$(call stamp,flow/openroad/route_top.tcl flow/openroad/hold_moves.tcl $(top_openroad) $(top_block_views) constraints/mlse_top.sdc build/top/cts.odb)
 
 build/top/route_global.odb: build/top/stamps/route.sum
 	$(call run,top,route,$(openroad_route) flow/openroad/route_top.tcl)

@@ -89,8 +89,9 @@ First review
        top's 1.5% share; a 25 um M9 strap to VDDA drops 6.3%.
      - minor
      - Bump feed points per rail at a short pitch (now 30 um, see S5); VDDA fed directly over the PLL.
-     - signoff ``ir`` at the top on every rail, VDDA included: run on the first routed top (``top_route_3``), VDDA
-       passes, VDD and VSS fail at 8.0% and 8.2% (``signoff/pending``)
+     - signoff ``ir`` at the top on every rail, VDDA included: VDDA passes; VDD and VSS read 8.0% and 8.2% on the
+       first routed top (``top_route_3``) and 5.4% and 4.2% with the M7 straps moved and 12 um bump pads
+       (``top_route_5``), listed in ``signoff/pending``
    * - R11
      - The PLL and its keep-out take 60 of 64 um of spine; the AXI slave and clock generation would sit in the
        north pair's bus turn.
@@ -169,8 +170,9 @@ Second review
      - partly built: the bump feed points (30 um per rail, VDDA over the PLL) stand in
        ``signoff/mlse_top.power.toml``, and signoff ``ir`` takes each partition's power from its own run
        (84.2 mW, ``dim_route_3``). The first routed top (``top_route_3``) read 8.0% on VDD and 8.2% on VSS at
-       the partitions, which the check feeds at one point each, and 3.5% at the top's own cells: the review's
-       finding stands and is listed in ``signoff/pending``
+       the partitions. The check draws each partition's current along its centre line on its M6 straps, so the
+       drop is local to the partition's M6; with the top's M7 straps moved and 12 um bump pads it reads 5.4% and
+       4.2% (``top_route_5``). The review's finding stands and is listed in ``signoff/pending``
 
 Changes from the first top layout
 ---------------------------------

@@ -108,7 +108,9 @@ that, balanced with the rest, each detector bit needed about 56 ps of hold delay
 much at SS. The detector pin registers therefore hang on a tap of their own, fed from the root gate's output, and
 lead the mean by about 90 ps at SS and 45 ps at FF. The hop from them to the spine stages, with up to 200 um of buffered wire and
 ample setup slack, takes the difference. This lead is outside the port-skew window, so sign-off lists these
-registers as clocked apart for pin timing. The update pin registers stay on the main tree.
+registers as clocked apart for pin timing. The update pin registers stay on the main tree, where they stand at its
+end, 45 to 70 ps (SS) after the mean that the detector pin registers pull early. The update outputs' hold needs
+that lag for the same reason, and sign-off lists these registers as clocked apart as well.
 
 Setup uncertainty is 28 ps on ``clk_core`` (it covers the PLL's 15 ps period jitter) and 55 ps on ``clk_axi``.
 Hold uncertainty is 8 ps.
@@ -183,10 +185,13 @@ stands flush with the core's north edge and the south pair one channel of 11.55 
 the M4 and M6 tracks, under the 12 um limit). That leaves 247.1 - 2.2 - 2 x 105.6 - 11.55 = 22.2 um for the south
 strip, where the pin registers stand. The planned 20 um strip fits, so the outline costs no extra area.
 The strip did not hold what came with the registers: on the routed top (``top_route_3``) the part under the spine
-carries the pin registers, about 1,300 port buffers and 1,800 hold buffers at 70 to 92% cell area per 10 um bin,
-the strip beside the partitions stays empty, and the detailed router does not converge there. The strip's
-content, not its height alone, is the open floorplan question: a 130 um spine and a 36.4 um strip
-(``top_route_4``) overflowed the west channel at global route instead.
+carried the pin registers, about 1,300 port buffers and 1,800 hold buffers at 70 to 92% cell area per 10 um bin,
+with about 9 signal pins per um2, and the detailed router did not converge there. We took out what need not stand
+there (``top_route_5``): the update outputs keep no port buffer, since their pin registers stand at the pins, and
+hold repair's delay cells on the hops from the pin registers to the spine stages, with the inverters after them,
+move up into the spine's nearly empty middle. Two other cures failed at global route. A 130 um spine with a
+36.4 um strip (``top_route_4``) overflowed the west channel's mouth, and the pin registers held to a 48 um band
+of the spine above the strip raised the wire length by 65% and overflowed the band and the same mouth.
 
 Spine width. Every ``det_`` and ``upd_`` bit (3,524) must reach a partition pin on a spine edge, and the top has no
 horizontal signal layer over a partition. The bits enter the spine from the south strip on M3, M5 and M7 (about
@@ -203,6 +208,9 @@ Pin registers and spine stages. The placer is given regions for its first pass: 
 south strip, and each partition's spine stages in the half of the spine beside that partition, over its height.
 Left free, it spread both along the buses, so that the pin registers' tree spanned 120 um and the hops between
 stages had no wire to give hold. The regions are removed after global placement.
+Hold repair puts its delay cells beside the driver, which on the hops from the pin registers to the spine stages
+is the strip. After each hold repair, a chain of delay cells in the strip that ends at a register above it moves,
+with the inverters and buffers after it, to that register's height, most of the way to the spine's middle.
 
 PLL. It sits at the north end of the spine with a 10 um hard placement blockage around it. The AXI slave, the
 clock generation and the ``clk_ref`` bank sit beside and south of the keep-out.
@@ -222,10 +230,16 @@ partitions' M6 pins through M7, and a share of 1.5% on every rail, VDDA included
 
 Bump pitch. The kit's measured 1.3% at 1.6 W/mm2 and a 50 um pitch scales with density and with the square of the
 pitch. At 3.9 W/mm2 a 38 um pitch gives 1.3 x 3.9 / 1.6 x (38/50)^2 = 1.83%, over the top's share, and 34 um gives
-1.47%. We place VDD and VSS feed points at 30 um per rail, 1.14%. VDDA has its own feed points directly over the
-PLL's supply pins: 5 mW at 0.7 V is 7.1 mA, and 1.5% of 0.7 V is 10.5 mV, so the feed must stay under 1.5 ohm.
-In the top's IR run each partition's load is its own measured workload power, SRAMs included, applied at its M6
-supply pins.
+1.47%. We place VDD and VSS bumps at 30 um per rail, 1.14%, each feeding its M9 strap under a 12 um pad. VDDA has
+its own feed points directly over the PLL's supply pins: 5 mW at 0.7 V is 7.1 mA, and 1.5% of 0.7 V is 10.5 mV,
+so the feed must stay under 1.5 ohm.
+
+That scaling does not hold for the partitions as sign-off loads them. Its IR check draws each partition's whole
+current (84 mW, 120 mA) along the partition's vertical centre line, on its M6 straps, so the drop is local to that
+line: the run of the partition's 0.288 um M6 strap from the line to the nearest M7 strap of each net, and the
+vias above. A finer bump pitch or a heavier M8 and M9 mesh change it little (``top_route_5``). The top's M7 pairs
+are placed so that the line falls midway between the two straps of a pair. With the partition's present M6 the
+top's 1.5% is out of reach; wider or denser M6 straps in the partition are the fix.
 
 Layers
 ------

@@ -27,6 +27,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_route_2`` (e)    detailed   +11.1     0         +2.4 (FF)   0 (d)     2708   346.0 x 247.1 um    8c14467
 ``top_route_3`` (f)    routed     -14.9     -94.6     -12.6 (FF)  0 (d)     22183  346.0 x 247.1 um    2b1d6f6
 ``top_route_4`` (g)    global     n/a       n/a       n/a         3079      n/a    366.0 x 261.4 um    none
+``top_route_5`` (h)    routed     -272.1    -776.7    -15.2 (FF)  19 (i)    1976   346.0 x 247.1 um    see (h)
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -55,5 +56,12 @@ extracted SPEF, one corner a session. The route ran on the stage scripts of bd49
 ``top_cts_2``), but global routing left 3,079 overflowed g-cells after 30 passes, nearly all at the west
 channel's mouth (x 80 to 140 um, y 100 to 180 um). Not taken.
 
-Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``dim_route_5.rst``, ``checks_1.rst``,
+(h) The strip relieved (no port buffers on the update outputs, hold chains moved up into the spine), the M7
+straps shifted and the bumps fed as 12 um pads; detailed routing bounded to passes 0 to 7. Timing from the final
+report on the extracted SPEF; the five setup misses are moved hold chains whose scan flop drives the long wire alone
+(``top_route_5.rst``). Its scripts are those of the commit that adds ``top_route_5.rst``.
+
+(i) 19 g-cells after 30 passes, on the south partitions' corners beside the spine; the stage allows 20.
+
+Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``dim_route_5.rst``, ``checks_1.rst``,
 ``bank_count.rst``, ``mutants_1.rst``.

@@ -51,6 +51,13 @@ reason = "scan flip-flops are swapped in and the chains stitched after synthesis
 name = ["u_south_*.det_*_reg"]
 reason = "detector pin registers clocked ahead of the core registers' mean for the detector inputs' hold window; the hop to the spine stages takes the difference"
 
+# The update pin registers stand at the end of the core tree, 45 to 70 ps (SS) after the mean of all the
+# core registers, which the detector pin registers' lead pulls early. The lag gives the update outputs
+# the hold that the derate on the whole tree takes at FF, as the lead does for the detector inputs.
+[[timing.offset]]
+name = ["u_south_*.pin_upd_*_reg"]
+reason = "update pin registers clocked after the core registers' mean for the update outputs' hold window; the hop from the spine stages takes the difference"
+
 # Ports that the specification leaves to the project. scan_en comes from the tester through the top's
 # own buffer tree, so it gets a fifth of the period outside; the scan inputs get the same in the functional
 # mode, where they are still timed against clk_core, and the scan outputs the 45% of the core's outputs.

@@ -1,5 +1,6 @@
 set corners {ss ff}
 source flow/openroad/load_top.tcl
+source flow/openroad/hold_moves.tcl
 read_db $build/place.odb
 read_sdc constraints/$design.sdc
 
@@ -613,6 +614,7 @@ foreach name $short {
   }
 }
 puts "hold patches: $patched delay cells"
+lift_hold_buffers
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -38,11 +38,10 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMas
 
 # DETAILED ROUTE
 # The router stops after a set number of passes, clean or not, so that a run that does not converge
-# still ends in a database whose remaining markers are listed. It had not cleared the crowding below the
-# spine after sixteen passes (2,708 violations), so the first full pass to GDS and sign-off ends after the
-# router's passes 0 to 2 (-droute_end_iter names the last pass), and the floorplan is to relieve the strip
-# before the router gets more.
-set detailed_route_passes 2
+# still ends in a database whose remaining markers are listed (-droute_end_iter names the last pass).
+# With the pin registers held to the strip, sixteen passes left 2,708 violations there (top_route_2).
+# With the strip relieved, the router gets passes 0 to 7, about an hour on eight threads.
+set detailed_route_passes 7
 detailed_route -output_drc $reports/droute_drc.rpt -output_maze $build/logs/droute_maze.log \
   -drc_report_iter_step 10 -droute_end_iter $detailed_route_passes -verbose 1
 

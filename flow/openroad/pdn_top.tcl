@@ -9,6 +9,29 @@ add_global_connection -net VDDA -inst_pattern "^$pll_instance\$" -pin_pattern {^
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
 
+# M7 OFFSET
+# The IR-drop check draws each partition's current along the partition's vertical centre line, on its
+# M6 supply pins, and the M6 run from there to the nearest M7 strap of each net carries all of it. The
+# M7 pairs are shifted so that the line falls midway between the two straps of a pair (top_route_5).
+# The east partitions, 21.01 pitches away, come out 0.1 um off the middle.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_lx [[$block getCoreArea] xMin]
+set m7_width 0.544                      ;# um
+set m7_spacing 0.8                      ;# um
+set m7_pitch 10.8                       ;# um
+set centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set west_centre [tcl::mathfunc::min {*}$centres]
+set pair_middle [expr {round(($m7_width + $m7_spacing) / 2 * $dbu)}]
+set m7_offset [expr {(($west_centre - $core_lx - $pair_middle) % round($m7_pitch * $dbu)) / double($dbu)}]
+puts "M7 straps offset $m7_offset um"
+
 # CORE GRID
 # Rails and M5 and M6 straps serve the top's own rows. The partitions and the PLL block M1 to M6, so
 # those straps stop at their edges. M7 crosses everything and meets the partitions' M6 supply pins.
@@ -18,7 +41,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -nets {VDD VSS} -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -nets {VDD VSS} -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width 0.544 -spacing 0.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width $mesh_width -spacing $mesh_width \
   -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width $mesh_width -spacing $mesh_width \

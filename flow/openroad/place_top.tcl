@@ -216,8 +216,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # REPAIR
+# The update outputs keep no port buffer. Their pin registers stand at the pins, and the strip below the
+# spine, which holds them with the detector pin registers and the input buffers, was too crowded for
+# detailed routing (top_route_3).
 estimate_parasitics -placement
+set update_nets [get_nets upd_*]
+set_dont_touch $update_nets
 buffer_ports -inputs -outputs
+unset_dont_touch $update_nets
 
 # Nets of thousands of loads get a buffer tree by gain before the general repair, which would chain
 # them by slew.

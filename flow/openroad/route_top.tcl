@@ -1,5 +1,6 @@
 set corners {ss ff}
 source flow/openroad/load_top.tcl
+source flow/openroad/hold_moves.tcl
 read_db $build/cts.odb
 
 set block [ord::get_db_block]
@@ -180,6 +181,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # The smaller delay cells only, as in the clock tree stage, for the detector inputs' narrow window.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+lift_hold_buffers
 legalize_and_reroute $reports/route_congestion_timing.rpt
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose

@@ -16,23 +16,24 @@ pins on the east edge.
 
 <img src="runs/top_final.png" alt="mlse_top routed" width="480">
 
-The routed top (run `top_route_3`): the spine between the four partitions, the PLL at its north end, the pin
+The routed top (run `top_route_5`): the spine between the four partitions, the PLL at its north end, the pin
 registers in the strip along the south edge.
 
-Both levels now have a routed database, a GDS from committed files and a whole `signoff` run with a verdict. The
+Both levels have a routed database, a GDS from committed files and a whole `signoff` run with a verdict. The
 partition's run is OPEN: 27 checks pass and `clocks` (clock slew on six pins) stands in `signoff/pending`
-(`dim_route_4`). The top was routed for the first time (`runs/top_route_3.rst`): its detailed route does not
-converge on this floorplan (sixteen passes ended at 2,708 violations; at pass 10 most lay in the crowded strip below
-the spine and the spine's lower corners), so the stage now stops after three passes and leaves its 22,183 markers in the
-layout, and the GDS, final reports, sign-off and own checks ran on that dirty route. The top's first whole run
-failed 13 checks; five were gaps in the top's own sign-off configuration (allowed constants and unread AXI
-inputs, the crossings, the partitions' scan inputs, the power entry, the scan ports' budgets), which are now
-filled. The rest are the layout's and stand in `signoff/pending`: routing, DRC and LVS (the markers and their
-922 shorts), slack (-14.9 ps setup at SS, -13.8 ps hold at FF, -35.3 ps hold in shift), port skew (68.9 ps),
-slew, and IR drop (8.0%). A second whole run with the filled configuration passed 21 checks and failed only
-`routing`, on 4,623 shorts in its trace that the list had not named; they are listed now. The top's scan flush, SLVT share and PLL-layer checks pass; its flat timing fails.
-The strip below the spine has to be relieved in the floorplan before the top can route clean; a wider spine
-(130 um, `top_route_4`) moved the overflow to the west channel and was not taken.
+(`dim_route_4`, judged again on this session's GDS). The top's detailed route did not converge in the crowded
+strip below the spine in its first pass (`top_route_3`: 22,183 markers after three passes, 2,708 after sixteen).
+In `top_route_5` the strip lost its update port buffers and the hold chains of the hops to the spine stages, which
+now stand in the spine's middle; eight passes of the router then left 1,976 markers, 1,501 of them in the spine's
+west lower corner, and the router was still converging. The same run moved the M7 supply straps and feeds each
+bump as a 12 um pad, which took the IR drop from 8.0% to 5.4% (VDD) and 4.2% (VSS) against the specification's
+1.5%. The top's whole run fails `slack`, `electrical` (both from the moved hold chains, whose scan flops now drive
+their long wires alone: -272 ps of setup on five hops and 1,009 slew misses) and `clocks` (only on a pending row
+that no longer names a miss, since the update pin registers are now listed as clocked apart for pin timing); the
+rest of its misses stand in `signoff/pending`: routing, DRC and LVS (217 shorts), hold at the detector inputs
+(-15.2 ps at FF) and in shift (-30.4 ps), and IR drop. A first ECO stage on the routed top, which repaired the slew
+and setup misses, restarted the router from a full pass and was stopped (`runs/top_route_5.rst`). The top's scan
+flush, SLVT share and PLL-layer checks pass; its flat timing fails.
 
 RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
 closed in the clock tree, floorplan and abstracts.
@@ -54,7 +55,7 @@ that sense.
 | DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_4` |
 | cells per partition as placed | about 26,000 (limit 52,000) | 37,859 with taps and tree | signoff `size`, `dim_route_4` |
 | partition start utilization | 53% | 52.9% | `dim_place_1`, e5385ef |
-| SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.6% in the whole top | `make check-vt`, `dim_route_4`, `top_route_3` |
+| SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.8% in the whole top | `make check-vt`, `dim_route_4`, `top_route_5` |
 | scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_4` |
 | four-state run, `mlse_top` RTL | no control output unknown after reset | passes | `make check-xstate`, 006c601 |
 | line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | `mutants_1`, f40c12d; in CI |
@@ -62,25 +63,25 @@ that sense.
 | mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff --only mutants`, d014bc8 |
 | setup at SS, `mlse_top` after its clock tree | no violation | -1.9 ps on one `det_*` input (placement parasitics, one-corner session) | `top_cts_2`, 74f6406 |
 | hold at FF, `mlse_top` after its clock tree | no violation | +15.4 ps (one-corner session) | `top_cts_2`, 74f6406 |
-| setup at SS and hold at FF, `mlse_top` at global route | no violation | +11.1 ps and +2.4 ps (global-route parasitics, two corners) | `top_route_2`, 8c14467 |
-| top global route | no overflow | no overflow after 30 passes, layers derated 0.05 to 0.15 | `top_route_2`, 8c14467 |
-| top detailed route | no violation | not converged: 2,708 violations after sixteen passes; 22,183 markers after the bounded three passes of the committed flow | `top_route_2`, 8c14467; `top_route_3`, 2b1d6f6 |
-| setup at SS, `mlse_top`, extracted (dirty route) | no violation | -14.9 ps, 14 of 1,006 outputs | signoff `slack`, `top_route_3`, 2b1d6f6 |
-| hold at FF, `mlse_top`, extracted (dirty route) | no violation | -13.8 ps, 457 endpoints (detector inputs); shift -35.3 ps | signoff `slack`, `top_route_3` |
-| port skew at port registers, `mlse_top` | at most 47.1 ps | 68.9 ps at SS (open) | signoff `clocks`, `top_route_3` |
-| data slew, `mlse_top` | at most 320 ps | 494 ps at SS, 140 pins (open) | signoff `electrical`, `top_route_3` |
-| routing, DRC and LVS, `mlse_top` | clean | 22,183 router markers, 922 shorts (open) | signoff `routing`, `drc`, `lvs`, `top_route_3` |
-| scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_route_3` |
-| flat timing, both levels, extracted | no violation | SS func setup -3.9 ps, FF func hold -14.2 ps; shift not trusted (see record) | `make check-flat`, `top_route_3` |
-| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_route_3` |
-| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +10.9 ps at SS, -1.3 ps at FF (extracted, dirty route) | `top_route_3`, 2b1d6f6 |
+| setup at SS and hold at FF, `mlse_top` at global route | no violation | +21.9 ps and -8.9 ps (global-route parasitics, two corners) | `top_route_5` |
+| top global route | no overflow | 19 g-cells after 30 passes, on the south partitions' corners (`top_route_2`: none) | `top_route_5` |
+| top detailed route | no violation | 1,976 markers after passes 0 to 7, still converging (`top_route_3`: 22,183 after three) | `top_route_5` |
+| setup at SS, `mlse_top`, extracted (dirty route) | no violation | -272.1 ps on five hops with moved hold chains; -7.1 ps on `scan_out[4]` | signoff `slack`, `top_route_5` |
+| hold at FF, `mlse_top`, extracted (dirty route) | no violation | -15.2 ps, 1,144 endpoints (detector inputs); shift -30.4 ps | signoff `slack`, `top_route_5` |
+| port skew at port registers, `mlse_top` | at most 47.1 ps | met, with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_route_5` |
+| data slew, `mlse_top` | at most 320 ps | 782 ps at SS, 1,009 pins, on the moved hold chains' nets (open) | signoff `electrical`, `top_route_5` |
+| routing, DRC and LVS, `mlse_top` | clean | 1,976 router markers, 217 shorts (open) | signoff `routing`, `drc`, `lvs`, `top_route_5` |
+| scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_route_5` |
+| flat timing, both levels, extracted | no violation | SS func setup -272.1 ps, FF func hold -16.5 ps; shift not trusted (see `top_route_3.rst`) | `make check-flat`, `top_route_5` |
+| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_route_5` |
+| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +11.9 ps at SS, +4.4 ps at FF (extracted, dirty route) | `top_route_5` |
 | top cells, synthesized | at most 1.5 x 24,000 | 19,972 | `top_place_3` |
-| top cells as placed, with the tree | about 12,000 (planned) | 35,400 with taps, 2,444 hold buffers | `top_cts_2`, 74f6406 |
+| top cells as placed, with the tree | about 12,000 (planned) | 35,400 with taps, 2,444 hold buffers (`top_cts_2`); 1,479 hold buffers in `top_route_5` | `top_cts_2`, 74f6406; `top_route_5` |
 | top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
-| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 8.0% VDD, 8.2% VSS at the partitions' feed points; 3.5% at the top's own cells (open) | signoff `ir`, `top_route_3` |
-| power, `mlse_top`, TT workload | reported | 370.5 mW (partitions at their own runs' figures) | signoff `power`, `top_route_3` |
-| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` FAIL: 21 checks pass, `routing` fails on 4,623 traced shorts (since listed), and `ir`, `drc`, `lvs`, `slack`, `clocks`, `electrical` and `levels` are open | `dim_route_4`, 3aefd97; `top_route_3`, second whole run |
+| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 5.4% VDD, 4.2% VSS at the partitions' centre lines (open) | signoff `ir`, `top_route_5` |
+| power, `mlse_top`, TT workload | reported | 371.7 mW (partitions at their own runs' figures) | signoff `power`, `top_route_5` |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` FAIL: 21 checks pass, `slack`, `electrical` and `clocks` fail on items since listed or removed, and `routing`, `ir`, `drc`, `lvs` and `levels` are open | `dim_route_4`; `top_route_5` |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
@@ -88,8 +89,8 @@ GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a se
 without `set_driving_cell`, netlist, SPEF), the own checks with their bad-input tests (excerpts in
 `runs/checks_1.rst` and `runs/top_route_3.rst`), the top's clock tree, global route, a first routed database and
 GDS, and a whole sign-off run at both levels. What is open: a clean detailed route of the top, and with it the
-top's routing, DRC, LVS, timing, slew and port-skew misses in `signoff/pending`; the top's IR drop; the
-partition's clock slew; and the weak points below.
+top's routing, DRC, LVS, timing and slew misses in `signoff/pending`; the top's IR drop; the partition's clock
+slew; and the weak points below.
 
 Known weak points:
 
@@ -106,17 +107,21 @@ Known weak points:
 - The partition's ECO now reruns its session when the router stops on a pin without access point. Rerun with it
   on the partition of `dim_route_4`, the stage listed no pin and wrote a database byte for byte equal to the old
   one, so the partition's views and figures stand.
-- The top's strip below the spine holds the pin registers, about 1,300 port buffers and 1,800 hold buffers at 70
-  to 92% cell area over 170 um of its width, while the strip beside the partitions holds no cells. The detailed
-  router does not converge there, and the top's detailed route stops after three passes.
-- Sign-off's IR check feeds each partition's current in at one point of the top's grid, which reads 8% there;
-  the top's own cells read 3.5%. The grid has not been analysed against either figure.
+- The strip below the spine still holds the pin registers and the detector inputs' port buffers, and the spine's
+  lower corners, where its bits turn into the spine beside the south partitions' lowest pins, keep 1,854 of the
+  top's 1,976 router markers. The detailed route stops after eight passes.
+- Hold chains moved out of the strip leave a scan flop to drive the long wire to them alone: five hops miss setup
+  by up to 272 ps at SS and 1,009 pins break the slew limit. The move needs a driver left at the chain's old place,
+  or a repair of the moved nets before detailed routing.
+- Sign-off's IR check draws each partition's current along the partition's centre line on its 0.288 um M6 straps,
+  and the drop there (5.4% VDD, 4.2% VSS) is set by the partition's own M6. It counts each table macro at 8.4 mW
+  (its Liberty's internal power and the limits' 3 mW added), where the specification counts 3 mW.
 - The flat timing script's shift mode reads AXI input hold about 420 ps worse than sign-off does; the cause (the
   clock gates' test enables set to unknown) is presumed, not shown.
 - The top places about 4,500 repeaters on the long hops between the strip and the spine stages, and the strip
-  cannot hold every pin's buffer beside its pin: 647 port buffers were moved back to their pins at global route.
+  cannot hold every pin's buffer beside its pin: port buffers far from their pin are moved back at global route.
 - The top's clock tree balances the partitions on placement estimates; on the routed top their registers stand
-  28 to 43 ps (SS) after the top's mean, and the update pin registers up to 69 ps.
+  22 to 32 ps (SS) after the top's mean.
 - Synthesis merges equal registers (the eight banks' copies of the broadcast write word). The `rtl` check pairs
   what these registers feed only by its random runs (208 of 18,978 points), as listed in the configuration.
 - The top's cell count is above the 12,000 estimate, mostly scan flops with inverted outputs and their inverters.
@@ -161,7 +166,7 @@ checks, and `signoff run --early` at both levels. A fresh clone passed it in abo
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check |
 | `make handoff` | the hand-off set in `build/handoff`; it stops while the top's flat timing fails, as it does now |
 | `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO (partition), fill, GDS and final reports |
-| `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then its detailed route, bounded to three passes |
+| `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then its detailed route, bounded to passes 0 to 7 |
 | `make dim-abstract` | the partition's LEF and one Liberty view a corner, from the routed partition |
 | `make dim-place`, `make top-place` | synthesis, floorplan, power grid and placement in `build/dim`, `build/top` |
 | `make check-scan-dim`, `check-scan-top` | scan shift flush through every chain of a final netlist |
