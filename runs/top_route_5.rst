@@ -156,7 +156,9 @@ electrical     140 pins over the slew limit, worst 494 ps      1,009 pins, worst
 ``clocks`` failed only on its pending row, which no longer names a miss: the update pin registers, 45 to 70 ps
 (SS) after the mean, are now listed under ``[[timing.offset]]`` with the detector pin registers, since the
 update outputs' hold needs that lag (``signoff/mlse_top.toml``). ``slack`` and ``electrical`` failed on the new
-setup and capacitance items. The rows of ``signoff/pending`` now give this run's figures.
+setup and capacitance items. The rows of ``signoff/pending`` now give this run's figures, the port-skew row is
+gone, and ``signoff run signoff/mlse_top.toml --only slack,electrical,clocks`` on the same database then read
+``clocks`` PASS and ``slack`` and ``electrical`` OPEN, so every miss of the whole run is listed.
 
 Own checks on the routed top
 ----------------------------
