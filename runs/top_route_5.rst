@@ -9,9 +9,9 @@ Place on four threads, the later stages on eight.
 The strip
 ---------
 
-In ``top_route_3`` the strip under the spine (x 100 to 260 um, y 0 to 23.3 um) held about 11,700 cells with
-about 33,000 signal pins, 9 per um2: the pin registers (3,496), the port buffers (3,432), the inverters after the
-scan flops' inverted outputs (2,387) and hold repair's delay cells (2,402). Of the delay cells in the strip,
+In ``top_route_3`` the strip under the spine (x 100 to 260 um, y 0 to 23.3 um) held 12,513 cells at global route,
+taps included, with about 33,000 signal pins, 9 per um2: mainly the pin registers (3,496), the port buffers
+(3,432), the inverters after the scan flops' inverted outputs (2,387) and hold repair's delay cells (2,402). Of the delay cells in the strip,
 2,134 delayed the hops from the detector pin registers to the spine stages, which the pin registers' lead makes
 hold-critical; they stood beside their driver, since hold repair places them there. The spine's middle, 40 to
 100 um away, held 0 to 12% cell area.
@@ -25,7 +25,7 @@ Two changes take out of the strip what need not stand there:
   to the spine's middle (``flow/openroad/hold_moves.tcl``). The tree stage moved 1,198 cells, the global-route
   stage 748.
 
-At global route the strip held about 8,300 cells and 1,675 um2 of cell area, against 11,700 and 1,888 um2.
+At global route the strip held 9,160 cells and 1,675 um2 of cell area, against 12,513 and 1,888 um2.
 
 A third idea was tried first and not taken: the pin registers held to a 48 um band of the spine right above the
 strip, with the strip left to the port buffers. The placer's wire length rose from 805,000 to 1,082,000 um, and
@@ -73,8 +73,8 @@ global route           +21.9 ps         -8.9 ps          3,176 s          after 
 
 Global routing left 19 overflowed g-cells after 30 passes (limit 20), all on the south partitions' corners beside
 the spine, where the partition's obstruction leaves a g-cell two tracks; ``top_route_3`` left none. Wire length
-933,700 um. Repair at global route took 52 minutes, most of it in ``repair_design`` (893 slew violations against
-303 in ``top_route_3``) and in hold repair.
+933,700 um. The stage took 53 minutes, most of it in the repair after global routing: ``repair_design`` (893 slew
+violations against 303 in ``top_route_3``) and hold repair.
 
 Detailed route
 --------------
