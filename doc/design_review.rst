@@ -90,8 +90,9 @@ First review
      - minor
      - Bump feed points per rail at a short pitch (now 30 um, see S5); VDDA fed directly over the PLL.
      - signoff ``ir`` at the top on every rail, VDDA included: VDDA passes; VDD and VSS read 8.0% and 8.2% on the
-       first routed top (``top_route_3``) and 5.4% and 4.2% with the M7 straps moved and 12 um bump pads
-       (``top_route_5``), listed in ``signoff/pending``
+       first routed top (``top_route_3``), 5.4% and 4.2% with the M7 straps moved and 12 um bump pads
+       (``top_route_5``), and 2.01% and 1.58% with M8 pairs over the partitions' supply pins, the M9 pairs and
+       bump columns placed for the partitions' centre lines (``top_route_6``), listed in ``signoff/pending``
    * - R11
      - The PLL and its keep-out take 60 of 64 um of spine; the AXI slave and clock generation would sit in the
        north pair's bus turn.

@@ -210,7 +210,10 @@ Left free, it spread both along the buses, so that the pin registers' tree spann
 stages had no wire to give hold. The regions are removed after global placement.
 Hold repair puts its delay cells beside the driver, which on the hops from the pin registers to the spine stages
 is the strip. After each hold repair, a chain of delay cells in the strip that ends at a register above it moves,
-with the inverters and buffers after it, to that register's height, most of the way to the spine's middle.
+with the inverters and buffers after it, to that register's height, most of the way to the spine's middle. Its
+driver, often a scan flop's inverted output, is left with the wire up to the chain, so the design is repaired
+for slew and capacitance right after each move. Without that repair the routed top (``top_route_5``) had flop
+outputs on 36 fF of wire, 578 ps of slew and -272 ps of setup at SS.
 
 PLL. It sits at the north end of the spine with a 10 um hard placement blockage around it. The AXI slave, the
 clock generation and the ``clk_ref`` bank sit beside and south of the keep-out.
@@ -235,11 +238,39 @@ its own feed points directly over the PLL's supply pins: 5 mW at 0.7 V is 7.1 mA
 so the feed must stay under 1.5 ohm.
 
 That scaling does not hold for the partitions as sign-off loads them. Its IR check draws each partition's whole
-current (84 mW, 120 mA) along the partition's vertical centre line, on its M6 straps, so the drop is local to that
-line: the run of the partition's 0.288 um M6 strap from the line to the nearest M7 strap of each net, and the
-vias above. A finer bump pitch or a heavier M8 and M9 mesh change it little (``top_route_5``). The top's M7 pairs
-are placed so that the line falls midway between the two straps of a pair. With the partition's present M6 the
-top's 1.5% is out of reach; wider or denser M6 straps in the partition are the fix.
+current (84 mW, 120 mA) along the partition's vertical centre line, on its M6 straps, so the drop gathers near
+that line: 5.4% on VDD and 4.2% on VSS with one M7, M8 and M9 grid for the whole die (``top_route_5``). The grid
+therefore serves the lines:
+
+- The top's M7 pairs are placed so that the line falls midway between the two straps of a pair.
+- Over each partition an M8 pair, 1.7 um wide at 1.0 um spacing, lies over each pair of the partition's M6 supply
+  pins, so the current rises to M8 close to where it enters, in place of the core's M8 at a 15 um pitch there. M8
+  carries no signals.
+- The M9 pairs are shifted so that the west partitions' line lies midway between the VDD and the VSS strap of a
+  pair. The east line, 15.13 pitches away, falls within 2 um of a pair's middle.
+- Each rail has a bump column on its nearest M9 strap on either side of each line, and columns 30 um apart outward
+  from there, which makes two steps of each rail 15 um.
+
+We measured the variants with OpenROAD's ``analyze_power_grid`` on the grid database, with the partitions at
+84.2 mW, the check's layer resistances and the feed points that ``flow/bump_sources.py`` writes (a scratch
+harness, not committed). It read the grid of ``top_route_5`` at 5.42% and 4.23%, where sign-off read 5.43% and
+4.24%.
+
+==========================================================  ==========  ==========
+grid and bumps                                              VDD         VSS
+==========================================================  ==========  ==========
+``top_route_5``                                             5.42%       4.23%
+partition M8 pairs, M9 pairs on the line, bump columns      2.01%       1.58%
+beside each line (taken)
+and five M7 straps 0.3 um apart on each partition's line    1.11%       1.12%
+(not taken)
+==========================================================  ==========  ==========
+
+The M7 straps on the line reach the top's share, but M7 is a signal layer and the placer reads its straps: with
+them the placement came out different, hold repair after the tree added 2,429 delay cells in place of 1,471, and
+global routing overflowed 404 g-cells (``runs/top_route_6.rst``). With M8 and M9 changed alone, every cell kept
+its position, and sign-off read the grid taken at 2.01% and 1.58% (``top_route_6``). The rest of the drop lies in
+the partition's own M6 run to the nearest M7 strap.
 
 Layers
 ------
@@ -256,6 +287,14 @@ each partition in turn. Chains are stitched by location after placement and neve
 stage. ASAP7's scan flip-flop has only an inverted output, so the chains invert. Clock gates are ICGs with their
 test enable on ``scan_en``; the root gate is forced open by ``test_mode``. The ``shift`` mode holds ``test_mode = 1``
 and ``scan_en = 1`` by case analysis and clocks every scanned register from ``clk_scan`` at 4 ns.
+
+In shift every port is timed from the mean ``clk_scan`` arrival. The AXI registers, on the AXI gate's branch, stand
+later than that mean than they stand after their own clock's mean in the functional mode, so their inputs need
+more hold delay in shift, and ``top_route_5`` missed it by up to 30 ps at FF. OpenSTA passes no clock edge through
+the AXI gate while its test enable is held, so the flow cannot repair hold in shift. The fast-corner hold session
+after the clock tree gives the AXI inputs 60 ps of functional hold margin instead of 15 ps; their setup slack at SS
+is over 600 ps. That was too little: shift reads these inputs 65 ps lower than the functional mode, and routing
+took another 23 ps, so ``top_route_6`` still misses by 27.5 ps in shift.
 
 Sizes
 -----

@@ -28,6 +28,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_route_3`` (f)    routed     -14.9     -94.6     -12.6 (FF)  0 (d)     22183  346.0 x 247.1 um    2b1d6f6
 ``top_route_4`` (g)    global     n/a       n/a       n/a         3079      n/a    366.0 x 261.4 um    none
 ``top_route_5`` (h)    routed     -272.1    -776.7    -15.2 (FF)  19 (i)    1976   346.0 x 247.1 um    see (h)
+``top_route_6`` (j)    routed     +6.9      0         -13.6 (FF)  26 (k)    318    346.0 x 247.1 um    see (j)
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -63,5 +64,14 @@ report on the extracted SPEF; the five setup misses are moved hold chains whose 
 
 (i) 19 g-cells after 30 passes, on the south partitions' corners beside the spine; the stage allows 20.
 
-Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``dim_route_5.rst``, ``checks_1.rst``,
+(j) Repeaters after each move of hold chains, 60 ps of functional hold margin on the AXI inputs, the partitions'
+M8 pairs, the M9 pairs shifted and bump columns beside each partition's centre line; detailed routing bounded to
+passes 0 to 16. Timing from the final report on the extracted SPEF; the hold misses are the detector inputs. The
+same flow on the old grid, bounded to pass 20, rose from 282 markers after pass 16 to 1,540 after pass 17 and was
+stopped; a first try with M7 straps of the partitions' own overflowed 404 g-cells and was stopped
+(``top_route_6.rst``). Its scripts are those of the commit that adds ``top_route_6.rst``.
+
+(k) 26 g-cells after 30 passes, on the south-west partition's lower corner; the stage allows 30.
+
+Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``dim_route_5.rst``, ``checks_1.rst``,
 ``bank_count.rst``, ``mutants_1.rst``.

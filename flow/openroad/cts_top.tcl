@@ -615,6 +615,13 @@ foreach name $short {
 }
 puts "hold patches: $patched delay cells"
 lift_hold_buffers
+detailed_placement
+
+# A lifted chain leaves its driver, often a scan flop's inverted output, alone on the wire up to the
+# chain (top_route_5: 36 fF, 578 ps of slew and -272 ps of setup at SS once routed), so the moved
+# nets get repeaters here.
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 20
 
 # DETAILED PLACEMENT
 detailed_placement

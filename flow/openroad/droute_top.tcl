@@ -40,8 +40,11 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMas
 # The router stops after a set number of passes, clean or not, so that a run that does not converge
 # still ends in a database whose remaining markers are listed (-droute_end_iter names the last pass).
 # With the pin registers held to the strip, sixteen passes left 2,708 violations there (top_route_2).
-# With the strip relieved, the router gets passes 0 to 7, about an hour on eight threads.
-set detailed_route_passes 7
+# With the strip relieved, passes 0 to 7 took 46 minutes on eight threads and left 1,976 markers, still
+# falling (top_route_5). Later passes took the same route to 784 after pass 10 and 282 after pass 16, and
+# pass 17 threw it back to 1,540 (top_route_6). The router keeps the last pass, not the best, so it stops
+# after pass 16.
+set detailed_route_passes 16
 detailed_route -output_drc $reports/droute_drc.rpt -output_maze $build/logs/droute_maze.log \
   -drc_report_iter_step 10 -droute_end_iter $detailed_route_passes -verbose 1
 

@@ -37,6 +37,19 @@ unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_A
 set_false_path -hold -from [get_ports det_*]
 set hold_margin 15                      ;# ps
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# AXI INPUTS IN SHIFT
+# In shift every port is timed from the mean clk_scan arrival, which lies ahead of the AXI registers'
+# branch, so the AXI inputs that held here with 15 ps to spare missed hold in shift by up to 30 ps at FF
+# (top_route_5). This session cannot time shift, since OpenSTA passes no edge through the AXI clock gate
+# with its test enable held, so the AXI inputs get the functional margin plus that offset. Their setup
+# slack at SS is hundreds of picoseconds.
+if {$corner eq "ff"} {
+  set_false_path -hold -from [all_registers]
+  set_false_path -hold -from [get_ports scan_in*]
+  set axi_input_margin 60               ;# ps
+  repair_timing -hold -hold_margin $axi_input_margin -verbose
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -32,6 +32,24 @@ set pair_middle [expr {round(($m7_width + $m7_spacing) / 2 * $dbu)}]
 set m7_offset [expr {(($west_centre - $core_lx - $pair_middle) % round($m7_pitch * $dbu)) / double($dbu)}]
 puts "M7 straps offset $m7_offset um"
 
+# M9 OFFSET
+# Sign-off's IR check draws each partition's current along the partition's vertical centre line, so the
+# M9 pairs, which carry the bumps, are shifted until the west partitions' line falls midway between the
+# two straps of a pair. The east line, 15.13 pitches away, comes out within 2 um of a pair's middle.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_lx [[$block getCoreArea] xMin]
+set centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+set west_centre [tcl::mathfunc::min {*}$centres]
+set m9_offset [expr {fmod($west_centre - $core_lx / double($dbu) - $mesh_width, $mesh_pitch)}]
+puts "M9 straps offset $m9_offset um"
+
 # CORE GRID
 # Rails and M5 and M6 straps serve the top's own rows. The partitions and the PLL block M1 to M6, so
 # those straps stop at their edges. M7 crosses everything and meets the partitions' M6 supply pins.
@@ -46,7 +64,7 @@ add_pdn_stripe -grid core -layer M7 -nets {VDD VSS} -width $m7_width -spacing $m
 add_pdn_stripe -grid core -layer M8 -nets {VDD VSS} -width $mesh_width -spacing $mesh_width \
   -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width $mesh_width -spacing $mesh_width \
-  -pitch $mesh_pitch -offset 2.0
+  -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -59,7 +77,31 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # PARTITIONS
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master \
   -halo [list $partition_halo_x $partition_halo_y $partition_halo_x $partition_halo_y] -grid_over_boundary
+set partition [[ord::get_db] findMaster $partition_master]
+
+# M8 over the supply pin pairs
+# One M8 pair lies over each pair of M6 supply pins, so the current rises almost where it enters. M8
+# carries no signals, so the straps are as wide as the spacing rule allows.
+foreach net {VDD VSS} {
+  set lowest($net) [$partition getHeight]
+  foreach mpin [[$partition findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        set lowest($net) [expr {min($lowest($net), ([$box yMin] + [$box yMax]) / 2)}]
+      }
+    }
+  }
+}
+set m8_width 1.7                        ;# um
+set m8_spacing 1.0                      ;# um, the rule for M8 wider than 1 um
+set m8_offset [expr {($lowest(VDD) + $lowest(VSS)) / 2.0 / $dbu - ($m8_width + $m8_spacing) / 2}]
+set m8_nets [expr {$lowest(VSS) < $lowest(VDD) ? {VSS VDD} : {VDD VSS}}]
+add_pdn_stripe -grid partitions -layer M8 -nets $m8_nets -width $m8_width -spacing $m8_spacing -pitch 5.4 \
+  -offset $m8_offset
+
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch $v7_cut_pitch
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # PLL
 # Over the PLL the core mesh keeps M8 and M9, where the PLL's ground joins it from the M7 straps of the

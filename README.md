@@ -16,25 +16,21 @@ pins on the east edge.
 
 <img src="runs/top_final.png" alt="mlse_top routed" width="480">
 
-The routed top (run `top_route_5`): the spine between the four partitions, the PLL at its north end, the pin
-registers in the strip along the south edge.
+The routed top (run `top_route_6`): the spine between the four partitions, the PLL at its north end, the pin
+registers in the strip along the south edge, and the M8 pairs over the partitions' supply pins.
 
 Both levels have a routed database, a GDS from committed files and a whole `signoff` run with a verdict. The
 partition's run is OPEN: 27 checks pass and `clocks` (clock slew on six pins) stands in `signoff/pending`
-(`dim_route_4`, judged again on this session's GDS). The top's detailed route did not converge in the crowded
-strip below the spine in its first pass (`top_route_3`: 22,183 markers after three passes, 2,708 after sixteen).
-In `top_route_5` the strip lost its update port buffers and the hold chains of the hops to the spine stages, which
-now stand in the spine's middle; eight passes of the router then left 1,976 markers, 1,501 of them in the spine's
-west lower corner, and the router was still converging. The same run moved the M7 supply straps and feeds each
-bump as a 12 um pad, which took the IR drop from 8.0% to 5.4% (VDD) and 4.2% (VSS) against the specification's
-1.5%. The top's whole run fails `slack`, `electrical` (both from the moved hold chains, whose scan flops now drive
-their long wires alone: -272 ps of setup on five hops and 1,009 slew misses) and `clocks` (only on a pending row
-that no longer names a miss, since the update pin registers are now listed as clocked apart for pin timing). With
-the list updated, `--only slack,electrical,clocks` reads open, open and pass, so every miss now stands in
-`signoff/pending`: routing, DRC and LVS (217 shorts), hold at the detector inputs
-(-15.2 ps at FF) and in shift (-30.4 ps), and IR drop. A first ECO stage on the routed top, which repaired the slew
-and setup misses, restarted the router from a full pass and was stopped (`runs/top_route_5.rst`). The top's scan
-flush, SLVT share and PLL-layer checks pass; its flat timing fails.
+(`dim_route_4`). The top (`top_route_6`) now meets setup at every corner: the hold chains moved out of the strip
+get repeaters right after each move, which took setup at SS from -272 ps to a pass and the slew misses from
+1,009 pins to 108. The partitions' M8 pairs, the M9 pairs shifted onto the west partitions' centre line and bump
+columns beside each line took the IR drop from 5.4% and 4.2% to 2.01% (VDD) and 1.58% (VSS), against 1.5%.
+Sixteen passes of the detailed router left 318 markers, all in one column beside the south-west partition's pins,
+where its spine stages stand packed with their inverters and delay cells. The top's whole run failed `slack` only
+on the two pending setup rows, which no longer named a miss and are removed, and is OPEN on `routing`, `drc`,
+`lvs`, `electrical`, `ir` and `levels`; the misses that remain (detector and AXI input hold, 108 slew pins, the
+router's markers and the drop) are listed in `signoff/pending`. The top's scan flush, SLVT share and PLL-layer
+checks pass; its flat timing fails.
 
 RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
 closed in the clock tree, floorplan and abstracts.
@@ -56,7 +52,7 @@ that sense.
 | DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_4` |
 | cells per partition as placed | about 26,000 (limit 52,000) | 37,859 with taps and tree | signoff `size`, `dim_route_4` |
 | partition start utilization | 53% | 52.9% | `dim_place_1`, e5385ef |
-| SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.8% in the whole top | `make check-vt`, `dim_route_4`, `top_route_5` |
+| SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.7% in the whole top | `make check-vt`, `dim_route_4`, `top_route_6` |
 | scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_4` |
 | four-state run, `mlse_top` RTL | no control output unknown after reset | passes | `make check-xstate`, 006c601 |
 | line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | `mutants_1`, f40c12d; in CI |
@@ -64,34 +60,34 @@ that sense.
 | mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff --only mutants`, d014bc8 |
 | setup at SS, `mlse_top` after its clock tree | no violation | -1.9 ps on one `det_*` input (placement parasitics, one-corner session) | `top_cts_2`, 74f6406 |
 | hold at FF, `mlse_top` after its clock tree | no violation | +15.4 ps (one-corner session) | `top_cts_2`, 74f6406 |
-| setup at SS and hold at FF, `mlse_top` at global route | no violation | +21.9 ps and -8.9 ps (global-route parasitics, two corners) | `top_route_5` |
-| top global route | no overflow | 19 g-cells after 30 passes, on the south partitions' corners (`top_route_2`: none) | `top_route_5` |
-| top detailed route | no violation | 1,976 markers after passes 0 to 7, still converging (`top_route_3`: 22,183 after three) | `top_route_5` |
-| setup at SS, `mlse_top`, extracted (dirty route) | no violation | -272.1 ps on five hops with moved hold chains; -7.1 ps on `scan_out[4]` | signoff `slack`, `top_route_5` |
-| hold at FF, `mlse_top`, extracted (dirty route) | no violation | -15.2 ps, 1,144 endpoints (detector inputs); shift -30.4 ps | signoff `slack`, `top_route_5` |
-| port skew at port registers, `mlse_top` | at most 47.1 ps | met, with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_route_5` |
-| data slew, `mlse_top` | at most 320 ps | 782 ps at SS, 1,009 pins, on the moved hold chains' nets (open) | signoff `electrical`, `top_route_5` |
-| routing, DRC and LVS, `mlse_top` | clean | 1,976 router markers, 217 shorts (open) | signoff `routing`, `drc`, `lvs`, `top_route_5` |
-| scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_route_5` |
-| flat timing, both levels, extracted | no violation | SS func setup -272.1 ps, FF func hold -16.5 ps; shift not trusted (see `top_route_3.rst`) | `make check-flat`, `top_route_5` |
-| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_route_5` |
-| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +11.9 ps at SS, +4.4 ps at FF (extracted, dirty route) | `top_route_5` |
+| setup at SS and hold at FF, `mlse_top` at global route | no violation | +22.3 ps and -12.1 ps (global-route parasitics, two corners) | `top_route_6` |
+| top global route | no overflow | 26 g-cells after 30 passes, on the south-west partition's corner (`top_route_2`: none) | `top_route_6` |
+| top detailed route | no violation | 318 markers after passes 0 to 16, all beside the south-west partition's pins (`top_route_5`: 1,976 after passes 0 to 7) | `top_route_6` |
+| setup at SS, `mlse_top`, extracted (dirty route) | no violation | +6.9 ps (`top_route_5`: -272.1 ps) | signoff `slack`, `top_route_6` |
+| hold at FF, `mlse_top`, extracted (dirty route) | no violation | -13.6 ps, 1,060 endpoints (detector inputs); shift -27.5 ps (AXI and detector inputs) | signoff `slack`, `top_route_6` |
+| port skew at port registers, `mlse_top` | at most 47.1 ps | met, with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_route_6` |
+| data slew, `mlse_top` | at most 320 ps | 677 ps at SS, 108 pins, behind lifted hold chains (open; `top_route_5`: 1,009 pins) | signoff `electrical`, `top_route_6` |
+| routing, DRC and LVS, `mlse_top` | clean | 318 router markers, 61 shorts in the trace, 2 M8 length markers on the VDDA strap (open) | signoff `routing`, `drc`, `lvs`, `top_route_6` |
+| scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_route_6` |
+| flat timing, both levels, extracted | no violation | SS func setup -5.2 ps (2 endpoints), SS func hold -18.4 ps, FF func hold -14.2 ps; shift not trusted (see `top_route_3.rst`) | `make check-flat`, `top_route_6` |
+| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_route_6` |
+| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +7.9 ps at SS, +1.4 ps at FF (extracted, dirty route) | `top_route_6` |
 | top cells, synthesized | at most 1.5 x 24,000 | 19,972 | `top_place_3` |
 | top cells as placed, with the tree | about 12,000 (planned) | 35,400 with taps, 2,444 hold buffers (`top_cts_2`); 1,479 hold buffers in `top_route_5` | `top_cts_2`, 74f6406; `top_route_5` |
 | top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
-| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 5.4% VDD, 4.2% VSS at the partitions' centre lines (open) | signoff `ir`, `top_route_5` |
-| power, `mlse_top`, TT workload | reported | 371.7 mW (partitions at their own runs' figures) | signoff `power`, `top_route_5` |
-| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` FAIL: 21 checks pass, `slack`, `electrical` and `clocks` fail on items since listed or removed, and `routing`, `ir`, `drc`, `lvs` and `levels` are open | `dim_route_4`; `top_route_5` |
+| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 2.01% VDD, 1.58% VSS at the partitions' centre lines (open; `top_route_5`: 5.4% and 4.2%) | signoff `ir`, `top_route_6` |
+| power, `mlse_top`, TT workload | reported | 372 mW (partitions at their own runs' figures) | signoff `power`, `top_route_6` |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` FAIL: 22 checks pass, `slack` fails on two pending rows that no longer name a miss (since removed), and `routing`, `ir`, `drc`, `lvs`, `electrical` and `levels` are open | `dim_route_4`; `top_route_6` |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own from an SDC
 without `set_driving_cell`, netlist, SPEF), the own checks with their bad-input tests (excerpts in
 `runs/checks_1.rst` and `runs/top_route_3.rst`), the top's clock tree, global route, a first routed database and
-GDS, and a whole sign-off run at both levels. What is open: a clean detailed route of the top, and with it the
-top's routing, DRC, LVS, timing and slew misses in `signoff/pending`; the top's IR drop; the partition's clock
-slew; and the weak points below.
+GDS, the top's setup at every corner, and a whole sign-off run at both levels. What is open: a clean detailed
+route of the top, and with it the top's routing, DRC and LVS misses in `signoff/pending`; the top's input hold and
+remaining slew misses; the top's IR drop; the partition's clock slew; and the weak points below.
 
 Known weak points:
 
@@ -108,15 +104,26 @@ Known weak points:
 - The partition's ECO now reruns its session when the router stops on a pin without access point. Rerun with it
   on the partition of `dim_route_4`, the stage listed no pin and wrote a database byte for byte equal to the old
   one, so the partition's views and figures stand.
-- The strip below the spine still holds the pin registers and the detector inputs' port buffers, and the spine's
-  lower corners, where its bits turn into the spine beside the south partitions' lowest pins, keep 1,854 of the
-  top's 1,976 router markers. The detailed route stops after eight passes.
-- Hold chains moved out of the strip leave a scan flop to drive the long wire to them alone: five hops miss setup
-  by up to 272 ps at SS and 1,009 pins break the slew limit. The move needs a driver left at the chain's old place,
-  or a repair of the moved nets before detailed routing.
-- Sign-off's IR check draws each partition's current along the partition's centre line on its 0.288 um M6 straps,
-  and the drop there (5.4% VDD, 4.2% VSS) is set by the partition's own M6. It counts each table macro at 8.4 mW
-  (its Liberty's internal power and the limits' 3 mW added), where the specification counts 3 mW.
+- The detailed router leaves 318 markers in one column beside the south-west partition's pins (x 120 to 130 um,
+  y 0 to 80 um). The Y-I spine stages stand packed there next to the partition's pins, with their output
+  inverters and delay cells (61 flip-flops, 137 inverters and 60 delay cells in 7 x 9 um in `top_route_5`). The
+  router keeps its last pass rather than its best, and the stage stops after pass 16, where the same flow on the
+  old grid was best (282 markers; 1,540 after pass 17).
+- Hold chains moved out of the strip get repeaters right after the move, and setup is met. A moved chain stands
+  60% of the way from its register to the spine's middle, so its last delay cell can drive up to 30 um back to the
+  register: 108 pins still break the slew limit at SS (677 ps) and two the capacitance limit.
+- Sign-off's IR check draws each partition's current along the partition's centre line, and with the M8 pairs,
+  the M9 pairs and the bump columns placed for those lines the drop is 2.01% (VDD) and 1.58% (VSS) against 1.5%.
+  M7 straps of the partitions' own on the lines read 1.11% and 1.12% in a reproduction of the check, but M7 is a
+  signal layer and the placer read them: that placement overflowed global routing (`top_route_6.rst`). The check
+  counts each table macro at 8.4 mW (its Liberty's internal power and the limits' 3 mW added), where the
+  specification counts 3 mW.
+- The AXI inputs miss hold in shift by up to 27.5 ps at FF. The flow cannot time shift through the held-open AXI
+  gate, so it gives them 60 ps of functional hold margin after the tree; they read 37 ps functional once routed,
+  and shift reads them 65 ps lower. The detector inputs miss hold at FF by 13.6 ps in the functional mode, and more
+  in shift.
+- The VDDA strap on M8 over the PLL ends at the via array of the PLL's first M7 strap, and the DRC deck flags two
+  minimum-length corners there.
 - The flat timing script's shift mode reads AXI input hold about 420 ps worse than sign-off does; the cause (the
   clock gates' test enables set to unknown) is presumed, not shown.
 - The top places about 4,500 repeaters on the long hops between the strip and the spine stages, and the strip
@@ -167,7 +174,7 @@ checks, and `signoff run --early` at both levels. A fresh clone passed it in abo
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check |
 | `make handoff` | the hand-off set in `build/handoff`; it stops while the top's flat timing fails, as it does now |
 | `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO (partition), fill, GDS and final reports |
-| `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then its detailed route, bounded to passes 0 to 7 |
+| `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then its detailed route, bounded to passes 0 to 16 |
 | `make dim-abstract` | the partition's LEF and one Liberty view a corner, from the routed partition |
 | `make dim-place`, `make top-place` | synthesis, floorplan, power grid and placement in `build/dim`, `build/top` |
 | `make check-scan-dim`, `check-scan-top` | scan shift flush through every chain of a final netlist |
