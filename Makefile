@@ -244,7 +244,7 @@ build/top/route.odb: build/top/stamps/droute.sum
 	$(call run,top,droute,$(openroad_route) flow/openroad/droute_top.tcl)
 
 build/top/stamps/finish.sum: build/top/route.odb build/dim/final.odb FORCE
-	$(call stamp,flow/openroad/finish_top.tcl flow/klayout/def2gds.py $(top_openroad) $(top_block_views) build/dim/final.gds build/top/route.odb)
+	$(call stamp,flow/openroad/finish_top.tcl flow/openroad/supply_top.tcl flow/klayout/def2gds.py $(top_openroad) $(top_block_views) build/dim/final.gds build/top/route.odb)
 
 build/top/final.odb: build/top/stamps/finish.sum
 	$(call run,top,finish,KLAYOUT=$(KLAYOUT) $(openroad_route) flow/openroad/finish_top.tcl)

@@ -91,8 +91,9 @@ First review
      - Bump feed points per rail at a short pitch (now 30 um, see S5); VDDA fed directly over the PLL.
      - signoff ``ir`` at the top on every rail, VDDA included: VDDA passes; VDD and VSS read 8.0% and 8.2% on the
        first routed top (``top_route_3``), 5.4% and 4.2% with the M7 straps moved and 12 um bump pads
-       (``top_route_5``), and 2.01% and 1.58% with M8 pairs over the partitions' supply pins, the M9 pairs and
-       bump columns placed for the partitions' centre lines (``top_route_6``), listed in ``signoff/pending``
+       (``top_route_5``), 2.01% and 1.58% with M8 pairs over the partitions' supply pins, the M9 pairs and bump
+       columns placed for the partitions' centre lines (``top_route_6``), and 1.08% and 1.23% with M7 straps of
+       each partition's own on its line, added after routing (``top_route_6b``); VDDA reads 0.59%. Passes
    * - R11
      - The PLL and its keep-out take 60 of 64 um of spine; the AXI slave and clock generation would sit in the
        north pair's bus turn.
@@ -168,12 +169,13 @@ Second review
      - serious
      - Feed points at 30 um per rail (1.14% at 3.9 W/mm2), and each partition's measured workload power, SRAMs
        included, applied at its M6 supply pins in the top's IR run.
-     - partly built: the bump feed points (30 um per rail, VDDA over the PLL) stand in
+     - built: the bump feed points (30 um per rail, VDDA over the PLL) stand in
        ``signoff/mlse_top.power.toml``, and signoff ``ir`` takes each partition's power from its own run
        (84.2 mW, ``dim_route_3``). The first routed top (``top_route_3``) read 8.0% on VDD and 8.2% on VSS at
        the partitions. The check draws each partition's current along its centre line on its M6 straps, so the
        drop is local to the partition's M6; with the top's M7 straps moved and 12 um bump pads it reads 5.4% and
-       4.2% (``top_route_5``). The review's finding stands and is listed in ``signoff/pending``
+       4.2% (``top_route_5``). With M8 and M7 straps of the partitions' own over their lines and bump columns
+       beside them it reads 1.08% and 1.23% (``top_route_6b``), and the check passes
 
 Changes from the first top layout
 ---------------------------------

@@ -250,6 +250,10 @@ therefore serves the lines:
   pair. The east line, 15.13 pitches away, falls within 2 um of a pair's middle.
 - Each rail has a bump column on its nearest M9 strap on either side of each line, and columns 30 um apart outward
   from there, which makes two steps of each rail 15 um.
+- Each partition has M7 straps of its own on the line: a 0.288 um VDD strap on the line itself, between the
+  straps of the core's pair, and one strap of each net 0.3 um beyond the pair on either side. They go in at the
+  finish stage, on the routed top (``flow/openroad/supply_top.tcl``), which first checks that no signal wire
+  lies on M7 within 3 um of the line.
 
 We measured the variants with OpenROAD's ``analyze_power_grid`` on the grid database, with the partitions at
 84.2 mW, the check's layer resistances and the feed points that ``flow/bump_sources.py`` writes (a scratch
@@ -263,14 +267,20 @@ grid and bumps                                              VDD         VSS
 partition M8 pairs, M9 pairs on the line, bump columns      2.01%       1.58%
 beside each line (taken)
 and five M7 straps 0.3 um apart on each partition's line    1.11%       1.12%
-(not taken)
+in place of the core's M7 over it, before placement
+and four M7 straps beside the core's pair and a narrow one  1.08%       1.13%
+on the line (taken)
 ==========================================================  ==========  ==========
 
-The M7 straps on the line reach the top's share, but M7 is a signal layer and the placer reads its straps: with
-them the placement came out different, hold repair after the tree added 2,429 delay cells in place of 1,471, and
-global routing overflowed 404 g-cells (``runs/top_route_6.rst``). With M8 and M9 changed alone, every cell kept
-its position, and sign-off read the grid taken at 2.01% and 1.58% (``top_route_6``). The rest of the drop lies in
-the partition's own M6 run to the nearest M7 strap.
+With the core's M7 pair alone on the line, the rest of the drop lay in the partition's M6 run from the line to
+the pair and in the pair's few vias. On VDD, four straps 0.8 um beyond the pair read 1.60% and six 1.59%, four
+straps 0.3 um beyond it 1.49%, and the narrow strap on the line took that to 1.08%.
+
+M7 is a signal layer, and the placer reads its straps. Built into the grid before placement, the straps moved the
+placement, hold repair after the tree added 2,429 delay cells in place of 1,471, and global routing overflowed
+404 g-cells (``runs/top_route_6.rst``). Since the flow after placement answers small changes with large ones, the
+straps go in after routing, where they change nothing that came before. The top's signals cross the partitions on
+M7 only near the spine: on ``top_route_6`` the nearest M7 signal wire lies 37 um from a partition's line.
 
 Layers
 ------

@@ -29,6 +29,8 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_route_4`` (g)    global     n/a       n/a       n/a         3079      n/a    366.0 x 261.4 um    none
 ``top_route_5`` (h)    routed     -272.1    -776.7    -15.2 (FF)  19 (i)    1976   346.0 x 247.1 um    see (h)
 ``top_route_6`` (j)    routed     +6.9      0         -13.6 (FF)  26 (k)    318    346.0 x 247.1 um    see (j)
+``top_route_7`` (l)    detailed   +17.6     0         -13.9 (FF)  0         8952   346.0 x 247.1 um    728e358
+``top_route_6b`` (m)   routed     +6.9      0         -13.6 (FF)  26 (k)    318    346.0 x 247.1 um    see (m)
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -73,5 +75,14 @@ stopped; a first try with M7 straps of the partitions' own overflowed 404 g-cell
 
 (k) 26 g-cells after 30 passes, on the south-west partition's lower corner; the stage allows 30.
 
-Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``dim_route_5.rst``, ``checks_1.rst``,
+(l) A trial on the branch ``top-route-7-trial``, not in the main flow: the partitions' M7 straps after placement,
+room beside the partition pins, spaced hold chains, 100 ps of AXI hold margin and the VDDA strap's ends. Timing is
+that of the global route after repair; the markers are those after pass 10, when the route was stopped, nearly
+all in the strip's bottom rows among the detector inputs' delay cells (``top_route_7.rst``).
+
+(m) The routed database of ``top_route_6`` taken through the finish stage that adds the partitions' M7 straps and
+carries the VDDA strap past its via arrays (``top_route_7.rst``). Its scripts are those of the commit that adds
+``top_route_7.rst``.
+
+Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``top_route_7.rst``, ``dim_route_5.rst``, ``checks_1.rst``,
 ``bank_count.rst``, ``mutants_1.rst``.

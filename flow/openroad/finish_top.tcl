@@ -4,6 +4,9 @@ read_db $build/route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# SUPPLIES
+source flow/openroad/supply_top.tcl
+
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
 set fillers {}

@@ -16,21 +16,31 @@ pins on the east edge.
 
 <img src="runs/top_final.png" alt="mlse_top routed" width="480">
 
-The routed top (run `top_route_6`): the spine between the four partitions, the PLL at its north end, the pin
-registers in the strip along the south edge, and the M8 pairs over the partitions' supply pins.
+The routed top (run `top_route_6`, finished as `top_route_6b`): the spine between the four partitions, the PLL at
+its north end, the pin registers in the strip along the south edge, and the M8 pairs over the partitions' supply
+pins.
 
 Both levels have a routed database, a GDS from committed files and a whole `signoff` run with a verdict. The
 partition's run is OPEN: 27 checks pass and `clocks` (clock slew on six pins) stands in `signoff/pending`
 (`dim_route_4`). The top (`top_route_6`) now meets setup at every corner: the hold chains moved out of the strip
 get repeaters right after each move, which took setup at SS from -272 ps to a pass and the slew misses from
-1,009 pins to 108. The partitions' M8 pairs, the M9 pairs shifted onto the west partitions' centre line and bump
-columns beside each line took the IR drop from 5.4% and 4.2% to 2.01% (VDD) and 1.58% (VSS), against 1.5%.
-Sixteen passes of the detailed router left 318 markers, all in one column beside the south-west partition's pins,
-where its spine stages stand packed with their inverters and delay cells. The top's whole run failed `slack` only
-on the two pending setup rows, which no longer named a miss and are removed, and is OPEN on `routing`, `drc`,
-`lvs`, `electrical`, `ir` and `levels`; the misses that remain (detector and AXI input hold, 108 slew pins, the
-router's markers and the drop) are listed in `signoff/pending`. The top's scan flush, SLVT share and PLL-layer
-checks pass; its flat timing fails.
+1,009 pins to 108. Sixteen passes of the detailed router left 318 markers, all in one column beside the
+south-west partition's pins, where its spine stages stand packed with their inverters and delay cells.
+The finish stage now adds M7 straps of each partition's own on its centre line and carries the VDDA strap past its
+via arrays. On the routed database of `top_route_6` (`top_route_6b`) that closed the IR drop, 1.08% (VDD), 1.23%
+(VSS) and 0.59% (VDDA) against 1.5%; the DRC deck's sample no longer flags the VDDA strap, though it may not
+have drawn that window. The top's whole run (`top_route_6b`)
+failed `ir` only on its pending row, which no longer named a miss, and `routing` on 88 traced shorts in the marker
+column that no row listed yet; with the list updated, `signoff run --only routing,ir,drc` reads `ir` PASS and
+`routing` and `drc` OPEN. `drc`, `lvs`, `slack`, `electrical` and `levels` are OPEN; the misses that remain
+(detector and AXI input hold, 108 slew pins and the router's markers) are listed in `signoff/pending`. The top's
+scan flush, SLVT share and PLL-layer checks pass; its flat timing fails.
+
+A trial of the flow from placement (`top_route_7`, branch `top-route-7-trial`) spread the cells beside the
+partition pins and took global routing to no overflow, but its new tree moved the detector inputs' reference
+register 8.6 ps earlier at FF, hold repair put 1,824 delay cells on those inputs in the strip's bottom rows, and
+the detailed route did not converge there (8,952 markers after pass 10). It is kept off the main flow until that
+reference is made steady (`runs/top_route_7.rst`).
 
 RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
 closed in the clock tree, floorplan and abstracts.
@@ -61,33 +71,33 @@ that sense.
 | setup at SS, `mlse_top` after its clock tree | no violation | -1.9 ps on one `det_*` input (placement parasitics, one-corner session) | `top_cts_2`, 74f6406 |
 | hold at FF, `mlse_top` after its clock tree | no violation | +15.4 ps (one-corner session) | `top_cts_2`, 74f6406 |
 | setup at SS and hold at FF, `mlse_top` at global route | no violation | +22.3 ps and -12.1 ps (global-route parasitics, two corners) | `top_route_6` |
-| top global route | no overflow | 26 g-cells after 30 passes, on the south-west partition's corner (`top_route_2`: none) | `top_route_6` |
+| top global route | no overflow | 26 g-cells after 30 passes, on the south-west partition's corner (`top_route_2`: none; trial `top_route_7`: none) | `top_route_6` |
 | top detailed route | no violation | 318 markers after passes 0 to 16, all beside the south-west partition's pins (`top_route_5`: 1,976 after passes 0 to 7) | `top_route_6` |
 | setup at SS, `mlse_top`, extracted (dirty route) | no violation | +6.9 ps (`top_route_5`: -272.1 ps) | signoff `slack`, `top_route_6` |
 | hold at FF, `mlse_top`, extracted (dirty route) | no violation | -13.6 ps, 1,060 endpoints (detector inputs); shift -27.5 ps (AXI and detector inputs) | signoff `slack`, `top_route_6` |
 | port skew at port registers, `mlse_top` | at most 47.1 ps | met, with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_route_6` |
 | data slew, `mlse_top` | at most 320 ps | 677 ps at SS, 108 pins, behind lifted hold chains (open; `top_route_5`: 1,009 pins) | signoff `electrical`, `top_route_6` |
-| routing, DRC and LVS, `mlse_top` | clean | 318 router markers, 61 shorts in the trace, 2 M8 length markers on the VDDA strap (open) | signoff `routing`, `drc`, `lvs`, `top_route_6` |
+| routing, DRC and LVS, `mlse_top` | clean | 318 router markers, 88 shorts in the routing trace, 13 DRC markers and 61 LVS shorts, all in one column (open); no M8 length marker at the VDDA strap in the deck's sample | signoff `routing`, `drc`, `lvs`, `top_route_6b` |
 | scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_route_6` |
 | flat timing, both levels, extracted | no violation | SS func setup -5.2 ps (2 endpoints), SS func hold -18.4 ps, FF func hold -14.2 ps; shift not trusted (see `top_route_3.rst`) | `make check-flat`, `top_route_6` |
-| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_route_6` |
+| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_route_6b` |
 | `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +7.9 ps at SS, +1.4 ps at FF (extracted, dirty route) | `top_route_6` |
 | top cells, synthesized | at most 1.5 x 24,000 | 19,972 | `top_place_3` |
 | top cells as placed, with the tree | about 12,000 (planned) | 35,400 with taps, 2,444 hold buffers (`top_cts_2`); 1,479 hold buffers in `top_route_5` | `top_cts_2`, 74f6406; `top_route_5` |
 | top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
-| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 2.01% VDD, 1.58% VSS at the partitions' centre lines (open; `top_route_5`: 5.4% and 4.2%) | signoff `ir`, `top_route_6` |
-| power, `mlse_top`, TT workload | reported | 372 mW (partitions at their own runs' figures) | signoff `power`, `top_route_6` |
-| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` FAIL: 22 checks pass, `slack` fails on two pending rows that no longer name a miss (since removed), and `routing`, `ir`, `drc`, `lvs`, `electrical` and `levels` are open | `dim_route_4`; `top_route_6` |
+| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 1.08% VDD at `u_dim_xq`, 1.23% VSS in the strip, 0.59% VDDA (`top_route_6`: 2.01% and 1.58%) | signoff `ir`, `top_route_6b` |
+| power, `mlse_top`, TT workload | reported | 372 mW (partitions at their own runs' figures) | signoff `power`, `top_route_6b` |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` FAIL: 22 checks pass, `ir` fails on its pending row, which no longer names a miss (since removed), `routing` on 88 shorts not yet listed (since listed), and `drc`, `lvs`, `slack`, `electrical` and `levels` are open; after the list's update `--only routing,ir,drc` reads `ir` PASS | `dim_route_4`; `top_route_6b` |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own from an SDC
 without `set_driving_cell`, netlist, SPEF), the own checks with their bad-input tests (excerpts in
 `runs/checks_1.rst` and `runs/top_route_3.rst`), the top's clock tree, global route, a first routed database and
-GDS, the top's setup at every corner, and a whole sign-off run at both levels. What is open: a clean detailed
-route of the top, and with it the top's routing, DRC and LVS misses in `signoff/pending`; the top's input hold and
-remaining slew misses; the top's IR drop; the partition's clock slew; and the weak points below.
+GDS, the top's setup at every corner, the top's IR drop, and a whole sign-off run at both levels. What is open: a
+clean detailed route of the top, and with it the top's routing, DRC and LVS misses in `signoff/pending`; the top's
+input hold and remaining slew misses; the partition's clock slew; and the weak points below.
 
 Known weak points:
 
@@ -112,18 +122,22 @@ Known weak points:
 - Hold chains moved out of the strip get repeaters right after the move, and setup is met. A moved chain stands
   60% of the way from its register to the spine's middle, so its last delay cell can drive up to 30 um back to the
   register: 108 pins still break the slew limit at SS (677 ps) and two the capacitance limit.
-- Sign-off's IR check draws each partition's current along the partition's centre line, and with the M8 pairs,
-  the M9 pairs and the bump columns placed for those lines the drop is 2.01% (VDD) and 1.58% (VSS) against 1.5%.
-  M7 straps of the partitions' own on the lines read 1.11% and 1.12% in a reproduction of the check, but M7 is a
-  signal layer and the placer read them: that placement overflowed global routing (`top_route_6.rst`). The check
-  counts each table macro at 8.4 mW (its Liberty's internal power and the limits' 3 mW added), where the
-  specification counts 3 mW.
+- Sign-off's IR check draws each partition's current along the partition's centre line. The M7 straps that close
+  it go in at the finish stage, after routing, and the stage stops if a signal wire lies on M7 within 3 um of a
+  line; no DRC run other than sign-off's sampled deck has looked at them. The check counts each table macro at
+  8.4 mW (its Liberty's internal power and the limits' 3 mW added), where the specification counts 3 mW.
+- The detector inputs are timed from the register nearest the mean core arrival, which the SDC helper picks when
+  the constraints are read. That pick moves with any change to the tree: in `top_route_7` it moved 8.6 ps earlier
+  at FF and hold repair put 1,824 delay cells (211 before) in the strip's bottom rows, where the detailed route
+  then failed. The room beside the partition pins, the spaced hold chains and the larger AXI margin of that trial
+  wait on a steady reference.
+- The top has no ECO stage. A trial of one on the routed top found that a detailed route in a fresh session
+  reads every net's guides and works over the whole die, about 15 minutes and 23 GB a pass on four threads, and
+  stops on a pin without access point (`u_south_xq.det_sample[302]_reg/SE`) even on the unchanged database.
 - The AXI inputs miss hold in shift by up to 27.5 ps at FF. The flow cannot time shift through the held-open AXI
   gate, so it gives them 60 ps of functional hold margin after the tree; they read 37 ps functional once routed,
   and shift reads them 65 ps lower. The detector inputs miss hold at FF by 13.6 ps in the functional mode, and more
   in shift.
-- The VDDA strap on M8 over the PLL ends at the via array of the PLL's first M7 strap, and the DRC deck flags two
-  minimum-length corners there.
 - The flat timing script's shift mode reads AXI input hold about 420 ps worse than sign-off does; the cause (the
   clock gates' test enables set to unknown) is presumed, not shown.
 - The top places about 4,500 repeaters on the long hops between the strip and the spine stages, and the strip
