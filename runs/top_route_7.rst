@@ -68,12 +68,12 @@ cells after global route                   32,263           34,945
 
 Global routing cleared every g-cell, but the detailed route did not converge:
 
-=====  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
-pass   0       1       2       3       4       5       6       7       8       9       10
-=====  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
-6      29,549  13,546  12,811  5,643   3,967   3,123   2,569   2,327   1,952   1,667   1,213
-7      39,633  24,439  23,722  15,904  13,925  12,681  12,023  11,492  10,944  10,435  8,952
-=====  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+pass             0       1       2       3       4       5       6       7       8       9       10
+===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+``top_route_6``  29,549  13,546  12,811  5,643   3,967   3,123   2,569   2,327   1,952   1,667   1,213
+``top_route_7``  39,633  24,439  23,722  15,904  13,925  12,681  12,023  11,492  10,944  10,435  8,952
+===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 It was stopped after pass 10. Of its 8,952 markers, 8,812 lay in the strip's bottom 11 um, at x 80 to 260 um, and
 13 in the column beside the south-west partition's pins, which had held all 318 of ``top_route_6``.
@@ -130,7 +130,11 @@ marker. The deck samples 175 of the die's 875 windows, and we did not find out w
 VDDA strap's west end, so the fix there is not shown by sign-off. ``lvs`` reads the same 61 shorts as before.
 
 With ``signoff/pending`` updated, ``signoff run signoff/mlse_top.toml --only routing,ir,drc`` read ``routing`` and
-``drc`` OPEN and ``ir`` PASS. The own checks on ``top_route_6b``: PLL layers pass, SLVT share 12.71%, scan flush of
+``drc`` OPEN and ``ir`` PASS, and the whole run again, 20 minutes::
+
+    SIGNOFF OPEN mlse_top (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical, levels
+
+The own checks on ``top_route_6b``: PLL layers pass, SLVT share 12.71%, scan flush of
 eight chains of 3,737 to 3,742 flops passes. The flat timing script was not run again, since the netlist and the
 signal routing are unchanged.
 
@@ -139,4 +143,3 @@ Not run
 
 - The trial's detailed route past pass 10, its finish and its sign-off.
 - A DRC check of the partition straps outside the sign-off run's sampled windows.
-- A whole sign-off run after the pending list's update.

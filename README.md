@@ -29,11 +29,10 @@ south-west partition's pins, where its spine stages stand packed with their inve
 The finish stage now adds M7 straps of each partition's own on its centre line and carries the VDDA strap past its
 via arrays. On the routed database of `top_route_6` (`top_route_6b`) that closed the IR drop, 1.08% (VDD), 1.23%
 (VSS) and 0.59% (VDDA) against 1.5%; the DRC deck's sample no longer flags the VDDA strap, though it may not
-have drawn that window. The top's whole run (`top_route_6b`)
-failed `ir` only on its pending row, which no longer named a miss, and `routing` on 88 traced shorts in the marker
-column that no row listed yet; with the list updated, `signoff run --only routing,ir,drc` reads `ir` PASS and
-`routing` and `drc` OPEN. `drc`, `lvs`, `slack`, `electrical` and `levels` are OPEN; the misses that remain
-(detector and AXI input hold, 108 slew pins and the router's markers) are listed in `signoff/pending`. The top's
+have drawn that window. The top's whole run (`top_route_6b`) is
+OPEN: 24 checks pass, `ir` among them, and `routing`, `drc`, `lvs`, `slack`, `electrical` and `levels` are open;
+the misses that remain (detector and AXI input hold, 108 slew pins and the router's markers with their 88 traced
+shorts) are listed in `signoff/pending`. The top's
 scan flush, SLVT share and PLL-layer checks pass; its flat timing fails.
 
 A trial of the flow from placement (`top_route_7`, branch `top-route-7-trial`) spread the cells beside the
@@ -88,7 +87,7 @@ that sense.
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
 | static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 1.08% VDD at `u_dim_xq`, 1.23% VSS in the strip, 0.59% VDDA (`top_route_6`: 2.01% and 1.58%) | signoff `ir`, `top_route_6b` |
 | power, `mlse_top`, TT workload | reported | 372 mW (partitions at their own runs' figures) | signoff `power`, `top_route_6b` |
-| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` FAIL: 22 checks pass, `ir` fails on its pending row, which no longer names a miss (since removed), `routing` on 88 shorts not yet listed (since listed), and `drc`, `lvs`, `slack`, `electrical` and `levels` are open; after the list's update `--only routing,ir,drc` reads `ir` PASS | `dim_route_4`; `top_route_6b` |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` OPEN: 24 checks pass, and `routing`, `drc`, `lvs`, `slack`, `electrical` and `levels` are open | `dim_route_4`; `top_route_6b` |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
@@ -181,7 +180,7 @@ not measure.
 The test command is `make ci` (`.ci/run` installs what is missing and calls it). It runs the model's tests, the
 four-state run and the own checks' bad-input tests that need no layout, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition's flow to placement with its flow and floorplan
-checks, and `signoff run --early` at both levels. A fresh clone passed it in about 10 minutes (commit 762d11d).
+checks, and `signoff run --early` at both levels. A fresh clone passed it in about 12 minutes (commit dc92445).
 
 | command | result |
 |---|---|
