@@ -94,8 +94,23 @@ x (um), strip y 0 to 11 um          ``top_route_6``: area, delay cells   ``top_r
 220 to 240                          68%, 162                             77%, 337
 ==================================  ===================================  ===================================
 
-The room beside the partition pins did what it was meant to do, and the failure lies in the detector inputs'
-reference register, which moves with any change to the tree. That has to be made steady before the trial's
+The pick is unsteady because no register stands at the mean. At FF on the tree databases (placement
+parasitics), the clk_core registers fall into two groups, one 30 to 40 ps ahead of the mean and the rest 5 to
+35 ps after it:
+
+============================  ======================  ======================
+clock arrival from the mean   ``top_route_6``         ``top_route_7``
+============================  ======================  ======================
+-40 to -30 ps                 2,559                   2,455
+-5 to 0 ps                    0                       1
++5 to +35 ps                  5,693                   5,692
+nearest register              +6.0 ps, a spine stage  -3.9 ps, an update pin
+                              register                register
+============================  ======================  ======================
+
+A single update pin register, which the tree should hold after the mean, fell into the gap and became the
+reference. The room beside the partition pins did what it was meant to do, and the failure lies in the detector
+inputs' reference register, which moves with any change to the tree. That has to be made steady before the trial's
 changes can be taken. Neither the slew repair behind the spaced chains nor the AXI margin was reached.
 
 ``top_route_6b``

@@ -126,9 +126,11 @@ Known weak points:
   line; no DRC run other than sign-off's sampled deck has looked at them. The check counts each table macro at
   8.4 mW (its Liberty's internal power and the limits' 3 mW added), where the specification counts 3 mW.
 - The detector inputs are timed from the register nearest the mean core arrival, which the SDC helper picks when
-  the constraints are read. That pick moves with any change to the tree: in `top_route_7` it moved 8.6 ps earlier
-  at FF and hold repair put 1,824 delay cells (211 before) in the strip's bottom rows, where the detailed route
-  then failed. The room beside the partition pins, the spaced hold chains and the larger AXI margin of that trial
+  the constraints are read. No register stands at the mean: at FF one group of registers runs 30 to 40 ps ahead
+  of it and the rest 5 to 35 ps after it, so the pick falls on whichever register lies nearest the gap. In
+  `top_route_7` a stray update pin register at -3.9 ps took it from a spine stage register at +6.0 ps, the
+  detector inputs lost 8.6 ps of hold at FF, and hold repair put 1,824 delay cells (211 before) in the strip's
+  bottom rows, where the detailed route then failed. The room beside the partition pins, the spaced hold chains and the larger AXI margin of that trial
   wait on a steady reference.
 - The top has no ECO stage. A trial of one on the routed top found that a detailed route in a fresh session
   reads every net's guides and works over the whole die, about 15 minutes and 23 GB a pass on four threads, and
