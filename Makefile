@@ -243,8 +243,19 @@ build/top/stamps/droute.sum: build/top/route_global.odb FORCE
 build/top/route.odb: build/top/stamps/droute.sum
 	$(call run,top,droute,$(openroad_route) flow/openroad/droute_top.tcl)
 
-build/top/stamps/finish.sum: build/top/route.odb build/dim/final.odb FORCE
-	$(call stamp,flow/openroad/finish_top.tcl flow/openroad/supply_top.tcl flow/klayout/def2gds.py $(top_openroad) $(top_block_views) build/dim/final.gds build/top/route.odb)
+# The ECO on the routed database runs as four sessions: extraction, hold at FF in each mode with one corner
+# loaded, and the repair of slew and capacitance with a new detailed route (flow/openroad/eco_top.tcl).
+build/top/stamps/eco.sum: build/top/route.odb FORCE
+	$(call stamp,flow/openroad/eco_top.tcl $(top_openroad) $(top_block_views) constraints/mlse_top.sdc constraints/mlse_top_shift.sdc build/top/route.odb build/top/reports/droute_drc.rpt)
+
+build/top/eco.odb: build/top/stamps/eco.sum
+	$(call run,top,eco_extract,ECO_STEP=extract $(openroad_route) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_hold_func,ECO_STEP=hold_func $(openroad_route) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_hold_shift,ECO_STEP=hold_shift $(openroad_route) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_route,ECO_STEP=route $(openroad_route) flow/openroad/eco_top.tcl)
+
+build/top/stamps/finish.sum: build/top/eco.odb build/dim/final.odb FORCE
+	$(call stamp,flow/openroad/finish_top.tcl flow/openroad/supply_top.tcl flow/klayout/def2gds.py $(top_openroad) $(top_block_views) build/dim/final.gds build/top/eco.odb)
 
 build/top/final.odb: build/top/stamps/finish.sum
 	$(call run,top,finish,KLAYOUT=$(KLAYOUT) $(openroad_route) flow/openroad/finish_top.tcl)
@@ -261,11 +272,12 @@ build/top/reports/final_summary.rpt: build/top/stamps/report_final.sum
 signoff/mlse_top.power.toml: build/top/pdn.odb flow/bump_sources.py
 	DATABASE=build/top/pdn.odb OUTPUT=$@ $(OPENROAD) -python -exit flow/bump_sources.py
 
-.PHONY: top-cts top-groute top-route top-finish top-bumps
+.PHONY: top-cts top-groute top-route top-eco top-finish top-bumps
 top-bumps: signoff/mlse_top.power.toml
 top-cts: build/top/cts.odb
 top-groute: build/top/route_global.odb
 top-route: build/top/route.odb
+top-eco: build/top/eco.odb
 top-finish: build/top/final.odb build/top/reports/final_summary.rpt
 	@cat build/top/reports/final_summary.rpt
 
