@@ -172,7 +172,18 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
 # route and its markers are what count.
 set congestion_iterations 30
 
+# New cells stay out of the strip's bottom rows, under the south pins' wires. Delay cells legalized there
+# left the detailed route of top_route_7 with 8,812 markers in the strip's bottom 11 um; in the first full
+# route of this stage 617 of its 665 delay cells stood below y = 10 um, and the route ran at 14,731
+# violations after pass 4 against 3,967 for the routing stage's own (top_eco_1).
+set strip_keepout 10.0                  ;# um above the core's bottom edge
+
 proc legalize_new {block old_insts} {
+  global strip_keepout
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set keepout [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] \
+    [expr {[$core yMin] + round($strip_keepout * $dbu)}]]
   # Cells that were there before and keep their cell are locked, so that legalization moves only new,
   # resized and spread ones.
   set locked {}
@@ -188,6 +199,7 @@ proc legalize_new {block old_insts} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  odb::dbBlockage_destroy $keepout
   check_placement -verbose
 }
 

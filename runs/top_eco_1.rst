@@ -1,0 +1,87 @@
+The top's ECO stage
+===================
+
+``top_route_6b`` left the top's sign-off OPEN on detector-input hold at FF (-13.6 ps, 1,060 endpoints), AXI and
+detector-input hold in shift (-27.5 ps at FF), 108 slew and 2 capacitance pins behind lifted hold chains, and 318
+router markers in one column beside the south-west partition's pins. ``top_eco_1`` is the first run of a new ECO
+stage on the routed database of ``top_route_6`` (``flow/openroad/eco_top.tcl``, ``make top-eco``), between the
+detailed route and the finish stage.
+
+Study on sign-off's parasitics
+------------------------------
+
+Before the stage was written, the edits were timed on sign-off's own timing scripts and parasitics of
+``top_route_6b``, one corner and mode a session, with the netlist edited in memory (scratch scripts, not kept).
+
+The detector pin registers' tree carries four delay buffers ahead of its tap, set at the tree stage on placement
+estimates. The hold misses at the detector inputs all had at least 50 ps of setup at SS after a delay cell of 2.2
+times the miss, but the worst setup at SS on a detector input was 27.3 ps, so the window is narrow. Taking out the
+last buffer of the chain:
+
+=====================================  ============================  ============================
+scene, check                           ``top_route_6b``              last delay buffer taken out
+=====================================  ============================  ============================
+func SS setup                          +27.3 ps                      +4.5 ps
+func TT hold                           -8.9 ps (171)                 -2.2 ps (4)
+func FF hold                           -13.6 ps (1,060)              -9.0 ps (15)
+shift SS hold                          -18.2 ps (540)                -18.2 ps (9)
+shift TT hold                          -24.1 ps (1,419)              -24.1 ps (20)
+shift FF hold                          -27.5 ps (2,260)              -29.5 ps (398)
+func FF output hold                    +66.2 ps                      +66.8 ps
+=====================================  ============================  ============================
+
+(count of missing endpoints in brackets). The functional misses left at FF were the pin registers' hops into the
+spine, with over 680 ps of setup at SS; the shift misses were detector inputs (worst -8.1 ps) and AXI inputs. Each
+of those detector inputs kept at least 40 ps of setup at SS after a delay cell of 2.3 times its miss. Taking out a
+second buffer would have broken setup at SS on 156 detector inputs.
+
+The stage
+---------
+
+Four sessions, each on the previous one's database:
+
+- ``extract``: the routed database extracted once; its nets' pins kept for the last session.
+- ``hold_func``, FF alone, functional SDC: the last delay buffer of the detector tap's chain taken out, then
+  ``repair_timing -hold`` with 2 ps of margin. 21 delay cells, WNS -8.99 ps to +2.00 ps (estimated new nets).
+- ``hold_shift``, FF alone, shift SDC: the same repair. OpenSTA passes no rising edge through a clock gate whose
+  test enable is held at 1, so this session reads the platform's sequential views with the gates' enable
+  condition taken off their clock arc, in copies made at run time. 644 delay cells, WNS -29.48 ps to +2.00 ps.
+- ``route``, SS and FF, functional SDC: ``repair_design``, then the cells beside the south-west partition's pins
+  spread row by row from the halo outwards to at most 60% of each run (the rows within 3 um of a routing-stage
+  marker), then a new detailed route.
+
+The last session, before routing (estimated new nets, extracted old ones):
+
+=====================================  ===========
+figure                                 value
+=====================================  ===========
+slew violations                        108 to 5
+capacitance violations                 2 to 0
+setup WNS at SS                        +1.56 ps
+cells spread beside the partition pins 1,566 in 142 rows
+cells added since the routing stage    846
+=====================================  ===========
+
+Two routes of this stage were stopped, both counted under ``top_eco_1``:
+
+- The first kept every unchanged net's wires and routed only the changed ones. In a fresh session the router
+  routed every net with guides again over its old wires: 1,147,521 um of wire (933,934 after the routing stage)
+  and 657,573 vias (481,407), and 177,736 violations after pass 0, against 29,549 after the routing stage's own
+  pass 0. The stage now takes every wire off and routes the whole top again from its guides, with the routing
+  stage's sixteen passes.
+- The second did so with the delay cells where legalization first put them: 617 of the 665 stood below
+  y = 10 um, in the strip's bottom rows under the south pins' wires, where the delay cells of ``top_route_7`` had
+  stopped its route. It ran at 14,731 violations after pass 4, against 3,967 for the routing stage, and was
+  stopped. New cells are now kept out of the strip's bottom 10 um while they are legalized: the 665 delay cells
+  then stood at y = 11 to 14 um (largest move 14.5 um).
+
+========  ===============  ===================  ======================
+pass      ``top_route_6``  ``top_eco_1``,       ``top_eco_2``
+                           second route
+========  ===============  ===================  ======================
+0         29,549           47,629               50,557
+1         13,546           25,549               27,159
+2         12,811           24,623               25,910
+3         5,643            16,743
+4         3,967            14,731
+========  ===============  ===================  ======================
