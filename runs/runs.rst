@@ -31,6 +31,8 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_route_6`` (j)    routed     +6.9      0         -13.6 (FF)  26 (k)    318    346.0 x 247.1 um    see (j)
 ``top_route_7`` (l)    detailed   +17.6     0         -13.9 (FF)  0         8952   346.0 x 247.1 um    728e358
 ``top_route_6b`` (m)   routed     +6.9      0         -13.6 (FF)  26 (k)    318    346.0 x 247.1 um    see (m)
+``top_eco_1`` (n)      detailed   +1.6      0         +2.0 (FF)   n/a       14536  346.0 x 247.1 um    985c9a2
+``dim_route_6`` (o)    routed     +5.8      0         +3.8 (FF)   0         0      116.9 x 105.6 um    6829884
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -84,5 +86,15 @@ all in the strip's bottom rows among the detector inputs' delay cells (``top_rou
 carries the VDDA strap past its via arrays (``top_route_7.rst``). Its scripts are those of the commit that adds
 ``top_route_7.rst``.
 
-Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``top_route_7.rst``, ``dim_route_5.rst``, ``checks_1.rst``,
+(n) The ECO stage on the routed database of ``top_route_6`` (``make top-eco``): the detector tap one delay buffer
+shorter, hold at FF repaired in each mode with one corner loaded, slew repaired, the cells beside the south-west
+partition's pins spread, and the whole top routed again in detail. Timing is the ECO session's estimate before
+its detailed route (extracted old nets, estimated new ones); the markers are the router's violations after pass
+6, when the third route of the stage was stopped (``top_eco_1.rst``). Not read by the finish stage.
+
+(o) A trial on the branch ``dim-route-6-trial``, not in the main flow: the partition's ECO splits the two routed
+clock leaves whose flop clock pins broke the slew limit. Figures from its whole sign-off run, in a separate
+checkout on a copy of the partition's build (``dim_route_6.rst``).
+
+Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``top_route_7.rst``, ``top_eco_1.rst``, ``dim_route_5.rst``, ``dim_route_6.rst``, ``checks_1.rst``,
 ``bank_count.rst``, ``mutants_1.rst``.

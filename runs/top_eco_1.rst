@@ -4,8 +4,8 @@ The top's ECO stage
 ``top_route_6b`` left the top's sign-off OPEN on detector-input hold at FF (-13.6 ps, 1,060 endpoints), AXI and
 detector-input hold in shift (-27.5 ps at FF), 108 slew and 2 capacitance pins behind lifted hold chains, and 318
 router markers in one column beside the south-west partition's pins. ``top_eco_1`` is the first run of a new ECO
-stage on the routed database of ``top_route_6`` (``flow/openroad/eco_top.tcl``, ``make top-eco``), between the
-detailed route and the finish stage.
+stage on the routed database of ``top_route_6`` (``flow/openroad/eco_top.tcl``, ``make top-eco``), after the
+detailed route.
 
 Study on sign-off's parasitics
 ------------------------------
@@ -62,7 +62,7 @@ cells spread beside the partition pins 1,566 in 142 rows
 cells added since the routing stage    846
 =====================================  ===========
 
-Two routes of this stage were stopped, both counted under ``top_eco_1``:
+Three routes of this stage were run, and all three were stopped:
 
 - The first kept every unchanged net's wires and routed only the changed ones. In a fresh session the router
   routed every net with guides again over its old wires: 1,147,521 um of wire (933,934 after the routing stage)
@@ -71,17 +71,32 @@ Two routes of this stage were stopped, both counted under ``top_eco_1``:
   stage's sixteen passes.
 - The second did so with the delay cells where legalization first put them: 617 of the 665 stood below
   y = 10 um, in the strip's bottom rows under the south pins' wires, where the delay cells of ``top_route_7`` had
-  stopped its route. It ran at 14,731 violations after pass 4, against 3,967 for the routing stage, and was
-  stopped. New cells are now kept out of the strip's bottom 10 um while they are legalized: the 665 delay cells
-  then stood at y = 11 to 14 um (largest move 14.5 um).
+  stopped its route. It ran at 14,731 violations after pass 4, against 3,967 for the routing stage.
+- The third kept new cells out of the strip's bottom 10 um while they were legalized: the 665 delay cells then
+  stood at y = 11 to 14 um (largest move 14.5 um). It converged no better, and each pass took about 12 minutes
+  on eight threads, so it would have reached pass 16 near two hours after pass 6.
 
-========  ===============  ===================  ======================
-pass      ``top_route_6``  ``top_eco_1``,       ``top_eco_2``
-                           second route
-========  ===============  ===================  ======================
-0         29,549           47,629               50,557
-1         13,546           25,549               27,159
-2         12,811           24,623               25,910
-3         5,643            16,743
-4         3,967            14,731
-========  ===============  ===================  ======================
+========  ===============  =============  =============
+pass      routing stage    second route   third route
+========  ===============  =============  =============
+0         29,549           47,629         50,557
+1         13,546           25,549         27,159
+2         12,811           24,623         25,910
+3         5,643            16,743         18,020
+4         3,967            14,731         16,139
+5         3,123                           15,121
+6         2,569                           14,536
+========  ===============  =============  =============
+
+Keeping the delay cells out of the strip's bottom rows did not help, so those cells are not the main cause here,
+unlike in ``top_route_7``. What is left to tell apart: the 1,566 spread cells, and the guides of the 4,173 changed
+nets, which the incremental global route laid over a grid that already had 26 overflowed g-cells. The router
+gives no place for its violations before its first report (pass 10), and none was reached.
+
+Where this leaves the flow
+--------------------------
+
+The ECO stage stays in the repository and runs on request (``make top-eco``); the finish stage still reads the
+routing stage's database, so the signed-off figures remain those of ``top_route_6b``. What the study showed is
+kept for the next run of the whole top: the detector tap one delay buffer shorter, hold at FF repaired in each
+mode on extracted parasitics, and slew repaired before a new detailed route.

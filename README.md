@@ -35,6 +35,17 @@ the misses that remain (detector and AXI input hold, 108 slew pins and the route
 shorts) are listed in `signoff/pending`. The top's
 scan flush, SLVT share and PLL-layer checks pass; its flat timing fails.
 
+The top now has an ECO stage on its routed database (`make top-eco`, `runs/top_eco_1.rst`). Timed on
+sign-off's parasitics, taking one delay buffer out of the detector tap's chain and repairing hold at FF in each
+mode with one corner loaded clears the functional and shift hold misses on estimates (21 and 644 delay cells),
+and `repair_design` takes the slew misses from 108 to 5. Its new detailed route of the whole top did not
+converge (14,536 violations after pass 6, against 2,569 for the routing stage) and was stopped (`top_eco_1`),
+so the finish stage still reads the routing stage's database and the signed-off figures are those of
+`top_route_6b`. A trial on the partition (`dim_route_6`, branch `dim-route-6-trial`) split its two long clock
+leaves in its ECO stage: the clock slew passes (53.3 ps against 60) and the partition's whole sign-off run fails
+only on the pending row that the miss had left. It is not taken yet, since the partition's timing views change
+with it and the top is built from them from its floorplan on.
+
 A trial of the flow from placement (`top_route_7`, branch `top-route-7-trial`) spread the cells beside the
 partition pins and took global routing to no overflow, but its new tree moved the detector inputs' reference
 register 8.6 ps earlier at FF, hold repair put 1,824 delay cells on those inputs in the strip's bottom rows, and
@@ -54,7 +65,7 @@ that sense.
 | setup at SS, 5% OCV, 941.18 ps, `mlse_dim`, extracted | no violation | +5.8 ps | signoff `slack`, `dim_route_4`, 3aefd97 |
 | hold at FF, `mlse_dim`, extracted | no violation | +6.1 ps | signoff `slack`, `dim_route_4` |
 | port skew at port registers, `mlse_dim` | at most 47.1 ps | 46.6 ps at SS | signoff `clocks`, `dim_route_4` |
-| clock slew, `mlse_dim` | at most 60 ps | 95.6 ps at TT on 6 pins (open) | signoff `clocks`, `dim_route_4` |
+| clock slew, `mlse_dim` | at most 60 ps | 95.6 ps at TT on 6 pins (open); 53.3 ps in the trial `dim_route_6`, not taken | signoff `clocks`, `dim_route_4`; `dim_route_6` (branch `dim-route-6-trial`) |
 | data slew, `mlse_dim` | at most 320 ps | met | signoff `electrical`, `dim_route_4` |
 | static IR drop, `mlse_dim` | at most 0.5% | 0.28% (1.97 mV) at 84.2 mW | signoff `ir`, `dim_route_4` |
 | routing, `mlse_dim` | no marker, M6 and below | 0 markers, 317,000 um of wire | signoff `routing`, `dim_route_4` |
@@ -76,6 +87,7 @@ that sense.
 | hold at FF, `mlse_top`, extracted (dirty route) | no violation | -13.6 ps, 1,060 endpoints (detector inputs); shift -27.5 ps (AXI and detector inputs) | signoff `slack`, `top_route_6` |
 | port skew at port registers, `mlse_top` | at most 47.1 ps | met, with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_route_6` |
 | data slew, `mlse_top` | at most 320 ps | 677 ps at SS, 108 pins, behind lifted hold chains (open; `top_route_5`: 1,009 pins) | signoff `electrical`, `top_route_6` |
+| top ECO stage, detailed route of the whole top | converging as the routing stage's | 14,536 violations after pass 6 (routing stage: 2,569), stopped | `top_eco_1` |
 | routing, DRC and LVS, `mlse_top` | clean | 318 router markers, 88 shorts in the routing trace, 13 DRC markers and 61 LVS shorts, all in one column (open); no M8 length marker at the VDDA strap in the deck's sample | signoff `routing`, `drc`, `lvs`, `top_route_6b` |
 | scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_route_6` |
 | flat timing, both levels, extracted | no violation | SS func setup -5.2 ps (2 endpoints), SS func hold -18.4 ps, FF func hold -14.2 ps; shift not trusted (see `top_route_3.rst`) | `make check-flat`, `top_route_6` |
@@ -109,7 +121,8 @@ Known weak points:
   47.1 ps limit by half a picosecond. One leaf net of bank 1's P7 clock spans 52 um and breaks the clock slew
   limit. Splitting such leaves in the tree stage closed that leaf but, to sign-off, moved the slew miss to another
   leaf, raised port skew to 61.9 ps and left four clock-gate scan-enable pins at 430 ps of slew
-  (`runs/dim_route_5.rst`), so it was not taken.
+  (`runs/dim_route_5.rst`), so it was not taken. Split in the partition's ECO instead, on the routed leaves alone
+  (`runs/dim_route_6.rst`), the slew passes with the port skew unchanged; that waits for a rebuild of the top.
 - The partition's ECO now reruns its session when the router stops on a pin without access point. Rerun with it
   on the partition of `dim_route_4`, the stage listed no pin and wrote a database byte for byte equal to the old
   one, so the partition's views and figures stand.
@@ -132,9 +145,17 @@ Known weak points:
   detector inputs lost 8.6 ps of hold at FF, and hold repair put 1,824 delay cells (211 before) in the strip's
   bottom rows, where the detailed route then failed. The room beside the partition pins, the spaced hold chains and the larger AXI margin of that trial
   wait on a steady reference.
-- The top has no ECO stage. A trial of one on the routed top found that a detailed route in a fresh session
-  reads every net's guides and works over the whole die, about 15 minutes and 23 GB a pass on four threads, and
-  stops on a pin without access point (`u_south_xq.det_sample[302]_reg/SE`) even on the unchanged database.
+- The top's ECO stage does not yet give a usable route. Routing only the changed nets in a fresh session routed
+  every net with guides again over its old wires (177,736 violations after pass 0); routing the whole top again
+  from its guides, after the hold and slew repair and the spreading beside the south-west partition's pins, ran
+  at several times the routing stage's violations pass for pass. Keeping the new delay cells out of the strip's
+  bottom rows did not change that; the spread cells and the incremental guides of the 4,173 changed nets are not
+  yet told apart (`runs/top_eco_1.rst`). The stage runs only on request.
+- On the routed top the detector pin registers lead the budgets' reference register by about 15 ps at FF, not
+  the 45 ps that the tree stage set on placement estimates. Timed on sign-off's parasitics, one delay buffer less
+  in the detector tap's chain leaves 15 functional hold misses at FF (1,060 before), on hops into the spine with
+  over 680 ps of setup at SS, and setup at SS on the detector inputs at +4.5 ps; a second buffer less would break
+  setup on 156 of them.
 - The AXI inputs miss hold in shift by up to 27.5 ps at FF. The flow cannot time shift through the held-open AXI
   gate, so it gives them 60 ps of functional hold margin after the tree; they read 37 ps functional once routed,
   and shift reads them 65 ps lower. The detector inputs miss hold at FF by 13.6 ps in the functional mode, and more
@@ -190,6 +211,7 @@ checks, and `signoff run --early` at both levels. A fresh clone passed it in abo
 | `make handoff` | the hand-off set in `build/handoff`; it stops while the top's flat timing fails, as it does now |
 | `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO (partition), fill, GDS and final reports |
 | `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then its detailed route, bounded to passes 0 to 16 |
+| `make top-eco` | the top's ECO stage on its routed database (`eco.odb`): hold at FF in each mode, slew repair, a new detailed route; not read by the finish stage (`runs/top_eco_1.rst`) |
 | `make dim-abstract` | the partition's LEF and one Liberty view a corner, from the routed partition |
 | `make dim-place`, `make top-place` | synthesis, floorplan, power grid and placement in `build/dim`, `build/top` |
 | `make check-scan-dim`, `check-scan-top` | scan shift flush through every chain of a final netlist |
