@@ -89,14 +89,26 @@ pass      routing stage    second route   third route
 ========  ===============  =============  =============
 
 Keeping the delay cells out of the strip's bottom rows did not help, so those cells are not the main cause here,
-unlike in ``top_route_7``. What is left to tell apart: the 1,566 spread cells, and the guides of the 4,173 changed
-nets, which the incremental global route laid over a grid that already had 26 overflowed g-cells. The router
-gives no place for its violations before its first report (pass 10), and none was reached.
+unlike in ``top_route_7``. Two first passes alone then told the rest apart (eight threads each):
+
+=========================================================  ======  ======  ======  ==========
+route, violations during and after pass 0                  20%     50%     70%     after
+=========================================================  ======  ======  ======  ==========
+routing stage (``top_route_6``)                            6,695   11,374  19,453  29,549
+routing stage's database, every wire off, its own guides   6,695   11,374  19,453  not waited
+ECO without the spreading                                  8,510   14,477  23,589  34,795
+ECO with the spreading (third route)                       13,196  22,890  34,925  50,557
+=========================================================  ======  ======  ======  ==========
+
+The routing stage's stored guides route as they did, so the guides are sound. The delay cells and repair
+buffers add about 18% to the first pass; the 1,566 spread cells add the rest, over the whole die rather than in
+the column alone. The spreading is therefore taken out of the stage. Spread before the tree, in ``top_route_7``,
+it had cleared that column.
 
 Where this leaves the flow
 --------------------------
 
-The ECO stage stays in the repository and runs on request (``make top-eco``); the finish stage still reads the
-routing stage's database, so the signed-off figures remain those of ``top_route_6b``. What the study showed is
+The ECO stage stays in the repository without the spreading and runs on request (``make top-eco``); the finish
+stage still reads the routing stage's database, so the signed-off figures remain those of ``top_route_6b``. What the study showed is
 kept for the next run of the whole top: the detector tap one delay buffer shorter, hold at FF repaired in each
 mode on extracted parasitics, and slew repaired before a new detailed route.

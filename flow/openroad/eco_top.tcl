@@ -4,8 +4,8 @@
 #   hold_func   FF alone, functional constraints: the detector pin registers' tree loses a delay buffer,
 #               and hold is repaired
 #   hold_shift  FF alone, shift constraints: hold is repaired
-#   route       SS and FF, functional constraints: slew and capacitance are repaired, the cells beside
-#               the south-west partition's pins are spread, and the top is routed again in detail
+#   route       SS and FF, functional constraints: slew and capacitance are repaired, and the top is routed
+#               again in detail
 #
 # Hold is repaired with one corner loaded, since with two the AXI clock's latency mixes them. Setup at SS
 # is read in the last session, with the new nets estimated and every other net extracted.
@@ -265,20 +265,9 @@ foreach {layer adjustment} {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05} {
 global_route -start_incremental -congestion_iterations $congestion_iterations
 repair_design -slew_margin 10 -cap_margin 10
 
-# SPREADING BESIDE THE PARTITION PINS
-# The routing stage left its markers in one column beside the south-west partition's pins, where the
-# cells stand at 93 to 100% of the rows in the first 3 um beside the halo (top_route_6). The cells in the
-# rows of that column are spread from the halo outwards to at most spread_density, as the trial
-# top_route_7 did before routing, which took that column from 318 markers to 13. The rows are those
-# within spread_rows of a marker.
-set spread_reach 10.0                   ;# um from the halo
-set spread_density 0.6
-set spread_run 3.0                      ;# um
-set spread_slack 1.15                   ;# a row that asks for less is left as it is
-set spread_rows 3.0                     ;# um
+# The routing stage's markers: their count, and the nets they name, for the report.
 set markers_before 0
 set marker_nets {}
-set marker_rows {}
 set drc [open $reports/droute_drc.rpt]
 foreach line [split [read $drc] \n] {
   if {[string match "violation type*" $line]} {
@@ -289,85 +278,13 @@ foreach line [split [read $drc] \n] {
         dict set marker_nets [string map {\\ {}} $name] 1
       }
     }
-  } elseif {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
-    lappend marker_rows [list [expr {round(($y0 - $spread_rows) * $dbu)}] [expr {round(($y1 + $spread_rows) * $dbu)}] \
-      [expr {round($x0 * $dbu)}]]
   }
 }
 close $drc
 
-set core [$block getCoreArea]
-set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set halo [expr {round($partition_halo_x * $dbu)}]
-set reach [expr {round($spread_reach * $dbu)}]
-set bands {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $partition_master} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMax] <= $core_middle} {
-    set edge [expr {[$box xMax] + $halo}]
-    set side 1
-  } else {
-    set edge [expr {[$box xMin] - $halo}]
-    set side -1
-  }
-  # A band is kept only where a marker lies within the reach of its edge.
-  foreach marker $marker_rows {
-    lassign $marker y_low y_high x
-    if {$side * ($x - $edge) >= 0 && $side * ($x - $edge) < $reach} {
-      lappend bands [list $edge $side [expr {max($y_low, [$box yMin])}] [expr {min($y_high, [$box yMax])}]]
-    }
-  }
-}
-set rows {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-  foreach band $bands {
-    lassign $band edge side y_low y_high
-    set offset [expr {$side * ($middle - $edge)}]
-    if {$offset >= 0 && $offset < $reach && [$box yMin] >= $y_low && [$box yMax] <= $y_high} {
-      dict set rows [list $edge $side [$box yMin]] [$inst getName] [list $offset $inst]
-      break
-    }
-  }
-}
-set run [expr {round($spread_run * $dbu)}]
-set spread 0
-dict for {key members} $rows {
-  lassign $key edge side
-  set cells [lsort -integer -index 0 [dict values $members]]
-  set width 0
-  set scale 1.0
-  foreach cell $cells {
-    lassign $cell offset inst
-    set cell_width [[$inst getMaster] getWidth]
-    incr width $cell_width
-    set end [expr {$offset + $cell_width / 2}]
-    if {$end >= $run} {
-      set scale [expr {max($scale, $width / $spread_density / $end)}]
-    }
-  }
-  if {$scale <= $spread_slack} {
-    continue
-  }
-  foreach cell $cells {
-    lassign $cell offset inst
-    lassign [$inst getLocation] x y
-    set cell_width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {$edge + $side * round($offset * $scale) - $cell_width / 2}] $y
-    # A moved cell counts as new for legalization.
-    dict set old_insts [$inst getName] spread
-    incr spread
-  }
-}
-puts $file "cells spread beside the partition pins: $spread in [dict size $rows] rows"
+# The cells beside the south-west partition's pins are not spread here. Spread after routing, 1,566 of them
+# in 142 rows, they took the new route's first pass from 34,795 violations to 50,557 (top_eco_1), though
+# the same spreading before the tree had cleared that column in top_route_7.
 legalize_new $block $old_insts
 
 # Every net whose pins changed, moved or were resized, or that the routing stage's markers name, is

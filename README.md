@@ -149,8 +149,9 @@ Known weak points:
   every net with guides again over its old wires (177,736 violations after pass 0); routing the whole top again
   from its guides, after the hold and slew repair and the spreading beside the south-west partition's pins, ran
   at several times the routing stage's violations pass for pass. Keeping the new delay cells out of the strip's
-  bottom rows did not change that; the spread cells and the incremental guides of the 4,173 changed nets are not
-  yet told apart (`runs/top_eco_1.rst`). The stage runs only on request.
+  bottom rows did not change that; first passes alone showed that the 1,566 cells spread beside the south-west
+  partition's pins cause most of it (50,557 violations after pass 0 with them, 34,795 without, 29,549 for the
+  routing stage), so the spreading is out of the stage (`runs/top_eco_1.rst`). The stage runs only on request.
 - On the routed top the detector pin registers lead the budgets' reference register by about 15 ps at FF, not
   the 45 ps that the tree stage set on placement estimates. Timed on sign-off's parasitics, one delay buffer less
   in the detector tap's chain leaves 15 functional hold misses at FF (1,060 before), on hops into the spine with
