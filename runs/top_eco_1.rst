@@ -52,15 +52,15 @@ Four sessions, each on the previous one's database:
 
 The last session, before routing (estimated new nets, extracted old ones):
 
-=====================================  ===========
-figure                                 value
-=====================================  ===========
-slew violations                        108 to 5
-capacitance violations                 2 to 0
-setup WNS at SS                        +1.56 ps
-cells spread beside the partition pins 1,566 in 142 rows
-cells added since the routing stage    846
-=====================================  ===========
+=======================================  ===========
+figure                                   value
+=======================================  ===========
+slew violations                          108 to 5
+capacitance violations                   2 to 0
+setup WNS at SS                          +1.56 ps
+cells spread beside the partition pins   1,566 in 142 rows
+cells added since the routing stage      846
+=======================================  ===========
 
 Three routes of this stage were run, and all three were stopped:
 
@@ -105,10 +105,60 @@ buffers add about 18% to the first pass; the 1,566 spread cells add the rest, ov
 the column alone. The spreading is therefore taken out of the stage. Spread before the tree, in ``top_route_7``,
 it had cleared that column.
 
+``top_eco_2``: the stage without the spreading
+----------------------------------------------
+
+The same sessions on the same database, the spreading taken out (script of d3b4212). The sessions before the
+route gave the same figures as in ``top_eco_1``: 21 and 644 delay cells, slew violations 108 to 5 and
+capacitance violations 2 to 0 on estimates, setup WNS at SS +1.56 ps; 1,897 nets changed.
+
+========  ===============  ===============
+pass      routing stage    ``top_eco_2``
+========  ===============  ===============
+0         29,549           34,795
+1         13,546           18,410
+2         12,811           17,712
+3         5,643            9,186
+4         3,967            6,798
+5         3,123            5,538
+6         2,569            4,727
+7         2,327            4,297
+8         1,952            3,854
+9         1,667            3,058
+10        1,213            2,124
+11        894              1,597
+12        676              1,291
+13        514              1,146
+========  ===============  ===============
+
+Markers after pass 10 by place (the router's report at pass 10):
+
+===========================================================  ===============  ===============
+place                                                        routing stage    ``top_eco_2``
+===========================================================  ===============  ===============
+strip, y 0 to 10 um, x 100 to 120 um (Y-I detector pins)     23               956
+strip, y 0 to 10 um, x 120 to 140 um                         136              323
+column beside the south-west partition, y 40 to 50 um        548              441
+all                                                          1,213            2,124
+===========================================================  ===============  ===============
+
+The column beside the south-west partition's pins is no worse. The new markers stand in the strip's bottom rows
+at the Y-I detector pins, whose inputs missed hold in shift most often (223 of the 398 misses at FF in the
+study). The delay cells stand at y = 11 to 14 um, but each one's wires run from the pin buffer in the bottom
+rows up to it and back down to the pin register, through the rows where the south pins' wires come down.
+
 Where this leaves the flow
 --------------------------
 
 The ECO stage stays in the repository without the spreading and runs on request (``make top-eco``); the finish
-stage still reads the routing stage's database, so the signed-off figures remain those of ``top_route_6b``. What the study showed is
-kept for the next run of the whole top: the detector tap one delay buffer shorter, hold at FF repaired in each
-mode on extracted parasitics, and slew repaired before a new detailed route.
+stage still reads the routing stage's database, so the signed-off figures remain those of ``top_route_6b``.
+``top_eco_2``'s route was in pass 14 when this record was written; its database was neither finished nor signed
+off in this run. What the runs showed, for the next run of
+the whole top:
+
+- the detector tap one delay buffer shorter, at the tree stage, where the lead is set;
+- hold at FF repaired in each mode on extracted parasitics, with the delay cells of the detector inputs kept off
+  the strip's bottom rows and out of the Y-I pins' corner, or fewer of them: the shift misses on the detector
+  inputs are at most 8 ps once the tap is shorter;
+- slew repaired before the new route (108 to 5 on estimates);
+- the room beside the partition pins made before the tree, as in ``top_route_7``, and not after routing.
