@@ -33,7 +33,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_route_6b`` (m)   routed     +6.9      0         -13.6 (FF)  26 (k)    318    346.0 x 247.1 um    see (m)
 ``top_eco_1`` (n)      detailed   +1.6      0         +2.0 (FF)   n/a       14536  346.0 x 247.1 um    985c9a2
 ``dim_route_6`` (o)    routed     +5.8      0         +3.8 (FF)   0         0      116.9 x 105.6 um    6829884
-``top_eco_2`` (p)      detailed   +1.6      0         +2.0 (FF)   n/a       1146   346.0 x 247.1 um    d3b4212
+``top_eco_2`` (p)      detailed   +1.6      0         +2.0 (FF)   n/a       912    346.0 x 247.1 um    d3b4212
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -98,7 +98,7 @@ clock leaves whose flop clock pins broke the slew limit. Figures from its whole 
 checkout on a copy of the partition's build (``dim_route_6.rst``).
 
 (p) The ECO stage without the spreading, on the same database; timing as in (n); the markers are the router's
-violations after pass 13, the last pass ended when this row was written (``top_eco_1.rst``). Not finished, not
+violations after pass 15, the last pass ended when this row was written (``top_eco_1.rst``). Not finished, not
 signed off, not read by the finish stage.
 
 Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``top_route_7.rst``, ``top_eco_1.rst``, ``dim_route_5.rst``, ``dim_route_6.rst``, ``checks_1.rst``,

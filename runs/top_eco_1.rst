@@ -129,6 +129,8 @@ pass      routing stage    ``top_eco_2``
 11        894              1,597
 12        676              1,291
 13        514              1,146
+14        400              914
+15        338              912
 ========  ===============  ===============
 
 Markers after pass 10 by place (the router's report at pass 10):
@@ -152,7 +154,7 @@ Where this leaves the flow
 
 The ECO stage stays in the repository without the spreading and runs on request (``make top-eco``); the finish
 stage still reads the routing stage's database, so the signed-off figures remain those of ``top_route_6b``.
-``top_eco_2``'s route was in pass 14 when this record was written; its database was neither finished nor signed
+``top_eco_2``'s route was in pass 16 when this record was written; its database was neither finished nor signed
 off in this run. What the runs showed, for the next run of
 the whole top:
 

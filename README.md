@@ -40,8 +40,8 @@ sign-off's parasitics, taking one delay buffer out of the detector tap's chain a
 mode with one corner loaded clears the functional and shift hold misses on estimates (21 and 644 delay cells),
 and `repair_design` takes the slew misses from 108 to 5. Its new detailed route of the whole top did not
 converge with the cells beside the south-west partition's pins spread (14,536 violations after pass 6, against
-2,569 for the routing stage; `top_eco_1`). Without the spreading (`top_eco_2`) it stood at 1,146 violations after pass
-13 (routing stage: 514, and 318 after pass 16), most of the new ones in the strip's bottom rows at the Y-I
+2,569 for the routing stage; `top_eco_1`). Without the spreading (`top_eco_2`) it stood at 912 violations after pass
+15 (routing stage: 338, and 318 after pass 16), most of the new ones in the strip's bottom rows at the Y-I
 detector pins, where the shift-hold delay cells' wires come down. The finish stage therefore still reads the routing stage's
 database, and the signed-off figures are those of `top_route_6b`. A trial on the partition (`dim_route_6`, branch `dim-route-6-trial`) split its two long clock
 leaves in its ECO stage: the clock slew passes (53.3 ps against 60) and the partition's whole sign-off run fails
@@ -89,7 +89,7 @@ that sense.
 | hold at FF, `mlse_top`, extracted (dirty route) | no violation | -13.6 ps, 1,060 endpoints (detector inputs); shift -27.5 ps (AXI and detector inputs) | signoff `slack`, `top_route_6` |
 | port skew at port registers, `mlse_top` | at most 47.1 ps | met, with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_route_6` |
 | data slew, `mlse_top` | at most 320 ps | 677 ps at SS, 108 pins, behind lifted hold chains (open; `top_route_5`: 1,009 pins) | signoff `electrical`, `top_route_6` |
-| top ECO stage, detailed route of the whole top | no more markers than the routing stage's 318 | 1,146 violations after pass 13 (routing stage: 514), not finished in this run (`top_eco_1`, with spreading: 14,536 after pass 6, stopped) | `top_eco_2`, d3b4212 |
+| top ECO stage, detailed route of the whole top | no more markers than the routing stage's 318 | 912 violations after pass 15 (routing stage: 338), not finished in this run (`top_eco_1`, with spreading: 14,536 after pass 6, stopped) | `top_eco_2`, d3b4212 |
 | routing, DRC and LVS, `mlse_top` | clean | 318 router markers, 88 shorts in the routing trace, 13 DRC markers and 61 LVS shorts, all in one column (open); no M8 length marker at the VDDA strap in the deck's sample | signoff `routing`, `drc`, `lvs`, `top_route_6b` |
 | scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_route_6` |
 | flat timing, both levels, extracted | no violation | SS func setup -5.2 ps (2 endpoints), SS func hold -18.4 ps, FF func hold -14.2 ps; shift not trusted (see `top_route_3.rst`) | `make check-flat`, `top_route_6` |
