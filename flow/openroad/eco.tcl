@@ -14,6 +14,13 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
+# Nets that the ECO makes or changes get placement estimates, and every other net keeps its extracted
+# values, since the estimates are set up before the SPEF is read. Without them the repair saw no
+# parasitics at all on the changed nets.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/route.spef
 }
@@ -86,9 +93,40 @@ dict for {corner figures} $before {
 
 incr misses $slew_before
 
+# CLOCK LEAVES
+# The tree builder clusters a leaf's sinks within 20 um, yet two leaf nets of the banks' P7 clocks kept
+# flops 36 to 40 um from their buffer, and six flop clock pins read up to 95.6 ps of slew at TT against the
+# 60 ps limit (sign-off, dim_route_4). Splitting leaves in the tree stage moved the miss to another leaf
+# and raised the port skew (dim_route_5), so the split is made here, on the routed leaves alone: the flops
+# whose clock pin's slew exceeds clock_pin_slew_limit at SS get a buffer of their own at their centre, fed
+# from the same leaf net. Those pins are wire-bound and read about 6% more at SS than at TT (101 ps for
+# 95.6), while every other flop clock pin read at most 67 ps at SS. None of those flops is a port register,
+# and paths into them had at least 28 ps of hold at FF (sign-off, dim_route_4).
+set clock_pin_slew_limit 75.0           ;# ps, at SS
+set clock_leaf_master BUFx4_ASAP7_75t_L
+proc slow_clock_sinks {limit} {
+  set found {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $limit} {
+      dict lappend found [[$iterm getNet] getName] $iterm
+    }
+  }
+  set leaves {}
+  dict for {name sinks} $found {
+    lappend leaves [list [[ord::get_db_block] findNet $name] $sinks]
+  }
+  return $leaves
+}
+set far_leaves [slow_clock_sinks $clock_pin_slew_limit]
+puts $file "clock leaves with flop clock pins over $clock_pin_slew_limit ps at SS: [llength $far_leaves]"
+set timing_misses $misses
+incr misses [llength $far_leaves]
+
 if {$misses > 0} {
-  source $platform/setRC.tcl
-  set_routing_layers -signal $signal_layers -clock $clock_layers
   foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
@@ -106,9 +144,44 @@ if {$misses > 0} {
   # Extracted wires put up to 480 ps of slew on a few long nets that repair at global route had
   # left alone, against the 320 ps limit.
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  repair_timing -setup -setup_margin $setup_margin -verbose
+  set split 0
+  foreach leaf $far_leaves {
+    lassign $leaf net far
+    set x 0
+    set y 0
+    foreach sink $far {
+      lassign [$sink getAvgXY] ok sx sy
+      incr x $sx
+      incr y $sy
+    }
+    set name "clock_leaf_split_$split"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_master] $name]
+    $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    foreach sink $far {
+      $sink disconnect
+      $sink connect $new_net
+    }
+    puts $file "[$net getName]: [llength $far] sinks moved to $name"
+    incr split
+  }
+  global_connect
+  # The new leaf nets get estimates, and every other net its extracted values again.
+  if {$split > 0} {
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $build/route.spef
+    }
+  }
+  if {$timing_misses > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -setup -setup_margin $setup_margin -verbose
+  }
 
   # Cells that the repair left alone are locked, so that legalization moves only new and resized ones.
   set locked {}
