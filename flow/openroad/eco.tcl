@@ -95,7 +95,7 @@ incr misses $slew_before
 
 # CLOCK LEAVES
 # The tree builder clusters a leaf's sinks within 20 um, yet two leaf nets of the banks' P7 clocks kept
-# flops 36 to 40 um from their buffer, and six flop clock pins read up to 95.6 ps of slew at TT against the
+# flops 32 to 38 um from their buffer, and six flop clock pins read up to 95.6 ps of slew at TT against the
 # 60 ps limit (sign-off, dim_route_4). Splitting leaves in the tree stage moved the miss to another leaf
 # and raised the port skew (dim_route_5), so the split is made here, on the routed leaves alone: the flops
 # whose clock pin's slew exceeds clock_pin_slew_limit at SS get a buffer of their own at their centre, fed
