@@ -119,7 +119,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # and 23 ps at SS there, so the last one is taken out: timed alone (top_eco_1), that left 15 misses at FF,
 # on the pin registers' hops into the spine, which have over 680 ps of setup at SS, and 4.5 ps of setup
 # at SS on the detector inputs. A second buffer would break setup at SS on 156 of them.
-set det_buffers_removed 1
+# The tree stage now takes that buffer out itself (flow/openroad/cts_top.tcl), so on a database of its
+# the ECO takes out none.
+set det_buffers_removed 0
 if {$step eq "hold_func"} {
   set chain {}
   foreach inst [$block getInsts] {
@@ -128,7 +130,7 @@ if {$step eq "hold_func"} {
     }
   }
   set chain [lsort -integer -index 0 $chain]
-  if {[llength $chain] <= $det_buffers_removed} {
+  if {$det_buffers_removed && [llength $chain] <= $det_buffers_removed} {
     error "the detector tap has [llength $chain] delay buffers, $det_buffers_removed to remove"
   }
   for {set k 0} {$k < $det_buffers_removed} {incr k} {

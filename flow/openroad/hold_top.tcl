@@ -1,6 +1,7 @@
 set corner [string tolower $::env(CORNER)]
 set corners [list $corner]
 source flow/openroad/load_top.tcl
+source flow/openroad/hold_moves.tcl
 read_db $build/$::env(STAGE).odb
 
 # PARASITICS
@@ -42,14 +43,18 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # In shift every port is timed from the mean clk_scan arrival, which lies ahead of the AXI registers'
 # branch, so the AXI inputs that held here with 15 ps to spare missed hold in shift by up to 30 ps at FF
 # (top_route_5). This session cannot time shift, since OpenSTA passes no edge through the AXI clock gate
-# with its test enable held, so the AXI inputs get the functional margin plus that offset. Their setup
-# slack at SS is hundreds of picoseconds.
+# with its test enable held, so the AXI inputs get a functional margin that covers that offset. With 60 ps
+# they read 37 ps functional once routed and -27.5 ps in shift (top_route_6): shift reads them 65 ps lower
+# and routing took 23 ps, so the margin is 100 ps. Their setup slack at SS is hundreds of picoseconds.
+# The spine stages beside the partition pins are spread again after the delay cells come in
+# (flow/openroad/hold_moves.tcl).
 if {$corner eq "ff"} {
   set_false_path -hold -from [all_registers]
   set_false_path -hold -from [get_ports scan_in*]
-  set axi_input_margin 60               ;# ps
+  set axi_input_margin 100              ;# ps
   repair_timing -hold -hold_margin $axi_input_margin -verbose
 }
+spread_pin_edges
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

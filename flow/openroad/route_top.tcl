@@ -189,7 +189,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # The smaller delay cells only, as in the clock tree stage, for the detector inputs' narrow window.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-legalize_and_reroute $reports/route_congestion_lift.rpt lift_hold_buffers
+legalize_and_reroute $reports/route_congestion_lift.rpt {lift_hold_buffers; spread_pin_edges}
 
 # The lifted chains' drivers get repeaters, as in the clock tree stage.
 repair_design -slew_margin 30 -cap_margin 20
