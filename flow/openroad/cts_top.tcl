@@ -444,41 +444,6 @@ proc det_ahead {} {
 
 set det_delays [balance det [list $det_input] [location $det_input] det_ahead 12]
 
-# The balance sets the lead on placement estimates. Routed and extracted, the pin registers led the
-# reference register by about 15 ps at FF, not 45, and the detector inputs missed hold at FF by up to
-# 13.6 ps at 1,060 pin registers, with at least 27 ps of setup at SS (sign-off, top_route_6b). One buffer
-# of the chain is worth about 15 ps at FF and 23 ps at SS there; timed on sign-off's parasitics without
-# the last one (top_eco_1), the inputs kept 4.5 ps of setup at SS and 15 hold misses at FF were left, on
-# hops into the spine with over 680 ps of setup at SS. A second buffer less broke setup at SS on 156
-# detector inputs. So the chain loses its last buffer here.
-set det_delays_trimmed 1
-if {$det_delays <= $det_delays_trimmed} {
-  error "the detector tap has $det_delays delay buffers, $det_delays_trimmed to take out"
-}
-for {set k 0} {$k < $det_delays_trimmed} {incr k} {
-  incr det_delays -1
-  set last [$block findInst det_delay_$det_delays]
-  if {$last eq "NULL"} {
-    error "no delay buffer det_delay_$det_delays"
-  }
-  set input_net [[$last findITerm A] getNet]
-  set output_net [[$last findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $last} {
-      lappend loads $iterm
-    }
-  }
-  odb::dbInst_destroy $last
-  foreach iterm $loads {
-    $iterm connect $input_net
-  }
-  odb::dbNet_destroy $output_net
-}
-update_timing
-puts [format "det ahead by %s ps with %d delay buffers, %d taken out" \
-  [lmap value [det_ahead] {format %+.1f $value}] $det_delays $det_delays_trimmed]
-
 # AXI CLOCK GATE
 # The gate gets a buffer beside it, fed from the tree's root buffer like the partitions, and delay
 # buffers ahead of that buffer bring the AXI registers' mean to the core registers' mean.
