@@ -1,10 +1,10 @@
-Partition clock leaves split in the ECO (trial)
-===============================================
+Partition clock leaves split in the ECO
+=======================================
 
 ``dim_route_4`` is signed off but for one check: six flop clock pins read up to 95.6 ps of slew at TT against
 the 60 ps limit (``clocks``, ``slew/func/TT``). ``dim_route_6`` is a trial of a fix in the partition's ECO
-stage, run in a separate checkout on a copy of the partition's build; its script is on the branch
-``dim-route-6-trial`` (6829884) and is not in the main flow.
+stage, first run in a separate checkout on a copy of the partition's build (branch ``dim-route-6-trial``,
+6829884), then taken into the main flow (see "Taken" below).
 
 Cause
 -----
@@ -51,6 +51,32 @@ hold WNS at FF                       +6.1 ps          +3.8 ps
 port skew at SS                      46.6 ps          46.6 ps
 ===================================  ===============  ===============
 
-Not taken into the main flow in this run: the partition's timing views change with it (SS ``max_clock_tree_path``
-342.7 to 349.1 ps; 7,738 lines of the SS view differ), and the top is built from those views from its floorplan
-on, so taking it means rebuilding the whole top.
+The partition's timing views change with it (SS ``max_clock_tree_path`` 342.7 to 349.1 ps; 7,738 lines of the
+SS view differ), and the top is built from those views from its floorplan on, so taking it means rebuilding the
+whole top.
+
+Taken
+-----
+
+The branch was merged into the flow of the top's next rebuild (``top_route_8``). ``make dim-abstract`` on a copy
+of the trial's partition build reran the ECO from the committed scripts (four threads, 38 minutes) and wrote an
+``eco.odb`` byte for byte equal to the trial's, so the finish stage, the final reports and the views did not run
+again. The committed script differs from the one the trial's stamp was taken from in comments only.
+
+Whole sign-off run, ``signoff run signoff/mlse_dim.toml --record``, with the pending row for clock slew taken
+out, 6 minutes::
+
+    SIGNOFF PASS mlse_dim: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=========================================  ====================================================
+item                                       ``dim_route_6``, main flow
+=========================================  ====================================================
+``clocks`` slew/func/TT                    53.255 ps (at most 60), 0 of 5,366 pins over
+``clocks`` port_skew/func/SS/clk_core      46.574 ps (at most 47.059), 0 of 1,435 over
+``slack`` setup/func/SS                    +5.808 ps
+``slack`` hold/func/FF                     +3.772 ps, ``done_entry[74]_reg`` to ``done_entry[137]_reg/SI``
+``ir`` drop/VDD                            0.281% (at most 0.5)
+``size`` cells                             29,423 buffers and ties aside (at most 78,000)
+``power``                                  84.2 mW
+=========================================  ====================================================
+

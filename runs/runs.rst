@@ -32,8 +32,9 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_route_7`` (l)    detailed   +17.6     0         -13.9 (FF)  0         8952   346.0 x 247.1 um    728e358
 ``top_route_6b`` (m)   routed     +6.9      0         -13.6 (FF)  26 (k)    318    346.0 x 247.1 um    see (m)
 ``top_eco_1`` (n)      detailed   +1.6      0         +2.0 (FF)   n/a       14536  346.0 x 247.1 um    985c9a2
-``dim_route_6`` (o)    routed     +5.8      0         +3.8 (FF)   0         0      116.9 x 105.6 um    6829884
+``dim_route_6`` (o)    routed     +5.8      0         +3.8 (FF)   0         0      116.9 x 105.6 um    see (o)
 ``top_eco_2`` (p)      detailed   +1.6      0         +2.0 (FF)   n/a       912    346.0 x 247.1 um    d3b4212
+``top_cts_3`` (q)      cts        +8.0      0         -27.9 (FF)  58        n/a    346.0 x 247.1 um    none
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -93,13 +94,19 @@ partition's pins spread, and the whole top routed again in detail. Timing is the
 its detailed route (extracted old nets, estimated new ones); the markers are the router's violations after pass
 6, when the third route of the stage was stopped (``top_eco_1.rst``). Not read by the finish stage.
 
-(o) A trial on the branch ``dim-route-6-trial``, not in the main flow: the partition's ECO splits the two routed
-clock leaves whose flop clock pins broke the slew limit. Figures from its whole sign-off run, in a separate
-checkout on a copy of the partition's build (``dim_route_6.rst``).
+(o) The partition's ECO splits the two routed clock leaves whose flop clock pins broke the slew limit. First a
+trial on the branch ``dim-route-6-trial``; then merged into the main flow, where the ECO from the committed
+scripts wrote the same database byte for byte and the whole sign-off run read SIGNOFF PASS (``dim_route_6.rst``).
+The commit is the one that adds ``top_route_8.rst``.
 
 (p) The ECO stage without the spreading, on the same database; timing as in (n); the markers are the router's
 violations after pass 15, the last pass ended when this row was written (``top_eco_1.rst``). Not finished, not
 signed off, not read by the finish stage.
 
-Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``top_route_7.rst``, ``top_eco_1.rst``, ``dim_route_5.rst``, ``dim_route_6.rst``, ``checks_1.rst``,
+(q) A trial of the tree stage in a separate checkout, on the placement of ``top_route_6`` and the partition views
+of ``dim_route_4``: room beside the partition pins, and the detector tap's last delay buffer taken out right after
+its balance. Timing is the tree stage's summary after its one-corner hold sessions (placement parasitics); the
+overflow is that of the routing stage's global route, which stopped on it (``top_route_8.rst``).
+
+Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``top_route_7.rst``, ``top_eco_1.rst``, ``top_route_8.rst``, ``dim_route_5.rst``, ``dim_route_6.rst``, ``checks_1.rst``,
 ``bank_count.rst``, ``mutants_1.rst``.

@@ -17,7 +17,7 @@ set reports $build/reports
 # setup at SS, and 15 hold misses at FF were left, on hops into the spine with over 680 ps of setup at
 # SS. Taken out in the tree stage, before its hold repair, the buffer cost 2,394 hold buffers there
 # (1,471 before) on the hops from the pin registers into the spine, which the estimates read about
-# 40 ps shorter of hold than the routed top does, and global routing then overflowed 58 g-cells at the
+# 30 ps shorter of hold than the routed top does, and global routing then overflowed 58 g-cells at the
 # south partitions' corners (top_cts_3, a trial of the tree stage on the placement of top_route_6). So
 # the buffer comes out here, after the tree's hold repair, and the hops are repaired below on
 # global-route parasitics.

@@ -9,7 +9,7 @@ partitions. Each partition holds eight 128 x 64 register-file macros; the design
 
 <img src="runs/dim_final.png" alt="mlse_dim routed" width="480">
 
-The routed partition (run `dim_route_4`): the eight macros in facing pairs along the north and south edges, the
+The routed partition (run `dim_route_4`; `dim_route_6` adds two clock buffers to it): the eight macros in facing pairs along the north and south edges, the
 pins on the east edge.
 
 ## Status
@@ -21,38 +21,25 @@ its north end, the pin registers in the strip along the south edge, and the M8 p
 pins.
 
 Both levels have a routed database, a GDS from committed files and a whole `signoff` run with a verdict. The
-partition's run is OPEN: 27 checks pass and `clocks` (clock slew on six pins) stands in `signoff/pending`
-(`dim_route_4`). The top (`top_route_6`) now meets setup at every corner: the hold chains moved out of the strip
-get repeaters right after each move, which took setup at SS from -272 ps to a pass and the slew misses from
-1,009 pins to 108. Sixteen passes of the detailed router left 318 markers, all in one column beside the
-south-west partition's pins, where its spine stages stand packed with their inverters and delay cells.
-The finish stage now adds M7 straps of each partition's own on its centre line and carries the VDDA strap past its
-via arrays. On the routed database of `top_route_6` (`top_route_6b`) that closed the IR drop, 1.08% (VDD), 1.23%
-(VSS) and 0.59% (VDDA) against 1.5%; the DRC deck's sample no longer flags the VDDA strap, though it may not
-have drawn that window. The top's whole run (`top_route_6b`) is
-OPEN: 24 checks pass, `ir` among them, and `routing`, `drc`, `lvs`, `slack`, `electrical` and `levels` are open;
-the misses that remain (detector and AXI input hold, 108 slew pins and the router's markers with their 88 traced
-shorts) are listed in `signoff/pending`. The top's
-scan flush, SLVT share and PLL-layer checks pass; its flat timing fails.
+partition is signed off: its ECO now splits the two clock leaves that broke the clock slew limit, and its whole
+run reads SIGNOFF PASS, 27 checks passed (`dim_route_6`, `runs/dim_route_6.rst`).
 
-The top now has an ECO stage on its routed database (`make top-eco`, `runs/top_eco_1.rst`). Timed on
-sign-off's parasitics, taking one delay buffer out of the detector tap's chain and repairing hold at FF in each
-mode with one corner loaded clears the functional and shift hold misses on estimates (21 and 644 delay cells),
-and `repair_design` takes the slew misses from 108 to 5. Its new detailed route of the whole top did not
-converge with the cells beside the south-west partition's pins spread (14,536 violations after pass 6, against
-2,569 for the routing stage; `top_eco_1`). Without the spreading (`top_eco_2`) it stood at 912 violations after pass
-15 (routing stage: 338, and 318 after pass 16), most of the new ones in the strip's bottom rows at the Y-I
-detector pins, where the shift-hold delay cells' wires come down. The finish stage therefore still reads the routing stage's
-database, and the signed-off figures are those of `top_route_6b`. A trial on the partition (`dim_route_6`, branch `dim-route-6-trial`) split its two long clock
-leaves in its ECO stage: the clock slew passes (53.3 ps against 60) and the partition's whole sign-off run fails
-only on the pending row that the miss had left. It is not taken yet, since the partition's timing views change
-with it and the top is built from them from its floorplan on.
+The top's last finished database (`top_route_6`, finished as `top_route_6b`) was built on the partition's
+views of `dim_route_4`. It meets setup at every corner and the IR drop (1.08% VDD, 1.23% VSS, 0.59% VDDA against
+1.5%), and its whole run is OPEN: 24 checks pass, and `routing`, `drc`, `lvs`, `slack`, `electrical` and
+`levels` are open. The misses (detector and AXI input hold, 108 slew pins behind lifted hold chains, and 318
+router markers with 88 traced shorts in one column beside the south-west partition's pins) are listed in
+`signoff/pending`; `levels` was open only on the partition's verdict of that time. The top's scan flush, SLVT
+share and PLL-layer checks pass; its flat timing fails.
 
-A trial of the flow from placement (`top_route_7`, branch `top-route-7-trial`) spread the cells beside the
-partition pins and took global routing to no overflow, but its new tree moved the detector inputs' reference
-register 8.6 ps earlier at FF, hold repair put 1,824 delay cells on those inputs in the strip's bottom rows, and
-the detailed route did not converge there (8,952 markers after pass 10). It is kept off the main flow until that
-reference is made steady (`runs/top_route_7.rst`).
+The main flow now holds the fixes that the runs since then called for, and the top is being rebuilt with them
+from its floorplan on the partition's new views (`top_route_8`): room beside the partition pins before the tree
+and after each hold repair, hold chains spaced along their way back, 100 ps of functional hold margin on the AXI
+inputs, and the detector tap one delay buffer shorter from the routing stage on (`runs/top_route_8.rst`). Taken
+out in the tree stage instead, that buffer cost 2,394 hold buffers there against 1,471 and left 58 overflowed g-cells at global
+route (`top_cts_3`). The top's ECO stage (`make top-eco`, `runs/top_eco_1.rst`) stays on request: its new
+detailed route of the whole top did not converge as the routing stage's did (912 violations after pass 15 against
+338, `top_eco_2`).
 
 RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
 closed in the clock tree, floorplan and abstracts.
@@ -64,14 +51,14 @@ that sense.
 | updates per cycle, worst dimension, full-rate workload | at least 8.0 | 8.0 | bench `workload`, 26c349b (RTL) |
 | random traffic, updates per valid beat | reported | 7.11 (42,540 accepted, 5,324 dropped) | bench `random`, 26c349b |
 | detector pins to update pins | at most 13 cycles | 12, checked on every record | bench, every run |
-| setup at SS, 5% OCV, 941.18 ps, `mlse_dim`, extracted | no violation | +5.8 ps | signoff `slack`, `dim_route_4`, 3aefd97 |
-| hold at FF, `mlse_dim`, extracted | no violation | +6.1 ps | signoff `slack`, `dim_route_4` |
-| port skew at port registers, `mlse_dim` | at most 47.1 ps | 46.6 ps at SS | signoff `clocks`, `dim_route_4` |
-| clock slew, `mlse_dim` | at most 60 ps | 95.6 ps at TT on 6 pins (open); 53.3 ps in the trial `dim_route_6`, not taken | signoff `clocks`, `dim_route_4`; `dim_route_6` (branch `dim-route-6-trial`) |
-| data slew, `mlse_dim` | at most 320 ps | met | signoff `electrical`, `dim_route_4` |
-| static IR drop, `mlse_dim` | at most 0.5% | 0.28% (1.97 mV) at 84.2 mW | signoff `ir`, `dim_route_4` |
-| routing, `mlse_dim` | no marker, M6 and below | 0 markers, 317,000 um of wire | signoff `routing`, `dim_route_4` |
-| DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_4` |
+| setup at SS, 5% OCV, 941.18 ps, `mlse_dim`, extracted | no violation | +5.8 ps | signoff `slack`, `dim_route_6` |
+| hold at FF, `mlse_dim`, extracted | no violation | +3.8 ps (`dim_route_4`: +6.1 ps) | signoff `slack`, `dim_route_6` |
+| port skew at port registers, `mlse_dim` | at most 47.1 ps | 46.6 ps at SS | signoff `clocks`, `dim_route_6` |
+| clock slew, `mlse_dim` | at most 60 ps | 53.3 ps at TT (`dim_route_4`: 95.6 ps on 6 pins) | signoff `clocks`, `dim_route_6` |
+| data slew, `mlse_dim` | at most 320 ps | met | signoff `electrical`, `dim_route_6` |
+| static IR drop, `mlse_dim` | at most 0.5% | 0.28% (1.97 mV) at 84.2 mW | signoff `ir`, `dim_route_6` |
+| routing, `mlse_dim` | no marker, M6 and below | 0 markers, 317,100 um of wire | signoff `routing`, `dim_route_6` |
+| DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_6` |
 | cells per partition as placed | about 26,000 (limit 52,000) | 37,859 with taps and tree | signoff `size`, `dim_route_4` |
 | partition start utilization | 53% | 52.9% | `dim_place_1`, e5385ef |
 | SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.7% in the whole top | `make check-vt`, `dim_route_4`, `top_route_6` |
@@ -101,7 +88,7 @@ that sense.
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
 | static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 1.08% VDD at `u_dim_xq`, 1.23% VSS in the strip, 0.59% VDDA (`top_route_6`: 2.01% and 1.58%) | signoff `ir`, `top_route_6b` |
 | power, `mlse_top`, TT workload | reported | 372 mW (partitions at their own runs' figures) | signoff `power`, `top_route_6b` |
-| sign-off | SIGNOFF PASS at both levels | `mlse_dim` OPEN: `clocks` fails and stands in `signoff/pending`; `mlse_top` OPEN: 24 checks pass, and `routing`, `drc`, `lvs`, `slack`, `electrical` and `levels` are open | `dim_route_4`; `top_route_6b` |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` PASS, 27 checks; `mlse_top` OPEN: 24 checks pass, and `routing`, `drc`, `lvs`, `slack`, `electrical` and `levels` are open | `dim_route_6`; `top_route_6b` |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
@@ -120,11 +107,11 @@ Known weak points:
   is more than the port skew window, and the registers are listed under `[[timing.offset]]`. Hold at these
   inputs is repaired only in one-corner sessions.
 - The partition's clock tree is balanced over all flops, and the port registers' skew (46.6 ps at SS) passes the
-  47.1 ps limit by half a picosecond. One leaf net of bank 1's P7 clock spans 52 um and breaks the clock slew
-  limit. Splitting such leaves in the tree stage closed that leaf but, to sign-off, moved the slew miss to another
-  leaf, raised port skew to 61.9 ps and left four clock-gate scan-enable pins at 430 ps of slew
-  (`runs/dim_route_5.rst`), so it was not taken. Split in the partition's ECO instead, on the routed leaves alone
-  (`runs/dim_route_6.rst`), the slew passes with the port skew unchanged; that waits for a rebuild of the top.
+  47.1 ps limit by half a picosecond. Two leaf nets of the banks' P7 clocks kept flops 32 to 38 um from their
+  buffer and broke the clock slew limit (95.6 ps at TT, `dim_route_4`). Splitting such leaves in the tree stage
+  moved the miss to another leaf and raised port skew to 61.9 ps (`runs/dim_route_5.rst`); the partition's ECO
+  now splits them on the routed leaves alone (`dim_route_6`, `runs/dim_route_6.rst`), with a fixed slew bar of
+  75 ps at SS that a later tree may need changed.
 - The partition's ECO now reruns its session when the router stops on a pin without access point. Rerun with it
   on the partition of `dim_route_4`, the stage listed no pin and wrote a database byte for byte equal to the old
   one, so the partition's views and figures stand.
