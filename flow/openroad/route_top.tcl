@@ -259,6 +259,14 @@ legalize_and_reroute $reports/route_congestion_design.rpt
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # The smaller delay cells only, as in the clock tree stage, for the detector inputs' narrow window.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
+# The hops from the detector pin registers into the spine get no margin. On global-route parasitics of
+# top_route_6 with the tap's buffer taken out, 340 of them missed hold at FF and 1,284 lay within 15 ps,
+# where sign-off's parasitics of the same layout left 15 misses: the margin would have bought about a
+# thousand hold buffers that the routed top does not need, in the corners where the strip turns into the
+# spine. They are repaired first with no margin and then set aside while the rest get theirs.
+set det_pin_registers [get_cells u_south_*.det_*_reg]
+repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
+set_false_path -hold -from $det_pin_registers
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 legalize_and_reroute $reports/route_congestion_lift.rpt {lift_hold_buffers; spread_pin_edges}
 
