@@ -629,6 +629,82 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
 
+# DETECTOR TAP AFTER REPAIR
+# The balance sets the pin registers' lead on placement estimates. Routed and extracted, they led the
+# budgets' reference register by about 15 ps at FF, not the 45 ps set, and the detector inputs missed
+# hold at FF by up to 13.6 ps at 1,060 pin registers, with at least 27 ps of setup at SS (sign-off,
+# top_route_6b). One delay buffer of the tap's chain is worth about 15 ps at FF and 23 ps at SS there;
+# timed on sign-off's parasitics without the last one (top_eco_1), the inputs kept 4.5 ps of setup at
+# SS, and 15 hold misses at FF were left, on hops into the spine with over 680 ps of setup at SS.
+# Taken out before this session's hold repair, the buffer cost 2,394 hold buffers here (1,471 before)
+# on the hops from the pin registers into the spine, which the estimates read about 30 ps shorter of
+# hold than the routed top does, and global routing then overflowed 58 g-cells at the south
+# partitions' corners (top_cts_3, a trial on the placement of top_route_6). Left in until the routing
+# stage, it cost 1,824 delay cells on the detector inputs in the fast-corner session (109 with it out),
+# in the strip's bottom rows, where the detailed route of top_route_7 had failed on as many. So it comes
+# out here, after this session's repair and before the one-corner sessions, and the routing stage
+# repairs the hops again on global-route parasitics. clk_core_out hangs on a leaf of the same tree and
+# would move 15 to 23 ps ahead of the mean, so its output buffer gets one delay buffer more in front, of
+# the same cell as the tap's.
+set det_delays_trimmed 1
+set det_chain {}
+set forward_delay_master ""
+foreach inst [$block getInsts] {
+  if {[regexp {^det_delay_(\d+)$} [$inst getName] -> index]} {
+    lappend det_chain [list $index $inst]
+  }
+}
+set det_chain [lsort -integer -index 0 $det_chain]
+if {[llength $det_chain] <= $det_delays_trimmed} {
+  error "the detector tap has [llength $det_chain] delay buffers, $det_delays_trimmed to take out"
+}
+for {set k 0} {$k < $det_delays_trimmed} {incr k} {
+  set last [lindex $det_chain end 1]
+  set det_chain [lrange $det_chain 0 end-1]
+  set forward_delay_master [$last getMaster]
+  set input_net [[$last findITerm A] getNet]
+  set output_net [[$last findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $last} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $last
+  foreach iterm $loads {
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+}
+set forward_port [$block findBTerm clk_core_out]
+if {$forward_port eq "NULL" || [$forward_port getNet] eq "NULL"} {
+  error "no net on the port clk_core_out"
+}
+set forward_driver [[$forward_port getNet] getFirstOutput]
+if {$forward_driver eq "NULL"} {
+  error "no driver on clk_core_out"
+}
+set forward_input [[$forward_driver getInst] findITerm A]
+for {set k 0} {$k < $det_delays_trimmed} {incr k} {
+  set forward_net [$forward_input getNet]
+  set buffer [odb::dbInst_create $block $forward_delay_master clk_core_out_delay_trim_$k]
+  lassign [$forward_input getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_core_out_delay_trim_${k}_net]
+  $net setSigType CLOCK
+  $forward_input disconnect
+  $forward_input connect $net
+  [$buffer findITerm A] connect $forward_net
+  [$buffer findITerm Y] connect $net
+}
+incr det_delays -$det_delays_trimmed
+incr forward_delays $det_delays_trimmed
+estimate_parasitics -placement
+update_timing
+set ::means [register_means]
+puts "detector tap delay buffers taken out: $det_delays_trimmed, left: [llength $det_chain]; clk_core_out delay buffers added: $det_delays_trimmed"
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
