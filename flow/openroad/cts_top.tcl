@@ -700,9 +700,11 @@ for {set k 0} {$k < $det_delays_trimmed} {incr k} {
 }
 incr det_delays -$det_delays_trimmed
 incr forward_delays $det_delays_trimmed
+# The means are taken again for the reports. With the generated clocks back since the SDC was read, the
+# AXI registers no longer count under clk_core, so their mean stays the one taken before.
 estimate_parasitics -placement
-update_timing
-set ::means [register_means]
+sta::worst_slack_cmd max
+set ::means [dict merge $::means [register_means]]
 puts "detector tap delay buffers taken out: $det_delays_trimmed, left: [llength $det_chain]; clk_core_out delay buffers added: $det_delays_trimmed"
 
 # DETAILED PLACEMENT
