@@ -266,10 +266,6 @@ foreach {layer adjustment} {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05} {
 }
 global_route -start_incremental -congestion_iterations $congestion_iterations
 repair_design -slew_margin 10 -cap_margin 10
-# Setup at SS is repaired with a small margin: the routing stage of top_route_8 left three scan outputs
-# up to 6.2 ps short at SS on extracted parasitics.
-set setup_margin 5                      ;# ps
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # The routing stage's markers: their count, and the nets they name, for the report.
 set markers_before 0
