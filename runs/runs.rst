@@ -35,6 +35,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``dim_route_6`` (o)    routed     +5.8      0         +3.8 (FF)   0         0      116.9 x 105.6 um    see (o)
 ``top_eco_2`` (p)      detailed   +1.6      0         +2.0 (FF)   n/a       912    346.0 x 247.1 um    d3b4212
 ``top_cts_3`` (q)      cts        +8.0      0         -27.9 (FF)  58        n/a    346.0 x 247.1 um    none
+``top_route_8`` (r)    routed     -6.2      -13.5     -17.5 (FF)  0         2      346.0 x 247.1 um    see (r)
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -107,6 +108,12 @@ signed off, not read by the finish stage.
 of ``dim_route_4``: room beside the partition pins, and the detector tap's last delay buffer taken out right after
 its balance. Timing is the tree stage's summary after its one-corner hold sessions (placement parasitics); the
 overflow is that of the routing stage's global route, which stopped on it (``top_route_8.rst``).
+
+(r) The top rebuilt from its floorplan on the partition views of ``dim_route_6``: room beside the partition pins,
+spaced hold chains, 100 ps of AXI hold margin, the detector tap one buffer shorter after the tree's repair, and
+the hops from the detector pin registers repaired at global route with no margin. Timing from its whole sign-off
+run; the setup misses are three scan outputs (registers +26.9 ps), and the markers those after pass 16
+(``top_route_8.rst``). Its scripts are those of the commit that adds the sign-off section of ``top_route_8.rst``.
 
 Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``top_route_7.rst``, ``top_eco_1.rst``, ``top_route_8.rst``, ``dim_route_5.rst``, ``dim_route_6.rst``, ``checks_1.rst``,
 ``bank_count.rst``, ``mutants_1.rst``.

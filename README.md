@@ -16,7 +16,7 @@ pins on the east edge.
 
 <img src="runs/top_final.png" alt="mlse_top routed" width="480">
 
-The routed top (run `top_route_6`, finished as `top_route_6b`): the spine between the four partitions, the PLL at
+The routed top (run `top_route_8`): the spine between the four partitions, the PLL at
 its north end, the pin registers in the strip along the south edge, and the M8 pairs over the partitions' supply
 pins.
 
@@ -24,22 +24,22 @@ Both levels have a routed database, a GDS from committed files and a whole `sign
 partition is signed off: its ECO now splits the two clock leaves that broke the clock slew limit, and its whole
 run reads SIGNOFF PASS, 27 checks passed (`dim_route_6`, `runs/dim_route_6.rst`).
 
-The top's last finished database (`top_route_6`, finished as `top_route_6b`) was built on the partition's
-views of `dim_route_4`. It meets setup at every corner and the IR drop (1.08% VDD, 1.23% VSS, 0.59% VDDA against
-1.5%), and its whole run is OPEN: 24 checks pass, and `routing`, `drc`, `lvs`, `slack`, `electrical` and
-`levels` are open. The misses (detector and AXI input hold, 108 slew pins behind lifted hold chains, and 318
-router markers with 88 traced shorts in one column beside the south-west partition's pins) are listed in
-`signoff/pending`; `levels` was open only on the partition's verdict of that time. The top's scan flush, SLVT
-share and PLL-layer checks pass; its flat timing fails.
+The top was rebuilt from its floorplan on the partition's new views (`top_route_8`, `runs/top_route_8.rst`),
+with room made beside the partition pins before the tree and after each hold repair, hold chains spaced along
+their way back, 100 ps of functional hold margin on the AXI inputs, and the detector tap one delay buffer shorter
+after the tree's own hold repair. Global routing ends with no overflow, and the detailed router went from 27,315
+violations after pass 0 to 2 after pass 16 (`top_route_6`: 318). The top's whole run is OPEN: 24 checks pass,
+`drc`, `ir`, `clocks` and `levels` among them, and `routing`, `lvs`, `slack` and `electrical` are open. What
+remains is listed in `signoff/pending`: the two router markers on M3 over supply rails, one of them a short to
+VSS; three scan outputs 6.2 ps short of setup at SS; functional hold at FF on 57 endpoints (worst -17.5 ps, on 21
+hops from the detector pin registers), and the detector inputs' hold in shift (up to -13.1 ps); and 74 update pin registers' inputs over the
+slew limit (391 ps), the worst of them driven from its gate in the spine 125 um away. The top's scan flush, SLVT share and
+PLL-layer checks pass; its flat timing fails on the functional hold misses at FF and on the two forwarded clock
+ports that it counts as unconstrained, and its shift mode is not trusted.
 
-The main flow now holds the fixes that the runs since then called for, and the top is being rebuilt with them
-from its floorplan on the partition's new views (`top_route_8`): room beside the partition pins before the tree
-and after each hold repair, hold chains spaced along their way back, 100 ps of functional hold margin on the AXI
-inputs, and the detector tap one delay buffer shorter from the routing stage on (`runs/top_route_8.rst`). Taken
-out in the tree stage instead, that buffer cost 2,394 hold buffers there against 1,471 and left 58 overflowed g-cells at global
-route (`top_cts_3`). The top's ECO stage (`make top-eco`, `runs/top_eco_1.rst`) stays on request: its new
-detailed route of the whole top did not converge as the routing stage's did (912 violations after pass 15 against
-338, `top_eco_2`).
+The top's ECO stage (`make top-eco`, `runs/top_eco_1.rst`) repairs hold in each mode on extracted parasitics
+and slew, and routes the whole top again; it stays on request, since its route did not converge as the routing
+stage's did on `top_route_6` (912 violations after pass 15 against 338, `top_eco_2`).
 
 RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
 closed in the clock tree, floorplan and abstracts.
@@ -61,43 +61,44 @@ that sense.
 | DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_6` |
 | cells per partition as placed | about 26,000 (limit 52,000) | 37,859 with taps and tree | signoff `size`, `dim_route_4` |
 | partition start utilization | 53% | 52.9% | `dim_place_1`, e5385ef |
-| SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.7% in the whole top | `make check-vt`, `dim_route_4`, `top_route_6` |
-| scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_4` |
+| SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.7% in the whole top | `make check-vt`, `dim_route_6`, `top_route_8` |
+| scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_6` |
 | four-state run, `mlse_top` RTL | no control output unknown after reset | passes | `make check-xstate`, 006c601 |
 | line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | `mutants_1`, f40c12d; in CI |
 | mutants caught, `mlse_dim` | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `mutants_1` |
 | mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff --only mutants`, d014bc8 |
 | setup at SS, `mlse_top` after its clock tree | no violation | -1.9 ps on one `det_*` input (placement parasitics, one-corner session) | `top_cts_2`, 74f6406 |
 | hold at FF, `mlse_top` after its clock tree | no violation | +15.4 ps (one-corner session) | `top_cts_2`, 74f6406 |
-| setup at SS and hold at FF, `mlse_top` at global route | no violation | +22.3 ps and -12.1 ps (global-route parasitics, two corners) | `top_route_6` |
-| top global route | no overflow | 26 g-cells after 30 passes, on the south-west partition's corner (`top_route_2`: none; trial `top_route_7`: none) | `top_route_6` |
-| top detailed route | no violation | 318 markers after passes 0 to 16, all beside the south-west partition's pins (`top_route_5`: 1,976 after passes 0 to 7) | `top_route_6` |
-| setup at SS, `mlse_top`, extracted (dirty route) | no violation | +6.9 ps (`top_route_5`: -272.1 ps) | signoff `slack`, `top_route_6` |
-| hold at FF, `mlse_top`, extracted (dirty route) | no violation | -13.6 ps, 1,060 endpoints (detector inputs); shift -27.5 ps (AXI and detector inputs) | signoff `slack`, `top_route_6` |
-| port skew at port registers, `mlse_top` | at most 47.1 ps | met, with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_route_6` |
-| data slew, `mlse_top` | at most 320 ps | 677 ps at SS, 108 pins, behind lifted hold chains (open; `top_route_5`: 1,009 pins) | signoff `electrical`, `top_route_6` |
-| top ECO stage, detailed route of the whole top | no more markers than the routing stage's 318 | 912 violations after pass 15 (routing stage: 338), not finished in this run (`top_eco_1`, with spreading: 14,536 after pass 6, stopped) | `top_eco_2`, d3b4212 |
-| routing, DRC and LVS, `mlse_top` | clean | 318 router markers, 88 shorts in the routing trace, 13 DRC markers and 61 LVS shorts, all in one column (open); no M8 length marker at the VDDA strap in the deck's sample | signoff `routing`, `drc`, `lvs`, `top_route_6b` |
-| scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_route_6` |
-| flat timing, both levels, extracted | no violation | SS func setup -5.2 ps (2 endpoints), SS func hold -18.4 ps, FF func hold -14.2 ps; shift not trusted (see `top_route_3.rst`) | `make check-flat`, `top_route_6` |
-| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_route_6b` |
-| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +7.9 ps at SS, +1.4 ps at FF (extracted, dirty route) | `top_route_6` |
+| setup at SS and hold at FF, `mlse_top` at global route | no violation | +21.5 ps and +6.0 ps (global-route parasitics, two corners, detector inputs left to the one-corner sessions) | `top_route_8` |
+| top global route | no overflow | none after 30 passes (`top_route_6`: 26 g-cells) | `top_route_8` |
+| top detailed route | no violation | 2 markers after passes 0 to 16, on M3 over supply rails (`top_route_6`: 318) | `top_route_8` |
+| setup at SS, `mlse_top`, extracted | no violation | registers +26.9 ps; 3 scan outputs -6.2 ps (open; `top_route_6`: +6.9 ps) | signoff `slack`, `top_route_8` |
+| hold at FF, `mlse_top`, extracted | no violation | -17.5 ps on 57 endpoints (scan hops and detector inputs); TT -1.0 ps on 2; shift -13.1 ps on the detector inputs, 948 endpoints at FF, 426 at TT, 133 at SS (open; `top_route_6`: 1,060 endpoints at FF) | signoff `slack`, `top_route_8` |
+| port skew at port registers, `mlse_top` | at most 47.1 ps | 46.9 ps at SS, with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_route_8` |
+| data slew, `mlse_top` | at most 320 ps | 391 ps at SS on 74 pins, update pin register inputs and the root gate's SE pin (open; `top_route_6`: 677 ps on 108 pins); capacitance met | signoff `electrical`, `top_route_8` |
+| top ECO stage, detailed route of the whole top | no more markers than the routing stage's | on `top_route_6`: 912 violations after pass 15 against the routing stage's 338, not finished (`top_eco_2`; with spreading, 14,536 after pass 6, `top_eco_1`) | `top_eco_2`, d3b4212 |
+| routing, DRC and LVS, `mlse_top` | clean | 2 router markers and 1 short (VSS to `net22794` on M3), the same short in LVS (open); DRC clean in the deck's sample of 175 of 875 windows | signoff `routing`, `drc`, `lvs`, `top_route_8` |
+| scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_route_8` |
+| flat timing, both levels, extracted | no violation | SS func setup +0.14 ps and hold +1.6 ps; FF func hold -17.5 ps (28 endpoints); both forwarded clock ports counted unconstrained; shift not trusted (see `top_route_3.rst`) | `make check-flat`, `top_route_8` |
+| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_route_8` |
+| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +14.4 ps at SS, +4.4 ps at FF (extracted) | `top_route_8` |
 | top cells, synthesized | at most 1.5 x 24,000 | 19,972 | `top_place_3` |
-| top cells as placed, with the tree | about 12,000 (planned) | 35,400 with taps, 2,444 hold buffers (`top_cts_2`); 1,479 hold buffers in `top_route_5` | `top_cts_2`, 74f6406; `top_route_5` |
+| top cells as placed, with the tree | about 12,000 (planned) | 32,923 with taps, of them 3,292 hold and delay cells (`top_cts_2`: 35,400 and 2,444 hold buffers) | signoff `placement`, `top_route_8` |
 | top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
-| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 1.08% VDD at `u_dim_xq`, 1.23% VSS in the strip, 0.59% VDDA (`top_route_6`: 2.01% and 1.58%) | signoff `ir`, `top_route_6b` |
-| power, `mlse_top`, TT workload | reported | 372 mW (partitions at their own runs' figures) | signoff `power`, `top_route_6b` |
-| sign-off | SIGNOFF PASS at both levels | `mlse_dim` PASS, 27 checks; `mlse_top` OPEN: 24 checks pass, and `routing`, `drc`, `lvs`, `slack`, `electrical` and `levels` are open | `dim_route_6`; `top_route_6b` |
+| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 1.08% VDD at `u_dim_xq`, 1.24% VSS in the strip, 0.59% VDDA | signoff `ir`, `top_route_8` |
+| power, `mlse_top`, TT workload | reported | 373 mW (partitions at their own runs' figures) | signoff `power`, `top_route_8` |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` PASS, 27 checks; `mlse_top` OPEN: 24 checks pass, and `routing`, `lvs`, `slack` and `electrical` are open | `dim_route_6`; `top_route_8` |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own from an SDC
-without `set_driving_cell`, netlist, SPEF), the own checks with their bad-input tests (excerpts in
-`runs/checks_1.rst` and `runs/top_route_3.rst`), the top's clock tree, global route, a first routed database and
-GDS, the top's setup at every corner, the top's IR drop, and a whole sign-off run at both levels. What is open: a
-clean detailed route of the top, and with it the top's routing, DRC and LVS misses in `signoff/pending`; the top's
-input hold and remaining slew misses; the partition's clock slew; and the weak points below.
+without `set_driving_cell`, netlist, SPEF) and its sign-off (SIGNOFF PASS), the own checks with their bad-input
+tests (excerpts in `runs/checks_1.rst` and `runs/top_route_3.rst`), the top's clock tree, global route with no
+overflow, routed database and GDS, the top's register setup at every corner, its IR drop, DRC in the deck's
+sample, clocks and port skew, and a whole sign-off run at both levels. What is open at the top: two router
+markers with one short (routing, LVS), three scan outputs' setup at SS, functional hold at FF on 57 endpoints
+and the detector inputs' hold in shift, 74 slew pins, all in `signoff/pending`; and the weak points below.
 
 Known weak points:
 
@@ -115,25 +116,24 @@ Known weak points:
 - The partition's ECO now reruns its session when the router stops on a pin without access point. Rerun with it
   on the partition of `dim_route_4`, the stage listed no pin and wrote a database byte for byte equal to the old
   one, so the partition's views and figures stand.
-- The detailed router leaves 318 markers in one column beside the south-west partition's pins (x 120 to 130 um,
-  y 0 to 80 um). The Y-I spine stages stand packed there next to the partition's pins, with their output
-  inverters and delay cells (61 flip-flops, 137 inverters and 60 delay cells in 7 x 9 um in `top_route_5`). The
-  router keeps its last pass rather than its best, and the stage stops after pass 16, where the same flow on the
-  old grid was best (282 markers; 1,540 after pass 17).
-- Hold chains moved out of the strip get repeaters right after the move, and setup is met. A moved chain stands
-  60% of the way from its register to the spine's middle, so its last delay cell can drive up to 30 um back to the
-  register: 108 pins still break the slew limit at SS (677 ps) and two the capacitance limit.
+- The detailed router leaves two markers on M3 over supply rails, one of them a short between VSS and a signal
+  net (`top_route_8`). The router keeps its last pass rather than its best, and the stage stops after pass 16;
+  on the old grid the same flow rose from 282 markers after pass 16 to 1,540 after pass 17 (`top_route_6`).
+- Hold chains moved out of the strip get repeaters right after the move, and their cells now stand spaced along
+  the way back to their register: the slew misses behind them are gone. 74 pins still break the slew limit at
+  SS (391 ps), the inputs of update pin registers in the strip, the worst of them driven from its gate in the
+  spine 125 um away, and the root gate's SE pin; the repair reads them on global-route parasitics only.
 - Sign-off's IR check draws each partition's current along the partition's centre line. The M7 straps that close
   it go in at the finish stage, after routing, and the stage stops if a signal wire lies on M7 within 3 um of a
   line; no DRC run other than sign-off's sampled deck has looked at them. The check counts each table macro at
   8.4 mW (its Liberty's internal power and the limits' 3 mW added), where the specification counts 3 mW.
 - The detector inputs are timed from the register nearest the mean core arrival, which the SDC helper picks when
   the constraints are read. No register stands at the mean: at FF one group of registers runs 30 to 40 ps ahead
-  of it and the rest 5 to 35 ps after it, so the pick falls on whichever register lies nearest the gap. In
-  `top_route_7` a stray update pin register at -3.9 ps took it from a spine stage register at +6.0 ps, the
-  detector inputs lost 8.6 ps of hold at FF, and hold repair put 1,824 delay cells (211 before) in the strip's
-  bottom rows, where the detailed route then failed. The room beside the partition pins, the spaced hold chains and the larger AXI margin of that trial
-  wait on a steady reference.
+  of it and the rest 5 to 35 ps after it, so the pick falls on whichever register lies nearest the gap. With the
+  room beside the partition pins it falls on a stray update pin register, `u_south_xi.pin_upd_record[119]_reg`
+  (`top_route_7`, `top_route_8`), and the inputs lose about 8.6 ps of hold at FF. With the tap's buffer taken out
+  after the tree's repair the fast-corner session needs 109 delay cells on them; with it left in, 1,824 in the
+  strip's bottom rows, where the detailed route of `top_route_7` failed.
 - The top's ECO stage does not yet give a usable route. Routing only the changed nets in a fresh session routed
   every net with guides again over its old wires (177,736 violations after pass 0); routing the whole top again
   from its guides, after the hold and slew repair and the spreading beside the south-west partition's pins, ran
@@ -141,21 +141,20 @@ Known weak points:
   bottom rows did not change that; first passes alone showed that the 1,566 cells spread beside the south-west
   partition's pins cause most of it (50,557 violations after pass 0 with them, 34,795 without, 29,549 for the
   routing stage), so the spreading is out of the stage (`runs/top_eco_1.rst`). The stage runs only on request.
-- On the routed top the detector pin registers lead the budgets' reference register by about 15 ps at FF, not
-  the 45 ps that the tree stage set on placement estimates. Timed on sign-off's parasitics, one delay buffer less
-  in the detector tap's chain leaves 15 functional hold misses at FF (1,060 before), on hops into the spine with
-  over 680 ps of setup at SS, and setup at SS on the detector inputs at +4.5 ps; a second buffer less would break
-  setup on 156 of them.
-- The AXI inputs miss hold in shift by up to 27.5 ps at FF. The flow cannot time shift through the held-open AXI
-  gate, so it gives them 60 ps of functional hold margin after the tree; they read 37 ps functional once routed,
-  and shift reads them 65 ps lower. The detector inputs miss hold at FF by 13.6 ps in the functional mode, and more
-  in shift.
+- The detector tap's delay buffers are set on placement estimates, which read the pin registers' lead about
+  30 ps larger at FF than the routed top does, so the tree stage takes its last buffer out after its own hold
+  repair. On `top_route_8` the detector inputs keep 26.9 ps of setup at SS and miss functional hold at FF by at
+  most 2.8 ps; the worst functional misses (-17.5 ps) are 21 hops from the Y-Q and X-Q detector pin registers.
+- The AXI inputs pass hold in shift (+2.9 ps at FF) with 100 ps of functional margin after the tree, since the
+  flow cannot time shift through the held-open AXI gate. The detector inputs miss hold in shift at every corner,
+  by up to 13.1 ps: after routing only the functional mode is repaired, and in shift the inputs are timed from
+  the nearest clk_scan register.
 - The flat timing script's shift mode reads AXI input hold about 420 ps worse than sign-off does; the cause (the
   clock gates' test enables set to unknown) is presumed, not shown.
 - The top places about 4,500 repeaters on the long hops between the strip and the spine stages, and the strip
   cannot hold every pin's buffer beside its pin: port buffers far from their pin are moved back at global route.
 - The top's clock tree balances the partitions on placement estimates; on the routed top their registers stand
-  22 to 32 ps (SS) after the top's mean.
+  28 to 39 ps (SS) after the top's mean (`top_route_8`).
 - Synthesis merges equal registers (the eight banks' copies of the broadcast write word). The `rtl` check pairs
   what these registers feed only by its random runs (208 of 18,978 points), as listed in the configuration.
 - The top's cell count is above the 12,000 estimate, mostly scan flops with inverted outputs and their inverters.
