@@ -93,7 +93,8 @@ First review
        first routed top (``top_route_3``), 5.4% and 4.2% with the M7 straps moved and 12 um bump pads
        (``top_route_5``), 2.01% and 1.58% with M8 pairs over the partitions' supply pins, the M9 pairs and bump
        columns placed for the partitions' centre lines (``top_route_6``), and 1.08% and 1.23% with M7 straps of
-       each partition's own on its line, added after routing (``top_route_6b``); VDDA reads 0.59%. Passes
+       each partition's own on its line, added after routing (``top_route_6b``; 1.08% and 1.24% on the rebuilt
+       ``top_route_8``); VDDA reads 0.59%. Passes
    * - R11
      - The PLL and its keep-out take 60 of 64 um of spine; the AXI slave and clock generation would sit in the
        north pair's bus turn.

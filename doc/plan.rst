@@ -302,9 +302,10 @@ In shift every port is timed from the mean ``clk_scan`` arrival. The AXI registe
 later than that mean than they stand after their own clock's mean in the functional mode, so their inputs need
 more hold delay in shift, and ``top_route_5`` missed it by up to 30 ps at FF. OpenSTA passes no clock edge through
 the AXI gate while its test enable is held, so the flow cannot repair hold in shift. The fast-corner hold session
-after the clock tree gives the AXI inputs 60 ps of functional hold margin instead of 15 ps; their setup slack at SS
-is over 600 ps. That was too little: shift reads these inputs 65 ps lower than the functional mode, and routing
-took another 23 ps, so ``top_route_6`` still misses by 27.5 ps in shift.
+after the clock tree gives the AXI inputs 100 ps of functional hold margin instead of 15 ps; their setup slack at
+SS is over 600 ps. With 60 ps ``top_route_6`` still missed by 27.5 ps in shift, since shift reads these inputs
+65 ps lower than the functional mode and routing took another 23 ps; with 100 ps ``top_route_8`` passes, +2.9 ps
+at FF.
 
 Sizes
 -----
