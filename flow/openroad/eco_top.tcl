@@ -220,6 +220,13 @@ proc inst_masters {block} {
 # by up to 8 ps on the detector inputs and 30 ps on the AXI inputs (top_eco_1). Each of those detector
 # inputs kept at least 40 ps of setup at SS after a cell of 2.3 times its miss.
 set hold_margin 2                       ;# ps
+# In shift the detector inputs miss hold at every corner, by up to 11 ps at SS and 13 ps at FF and TT
+# (sign-off, top_route_8), and the delay cells that this session put on them (1,072 with the rest) each cost
+# their SS delay of the functional mode's setup at SS, where those inputs keep 26.9 ps. They are left out of
+# the shift repair, and their shift hold stays listed.
+if {$step eq "hold_shift"} {
+  set_false_path -hold -from [get_ports det_*]
+}
 if {$step in {hold_func hold_shift}} {
   set old_insts [inst_masters $block]
   set before [expr {[sta::worst_slack_cmd min] * 1e12}]
