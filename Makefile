@@ -245,8 +245,8 @@ build/top/route.odb: build/top/stamps/droute.sum
 
 # The ECO on the routed database runs as four sessions: extraction, hold at FF in each mode with one corner
 # loaded, and the repair of slew and capacitance with a new detailed route (flow/openroad/eco_top.tcl). Its
-# detailed route does not yet converge as the routing stage's does (runs/top_eco_1.rst), so the finish stage
-# still reads the routing stage's database and the ECO runs only when asked for (make top-eco).
+# detailed route routes the whole top again; on top_route_8 it converged as the routing stage's did
+# (runs/top_eco_1.rst), so the finish stage reads the ECO's database.
 build/top/stamps/eco.sum: build/top/route.odb FORCE
 	$(call stamp,flow/openroad/eco_top.tcl $(top_openroad) $(top_block_views) constraints/mlse_top.sdc constraints/mlse_top_shift.sdc build/top/route.odb build/top/reports/droute_drc.rpt)
 
@@ -256,8 +256,8 @@ build/top/eco.odb: build/top/stamps/eco.sum
 	$(call run,top,eco_hold_shift,ECO_STEP=hold_shift $(openroad_route) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_route,ECO_STEP=route $(openroad_route) flow/openroad/eco_top.tcl)
 
-build/top/stamps/finish.sum: build/top/route.odb build/dim/final.odb FORCE
-	$(call stamp,flow/openroad/finish_top.tcl flow/openroad/supply_top.tcl flow/klayout/def2gds.py $(top_openroad) $(top_block_views) build/dim/final.gds build/top/route.odb)
+build/top/stamps/finish.sum: build/top/eco.odb build/dim/final.odb FORCE
+	$(call stamp,flow/openroad/finish_top.tcl flow/openroad/supply_top.tcl flow/klayout/def2gds.py $(top_openroad) $(top_block_views) build/dim/final.gds build/top/eco.odb)
 
 build/top/final.odb: build/top/stamps/finish.sum
 	$(call run,top,finish,KLAYOUT=$(KLAYOUT) $(openroad_route) flow/openroad/finish_top.tcl)

@@ -36,6 +36,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_eco_2`` (p)      detailed   +1.6      0         +2.0 (FF)   n/a       912    346.0 x 247.1 um    d3b4212
 ``top_cts_3`` (q)      cts        +8.0      0         -27.9 (FF)  58        n/a    346.0 x 247.1 um    none
 ``top_route_8`` (r)    routed     -6.2      -13.5     -17.5 (FF)  0         2      346.0 x 247.1 um    see (r)
+``top_eco_3`` (s)      routed     -33.0     -289.8    -7.8 (FF)   n/a       0      346.0 x 247.1 um    see (s)
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -114,6 +115,12 @@ spaced hold chains, 100 ps of AXI hold margin, the detector tap one buffer short
 the hops from the detector pin registers repaired at global route with no margin. Timing from its whole sign-off
 run; the setup misses are three scan outputs (registers +26.9 ps), and the markers those after pass 16
 (``top_route_8.rst``). Its scripts are those of the commit that adds the sign-off section of ``top_route_8.rst``.
+
+(s) The ECO stage on the routed database of ``top_route_8``: functional hold at FF repaired on extracted
+parasitics, the detector inputs left out of the shift repair, slew repaired, and the whole top routed again.
+Timing from its whole sign-off run, whose hold WNS is the detector inputs' in shift (functional: -1.8 ps); the
+setup misses are detector inputs behind the ECO's delay cells (``top_eco_1.rst``). The finish stage reads this
+database. Its scripts are those of the commit that adds the ``top_eco_3`` section of ``top_eco_1.rst``.
 
 Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``top_route_7.rst``, ``top_eco_1.rst``, ``top_route_8.rst``, ``dim_route_5.rst``, ``dim_route_6.rst``, ``checks_1.rst``,
 ``bank_count.rst``, ``mutants_1.rst``.

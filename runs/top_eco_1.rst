@@ -164,3 +164,106 @@ the whole top:
   inputs are at most 8 ps once the tap is shorter;
 - slew repaired before the new route (108 to 5 on estimates);
 - the room beside the partition pins made before the tree, as in ``top_route_7``, and not after routing.
+
+``top_eco_3``: the stage on ``top_route_8``
+-------------------------------------------
+
+The stage on the routed database of ``top_route_8`` (``runs/top_route_8.rst``), which no longer takes a buffer
+out of the detector tap (the tree stage does). Two tries came first:
+
+- With a setup repair added to the route session, the session read 742 detector inputs at up to -6.1 ps of setup
+  at SS, against the reference register that a session of two corners picks, rebuffered them, and global
+  routing then stopped on GRT-0703 (a pin with no segment). The setup repair was taken out again.
+- The shift session put 1,072 delay cells on the design, nearly all on the detector inputs, which miss hold in
+  shift at every corner, at SS too; each cell costs its SS delay of the functional setup at SS on the same
+  input. The first route pass went to 41,954 violations (routing stage: 27,315), and the try was stopped. The
+  detector inputs are now left out of the shift session's repair.
+
+The run (four sessions, eight threads; the route session 4,088 s):
+
+==========================================  ===============  ===============
+figure                                      ``top_route_8``  ``top_eco_3``
+==========================================  ===============  ===============
+delay cells, functional hold session        n/a              175
+delay cells, shift hold session             n/a              0
+cells added in all                          n/a              425
+nets changed                                n/a              856
+slew violations at SS (estimated new nets)  74               12
+==========================================  ===============  ===============
+
+Every wire was taken off and the whole top routed again from its guides:
+
+========  ===============  ===============
+pass      ``top_route_8``  ``top_eco_3``
+========  ===============  ===============
+0         27,315           28,449
+1         11,186           11,911
+2         10,613           10,400
+3         2,531            2,337
+4         1,205            843
+5         646              569
+6         568              435
+7         390              291
+8         320              202
+9         261              182
+10        144              39
+11        65               35
+12        42               32
+13        42               25
+14        7                25
+15        2                25
+16        2                0
+========  ===============  ===============
+
+With few cells added, the whole top routes again as the routing stage's route did, and ended clean. The final
+reports on the extracted ECO database (``flow/openroad/report_final_top.tcl``):
+
+==========================================  ===============  ===============
+figure                                      ``top_route_8``  ``top_eco_3``
+==========================================  ===============  ===============
+router markers                              2                0
+setup WNS at SS, clk_core                   -6.2 ps          -33.0 ps
+setup TNS at SS                             -13.5 ps         -303.2 ps
+hold WNS at FF, clk_core                    -17.5 ps         -1.8 ps (1)
+hold TNS at FF                              -144 ps          -1.8 ps
+slew violations at SS                       74               5
+==========================================  ===============  ===============
+
+The new setup misses are detector inputs whose functional hold at FF the session repaired (they missed by up to
+2.8 ps), and ``scan_out[6]`` (-13.4 ps). The session keeps new cells out of the strip's bottom 10 um, so such an
+input's wire now runs up from its pin to the delay cell and back down to its pin register; and the route session
+reads the detector inputs' setup against the two-corner reference, which put them at -6.2 ps at most before
+the route. Neither the repair nor the estimate saw the cost.
+
+The finish stage now reads the ECO's database (``Makefile``, ``flow/openroad/finish_top.tcl``), so the stage is
+part of the flow's chain.
+
+Whole sign-off run, ``signoff run signoff/mlse_top.toml --record``, with ``signoff/pending`` rewritten for this
+database (the rows of ``top_route_8`` are kept in ``runs/top_route_8.rst``), 19 minutes::
+
+    SIGNOFF OPEN mlse_top (not signed off): 26 passed; open: slack, electrical
+
+``routing`` (0 violations, 0 shorts), ``drc`` and ``lvs`` pass. Open:
+
+==========================  =========================================================================================
+item                        figure
+==========================  =========================================================================================
+setup/func/SS               -33.0 ps, ``det_yq_sample[507]`` to ``u_south_yq.det_sample[507]_reg/D``, 47 endpoints,
+                            TNS -289.8 ps; the input passes ``hold23077`` (HB2xp67) at y = 11.34 um on its way from
+                            the port to its input buffer at y = 1.62 um and its register at y = 7.02 um
+output_setup/func/SS        -13.4 ps, ``u_dim_yq/scan_out[6]`` to ``scan_out[6]``, 1 endpoint
+hold/func/FF                -1.8 ps, ``u_south_yi.det_sample[342]_reg`` to ``u_spine_det_yi.q[471]_reg/D``, 1 endpoint
+hold/shift                  detector inputs: -7.8 ps at FF (668 endpoints), -7.0 ps at TT (180), -5.2 ps at SS (22)
+slew/SS                     5 pins, worst 348 ps at ``u_south_yi.pin_upd_record[179]_reg/D``; the root and AXI gates'
+                            SE pins, the PLL mux and a test synchronizer's input
+==========================  =========================================================================================
+
+Passing: port skew 45.3 ps at SS, clock slew 54.3 ps at TT, IR drop 1.08% VDD, 1.24% VSS and 0.59% VDDA,
+373 mW at TT, 33,348 cells placed. Own checks on this database: the scan flush of eight chains passes, SLVT
+share 12.63%, no shape below M7 over the PLL; the flat timing script fails (SS functional setup -33.5 ps on 51
+endpoints, FF functional hold -1.8 ps on 1, the two forwarded clock ports counted unconstrained, shift not
+trusted).
+
+The database trades the routing stage's two markers, its functional hold misses and 69 slew pins for setup
+misses on 47 detector inputs, which the next ECO can take back with the smaller delay cell or a cell beside the
+pin. It is taken because the route is clean and every physical check passes.

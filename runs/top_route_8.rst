@@ -201,5 +201,14 @@ script fails: in the functional mode setup at SS +0.14 ps and hold +1.6 ps, hold
 endpoints, and the two forwarded clock ports counted as unconstrained at every corner; its shift mode reads
 hold 247 to 428 ps short on 2,633 to 2,655 endpoints, the blind spot described in ``runs/top_route_3.rst``.
 
-Not run: the ECO stage on this database, which was started after this record's sign-off runs; the partition's
-own checks other than its scan flush and SLVT share.
+The ECO stage then ran on this database (``top_eco_3``, ``runs/top_eco_1.rst``), and the finish stage now reads
+its result. The pending rows of this run were::
+
+    mlse_top:routing:rules/*           2 router markers after the detailed route's passes 0 to 16 (top_route_8): an M3 spacing marker between VDD and dim_det_sample[1851] at (217.43, 64.53) um and an M3 short between VSS and net22794 at (195.93, 138.78) um, both on a supply rail under a signal wire; the router took 27,315 violations after pass 0 to 2 after pass 16
+    mlse_top:routing:shorts           1 short, VSS to net22794 on M3 at (195.93, 138.78) um, the router's short marker of the same detailed route (top_route_8)
+    mlse_top:lvs:shorts               1 short, VSS to net22794, from the same short marker (top_route_8)
+    mlse_top:slack:output_setup/func/SS  3 scan outputs miss setup at SS by up to 6.2 ps (u_dim_yq/scan_out[6] to scan_out[6]); the partitions' scan outputs cross the strip to the south pins with no repair after routing, which read them +25 ps at global route (top_route_8)
+    mlse_top:slack:hold/*             functional: 57 endpoints at FF, up to -17.5 ps on 21 hops from the Y-Q and X-Q detector pin registers (the worst into an update pin register's SI) and up to -2.8 ps on detector inputs, 2 at TT (-1.0 ps); shift: the detector inputs, 948 endpoints at FF, 426 at TT and 133 at SS, up to -13.1 ps, since in shift the inputs are timed from the nearest clk_scan register and only the functional mode's hold was repaired on the routed top (top_route_8)
+    mlse_top:electrical:slew/*        74 pins over 320 ps at SS, worst 391 ps at u_south_yi.pin_upd_record[171]_reg/D: update pin registers in the strip fed over long wires from the spine stages, and the root gate's SE pin (352 ps), repaired on global-route parasitics only (top_route_8)
+
+Not run: the partition's own checks other than its scan flush and SLVT share.

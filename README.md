@@ -16,7 +16,7 @@ pins on the east edge.
 
 <img src="runs/top_final.png" alt="mlse_top routed" width="480">
 
-The routed top (run `top_route_8`): the spine between the four partitions, the PLL at
+The routed top (run `top_route_8` after its ECO, `top_eco_3`): the spine between the four partitions, the PLL at
 its north end, the pin registers in the strip along the south edge, and the M8 pairs over the partitions' supply
 pins.
 
@@ -28,18 +28,19 @@ The top was rebuilt from its floorplan on the partition's new views (`top_route_
 with room made beside the partition pins before the tree and after each hold repair, hold chains spaced along
 their way back, 100 ps of functional hold margin on the AXI inputs, and the detector tap one delay buffer shorter
 after the tree's own hold repair. Global routing ends with no overflow, and the detailed router went from 27,315
-violations after pass 0 to 2 after pass 16 (`top_route_6`: 318). The top's whole run is OPEN: 24 checks pass,
-`drc`, `ir`, `clocks` and `levels` among them, and `routing`, `lvs`, `slack` and `electrical` are open. What
-remains is listed in `signoff/pending`: the two router markers on M3 over supply rails, one of them a short to
-VSS; three scan outputs 6.2 ps short of setup at SS; functional hold at FF on 57 endpoints (worst -17.5 ps, on 21
-hops from the detector pin registers), and the detector inputs' hold in shift (up to -13.1 ps); and 74 update pin registers' inputs over the
-slew limit (391 ps), the worst of them driven from its gate in the spine 125 um away. The top's scan flush, SLVT share and
-PLL-layer checks pass; its flat timing fails on the functional hold misses at FF and on the two forwarded clock
-ports that it counts as unconstrained, and its shift mode is not trusted.
+violations after pass 0 to 2 after pass 16 (`top_route_6`: 318). The ECO stage on that database (`top_eco_3`,
+`runs/top_eco_1.rst`) repairs functional hold at FF and slew on extracted parasitics (425 cells) and routes the
+whole top again, which ended with no marker after pass 16; the finish stage now reads its database.
 
-The top's ECO stage (`make top-eco`, `runs/top_eco_1.rst`) repairs hold in each mode on extracted parasitics
-and slew, and routes the whole top again; it stays on request, since its route did not converge as the routing
-stage's did on `top_route_6` (912 violations after pass 15 against 338, `top_eco_2`).
+The top's whole run on it is OPEN: 26 checks pass, `routing`, `drc`, `lvs`, `ir`, `clocks` and `levels` among
+them, and `slack` and `electrical` are open (`top_eco_3`). What remains is listed in `signoff/pending`: setup at
+SS on 47 detector inputs, by up to 33.0 ps, where the ECO's functional hold repair put a delay cell between the
+port and its input buffer for misses of at most 2.8 ps, and on `scan_out[6]` (-13.4 ps); functional hold at FF on
+one scan hop (-1.8 ps); the detector inputs' hold in shift (up to -7.8 ps at FF, 668 endpoints); and 5 pins over
+the slew limit (348 ps). Before the ECO (`top_route_8`) the run was OPEN with 24 checks passed: two router markers
+and a short, three scan outputs 6.2 ps short of setup, functional hold at FF on 57 endpoints (worst -17.5 ps) and
+74 slew pins, with the detector inputs' setup at +26.9 ps. The top's scan flush, SLVT share and PLL-layer checks
+pass on the ECO's database; its flat timing fails.
 
 RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
 closed in the clock tree, floorplan and abstracts.
@@ -61,7 +62,7 @@ that sense.
 | DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_6` |
 | cells per partition as placed | about 26,000 (limit 52,000) | 37,859 with taps and tree | signoff `size`, `dim_route_4` |
 | partition start utilization | 53% | 52.9% | `dim_place_1`, e5385ef |
-| SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.7% in the whole top | `make check-vt`, `dim_route_6`, `top_route_8` |
+| SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.6% in the whole top | `make check-vt`, `dim_route_6`, `top_eco_3` |
 | scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_6` |
 | four-state run, `mlse_top` RTL | no control output unknown after reset | passes | `make check-xstate`, 006c601 |
 | line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | `mutants_1`, f40c12d; in CI |
@@ -71,34 +72,34 @@ that sense.
 | hold at FF, `mlse_top` after its clock tree | no violation | +15.4 ps (one-corner session) | `top_cts_2`, 74f6406 |
 | setup at SS and hold at FF, `mlse_top` at global route | no violation | +21.5 ps and +6.0 ps (global-route parasitics, two corners, detector inputs left to the one-corner sessions) | `top_route_8` |
 | top global route | no overflow | none after 30 passes (`top_route_6`: 26 g-cells) | `top_route_8` |
-| top detailed route | no violation | 2 markers after passes 0 to 16, on M3 over supply rails (`top_route_6`: 318) | `top_route_8` |
-| setup at SS, `mlse_top`, extracted | no violation | registers +26.9 ps; 3 scan outputs -6.2 ps (open; `top_route_6`: +6.9 ps) | signoff `slack`, `top_route_8` |
-| hold at FF, `mlse_top`, extracted | no violation | -17.5 ps on 57 endpoints (scan hops and detector inputs); TT -1.0 ps on 2; shift -13.1 ps on the detector inputs, 948 endpoints at FF, 426 at TT, 133 at SS (open; `top_route_6`: 1,060 endpoints at FF) | signoff `slack`, `top_route_8` |
-| port skew at port registers, `mlse_top` | at most 47.1 ps | 46.9 ps at SS, with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_route_8` |
-| data slew, `mlse_top` | at most 320 ps | 391 ps at SS on 74 pins, update pin register inputs and the root gate's SE pin (open; `top_route_6`: 677 ps on 108 pins); capacitance met | signoff `electrical`, `top_route_8` |
-| top ECO stage, detailed route of the whole top | no more markers than the routing stage's | on `top_route_6`: 912 violations after pass 15 against the routing stage's 338, not finished (`top_eco_2`; with spreading, 14,536 after pass 6, `top_eco_1`) | `top_eco_2`, d3b4212 |
-| routing, DRC and LVS, `mlse_top` | clean | 2 router markers and 1 short (VSS to `net22794` on M3), the same short in LVS (open); DRC clean in the deck's sample of 175 of 875 windows | signoff `routing`, `drc`, `lvs`, `top_route_8` |
-| scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_route_8` |
-| flat timing, both levels, extracted | no violation | SS func setup +0.14 ps and hold +1.6 ps; FF func hold -17.5 ps (28 endpoints); both forwarded clock ports counted unconstrained; shift not trusted (see `top_route_3.rst`) | `make check-flat`, `top_route_8` |
-| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_route_8` |
-| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +14.4 ps at SS, +4.4 ps at FF (extracted) | `top_route_8` |
+| top detailed route | no violation | 0 markers after the ECO's route of passes 0 to 16 (`top_route_8`: 2; `top_route_6`: 318) | `top_eco_3`; `top_route_8` |
+| setup at SS, `mlse_top`, extracted | no violation | -33.0 ps on 47 detector inputs behind the ECO's delay cells, `scan_out[6]` -13.4 ps (open; `top_route_8` before the ECO: registers +26.9 ps, 3 scan outputs -6.2 ps) | signoff `slack`, `top_eco_3` |
+| hold at FF, `mlse_top`, extracted | no violation | functional -1.8 ps on 1 endpoint; shift -7.8 ps on the detector inputs, 668 endpoints at FF, 180 at TT, 22 at SS (open; `top_route_8`: functional -17.5 ps on 57, shift -13.1 ps) | signoff `slack`, `top_eco_3` |
+| port skew at port registers, `mlse_top` | at most 47.1 ps | 45.3 ps at SS, with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_eco_3` |
+| data slew, `mlse_top` | at most 320 ps | 348 ps at SS on 5 pins (open; `top_route_8`: 391 ps on 74 pins); capacitance met | signoff `electrical`, `top_eco_3` |
+| top ECO stage, detailed route of the whole top | no more markers than the routing stage's | 0 after pass 16 on `top_route_8` (routing stage: 2); on `top_route_6` 912 after pass 15, not finished (`top_eco_2`) | `top_eco_3` |
+| routing, DRC and LVS, `mlse_top` | clean | clean; DRC in the deck's sample of 175 of 875 windows (`top_route_8`: 2 markers and one short) | signoff `routing`, `drc`, `lvs`, `top_eco_3` |
+| scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_eco_3` |
+| flat timing, both levels, extracted | no violation | SS func setup -33.5 ps (51 endpoints), FF func hold -1.8 ps (1); both forwarded clock ports counted unconstrained; shift not trusted (see `top_route_3.rst`) | `make check-flat`, `top_eco_3` |
+| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_eco_3` |
+| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +15.1 ps at SS, +4.9 ps at FF (extracted) | `top_eco_3` |
 | top cells, synthesized | at most 1.5 x 24,000 | 19,972 | `top_place_3` |
-| top cells as placed, with the tree | about 12,000 (planned) | 32,923 with taps, of them 3,292 hold and delay cells (`top_cts_2`: 35,400 and 2,444 hold buffers) | signoff `placement`, `top_route_8` |
+| top cells as placed, with the tree | about 12,000 (planned) | 33,348 with taps after the ECO (`top_route_8`: 32,923, of them 3,292 hold and delay cells) | signoff `placement`, `top_eco_3` |
 | top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
-| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 1.08% VDD at `u_dim_xq`, 1.24% VSS in the strip, 0.59% VDDA | signoff `ir`, `top_route_8` |
-| power, `mlse_top`, TT workload | reported | 373 mW (partitions at their own runs' figures) | signoff `power`, `top_route_8` |
-| sign-off | SIGNOFF PASS at both levels | `mlse_dim` PASS, 27 checks; `mlse_top` OPEN: 24 checks pass, and `routing`, `lvs`, `slack` and `electrical` are open | `dim_route_6`; `top_route_8` |
+| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 1.08% VDD at `u_dim_xq`, 1.24% VSS in the strip, 0.59% VDDA | signoff `ir`, `top_eco_3` |
+| power, `mlse_top`, TT workload | reported | 373 mW (partitions at their own runs' figures) | signoff `power`, `top_eco_3` |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` PASS, 27 checks; `mlse_top` OPEN: 26 checks pass, and `slack` and `electrical` are open (`top_route_8`: 24, with `routing` and `lvs` open too) | `dim_route_6`; `top_eco_3` |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own from an SDC
 without `set_driving_cell`, netlist, SPEF) and its sign-off (SIGNOFF PASS), the own checks with their bad-input
 tests (excerpts in `runs/checks_1.rst` and `runs/top_route_3.rst`), the top's clock tree, global route with no
-overflow, routed database and GDS, the top's register setup at every corner, its IR drop, DRC in the deck's
-sample, clocks and port skew, and a whole sign-off run at both levels. What is open at the top: two router
-markers with one short (routing, LVS), three scan outputs' setup at SS, functional hold at FF on 57 endpoints
-and the detector inputs' hold in shift, 74 slew pins, all in `signoff/pending`; and the weak points below.
+overflow, a clean detailed route after its ECO, its GDS, routing, DRC in the deck's sample, LVS, IR drop, clocks
+and port skew, and a whole sign-off run at both levels. What is open at the top: setup at SS on 47 detector
+inputs and one scan output, hold at FF on one scan hop and the detector inputs' hold in shift, and 5 slew pins,
+all in `signoff/pending`; and the weak points below.
 
 Known weak points:
 
@@ -116,13 +117,14 @@ Known weak points:
 - The partition's ECO now reruns its session when the router stops on a pin without access point. Rerun with it
   on the partition of `dim_route_4`, the stage listed no pin and wrote a database byte for byte equal to the old
   one, so the partition's views and figures stand.
-- The detailed router leaves two markers on M3 over supply rails, one of them a short between VSS and a signal
-  net (`top_route_8`). The router keeps its last pass rather than its best, and the stage stops after pass 16;
+- The routing stage left two markers on M3 over supply rails (`top_route_8`); the ECO's route of the whole top
+  ended clean (`top_eco_3`). The router keeps its last pass rather than its best, and both stop after pass 16;
   on the old grid the same flow rose from 282 markers after pass 16 to 1,540 after pass 17 (`top_route_6`).
 - Hold chains moved out of the strip get repeaters right after the move, and their cells now stand spaced along
   the way back to their register: the slew misses behind them are gone. 74 pins still break the slew limit at
-  SS (391 ps), the inputs of update pin registers in the strip, the worst of them driven from its gate in the
-  spine 125 um away, and the root gate's SE pin; the repair reads them on global-route parasitics only.
+  SS before the ECO (391 ps), the inputs of update pin registers in the strip, the worst of them driven from its
+  gate in the spine 125 um away; the ECO's repair on extracted parasitics leaves 5 (348 ps), among them the root
+  and AXI gates' SE pins.
 - Sign-off's IR check draws each partition's current along the partition's centre line. The M7 straps that close
   it go in at the finish stage, after routing, and the stage stops if a signal wire lies on M7 within 3 um of a
   line; no DRC run other than sign-off's sampled deck has looked at them. The check counts each table macro at
@@ -134,27 +136,31 @@ Known weak points:
   (`top_route_7`, `top_route_8`), and the inputs lose about 8.6 ps of hold at FF. With the tap's buffer taken out
   after the tree's repair the fast-corner session needs 109 delay cells on them; with it left in, 1,824 in the
   strip's bottom rows, where the detailed route of `top_route_7` failed.
-- The top's ECO stage does not yet give a usable route. Routing only the changed nets in a fresh session routed
-  every net with guides again over its old wires (177,736 violations after pass 0); routing the whole top again
-  from its guides, after the hold and slew repair and the spreading beside the south-west partition's pins, ran
-  at several times the routing stage's violations pass for pass. Keeping the new delay cells out of the strip's
-  bottom rows did not change that; first passes alone showed that the 1,566 cells spread beside the south-west
-  partition's pins cause most of it (50,557 violations after pass 0 with them, 34,795 without, 29,549 for the
-  routing stage), so the spreading is out of the stage (`runs/top_eco_1.rst`). The stage runs only on request.
+- The top's ECO stage routes the whole top again from its guides, since routing only the changed nets in a fresh
+  session routed every net again over its old wires (177,736 violations after pass 0, `top_eco_1`). With 425
+  cells added it converged as the routing stage's route did (`top_eco_3`); with 1,497, most of them delay cells on
+  the detector inputs for shift hold, its first pass ran 54% above the routing stage's and it was stopped. Its
+  functional hold repair put HB2xp67 delay cells between detector ports and their input buffers for misses of at
+  most 2.8 ps at FF, kept above the strip's bottom 10 um, so that each such input's wire runs up to its cell and
+  back down: 47 of them now miss setup at SS by up to 33.0 ps, where the inputs kept 26.9 ps before. Its route session reads the detector inputs' setup against the reference
+  register of a two-corner session, which showed them at -6.2 ps at most, so the cost was not seen before
+  routing. The smaller delay cell alone, or a cell in the bottom rows beside the pin, is the next fix.
 - The detector tap's delay buffers are set on placement estimates, which read the pin registers' lead about
   30 ps larger at FF than the routed top does, so the tree stage takes its last buffer out after its own hold
-  repair. On `top_route_8` the detector inputs keep 26.9 ps of setup at SS and miss functional hold at FF by at
-  most 2.8 ps; the worst functional misses (-17.5 ps) are 21 hops from the Y-Q and X-Q detector pin registers.
+  repair. On `top_route_8` the detector inputs kept 26.9 ps of setup at SS and missed functional hold at FF by at
+  most 2.8 ps; the worst functional misses (-17.5 ps) were 21 hops from the Y-Q and X-Q detector pin registers,
+  which the ECO repaired.
 - The AXI inputs pass hold in shift (+2.9 ps at FF) with 100 ps of functional margin after the tree, since the
   flow cannot time shift through the held-open AXI gate. The detector inputs miss hold in shift at every corner,
-  by up to 13.1 ps: after routing only the functional mode is repaired, and in shift the inputs are timed from
-  the nearest clk_scan register.
+  by up to 7.8 ps after the ECO (13.1 ps before): in shift they are timed from the nearest clk_scan register, and
+  the ECO leaves them out of its shift repair, since each delay cell there costs the functional mode's setup at
+  SS on the same input.
 - The flat timing script's shift mode reads AXI input hold about 420 ps worse than sign-off does; the cause (the
   clock gates' test enables set to unknown) is presumed, not shown.
 - The top places about 4,500 repeaters on the long hops between the strip and the spine stages, and the strip
   cannot hold every pin's buffer beside its pin: port buffers far from their pin are moved back at global route.
 - The top's clock tree balances the partitions on placement estimates; on the routed top their registers stand
-  28 to 39 ps (SS) after the top's mean (`top_route_8`).
+  28 to 39 ps (SS) after the top's mean (`top_route_8`, `top_eco_3`).
 - Synthesis merges equal registers (the eight banks' copies of the broadcast write word). The `rtl` check pairs
   what these registers feed only by its random runs (208 of 18,978 points), as listed in the configuration.
 - The top's cell count is above the 12,000 estimate, mostly scan flops with inverted outputs and their inverters.
@@ -198,9 +204,9 @@ checks, and `signoff run --early` at both levels. A fresh clone passed it in abo
 |---|---|
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check |
 | `make handoff` | the hand-off set in `build/handoff`; it stops while the top's flat timing fails, as it does now |
-| `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO (partition), fill, GDS and final reports |
+| `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO, fill, GDS and final reports |
 | `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then its detailed route, bounded to passes 0 to 16 |
-| `make top-eco` | the top's ECO stage on its routed database (`eco.odb`): hold at FF in each mode, slew repair, a new detailed route; not read by the finish stage (`runs/top_eco_1.rst`) |
+| `make top-eco` | the top's ECO stage on its routed database (`eco.odb`): hold at FF in each mode, slew repair, a new detailed route of the whole top; the finish stage reads it (`runs/top_eco_1.rst`) |
 | `make dim-abstract` | the partition's LEF and one Liberty view a corner, from the routed partition |
 | `make dim-place`, `make top-place` | synthesis, floorplan, power grid and placement in `build/dim`, `build/top` |
 | `make check-scan-dim`, `check-scan-top` | scan shift flush through every chain of a final netlist |
