@@ -86,8 +86,8 @@ def main():
     # SUMMARY
     summary_path = os.path.join(out, "summary.txt")
     lines = open(summary_path).read().splitlines() if os.path.exists(summary_path) else []
-    sections = {"unlinked": [], "unannotated": [], "unconstrained": [], "setup": [], "hold": [], "boundary": [],
-                "end": []}
+    sections = {"unlinked": [], "unannotated": [], "forwarded": [], "unconstrained": [], "setup": [], "hold": [],
+                "boundary": [], "end": []}
     for line in lines:
         key = line.split(" ", 1)[0]
         if key not in sections:
@@ -115,6 +115,8 @@ def main():
         if count > args.unannotated_limit:
             failures.append(f"{count} unannotated drivers, above {args.unannotated_limit}: {' '.join(fields[4:])}")
 
+    for line in sections["forwarded"]:
+        report.append(f"forwarded clock ports, not counted as endpoints: {' '.join(line.split()[2:]) or 'none'}")
     for line in sections["unconstrained"]:
         count = int(line.split()[1])
         report.append(f"unconstrained endpoints: {count}")

@@ -14,7 +14,14 @@ proc require {path} {
 
 # LIBERTY
 # One corner a session. The partitions are read as netlists, never as their Liberty views.
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, and in shift every
+# gate's test enable is held, so nothing behind a gate would be timed, and the port budgets' reference
+# register, picked by its clock arrival when the SDC is read, would be one of the few ahead of the gates
+# (118 ps at FF, against 360 ps at the detector pin registers). In shift the sequential views are read
+# from copies made here, with the gates' enable condition taken off their clock arc, so that a held-open
+# gate passes the clock as it does in silicon.
 set kit_corner [string toupper $corner]
+set gate_condition {when : "(ENA) + (!ENA * SE)";}
 foreach flavour {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_2\[12\]*.lib*]
@@ -22,7 +29,20 @@ foreach flavour {RVT LVT SLVT} {
       puts "FLAT ERROR no $group $flavour Liberty at $kit_corner"
       exit 1
     }
-    read_liberty [lindex [lsort $found] 0]
+    set lib [lindex [lsort $found] 0]
+    if {$group eq "SEQ" && $::env(FLAT_MODE) eq "shift"} {
+      set text [exec zcat -f $lib]
+      set pattern "^\\s*[string map {( \\( ) \\) * \\* + \\+} $gate_condition]\\s*$"
+      if {[regsub -all -line $pattern $text {} text] == 0} {
+        puts "FLAT ERROR no clock gate enable condition found in $lib"
+        exit 1
+      }
+      set lib $out/[file rootname [file tail $lib]].lib
+      set file [open $lib w]
+      puts -nonewline $file $text
+      close $file
+    }
+    read_liberty $lib
   }
 }
 foreach lib $::env(FLAT_LIBERTY) {
@@ -62,14 +82,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# A clock gate whose test enable is held at 1 by case analysis passes no rising edge in OpenSTA, which
-# leaves every register behind it untimed. In shift the test enables are made unknown instead, so that
-# the clock passes as it does through the held-open gate.
-set gate_enables {}
-if {$::env(FLAT_MODE) eq "shift"} {
-  set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == SE"]
-  set_logic_dc $gate_enables
-}
 
 # ANNOTATION
 # Drivers of nets without loads, such as the tree's dummy loads, carry no parasitics and are left out.
@@ -96,7 +108,17 @@ close $file
 puts $summary "unannotated [llength $unannotated] loadless $loadless [lrange $unannotated 0 4]"
 
 # UNCONSTRAINED ENDPOINTS
-set skipped [lmap pin $gate_enables {get_full_name $pin}]
+# An output port that a generated clock is defined on is a forwarded clock, clk_core_out and clk_axi_out,
+# which carry no data budget (the plan's port budgets), so it is no unconstrained data endpoint.
+set skipped {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_ports -quiet [get_full_name $source]] ne "" && [get_property $clock is_generated]} {
+      lappend skipped [get_full_name $source]
+    }
+  }
+}
+puts $summary "forwarded [llength $skipped] $skipped"
 check_setup -verbose -unconstrained_endpoints > $out/unconstrained.rpt
 set unconstrained {}
 set file [open $out/unconstrained.rpt]
