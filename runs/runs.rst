@@ -37,6 +37,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_cts_3`` (q)      cts        +8.0      0         -27.9 (FF)  58        n/a    346.0 x 247.1 um    none
 ``top_route_8`` (r)    routed     -6.2      -13.5     -17.5 (FF)  0         2      346.0 x 247.1 um    see (r)
 ``top_eco_3`` (s)      routed     -33.0     -289.8    -7.8 (FF)   n/a       0      346.0 x 247.1 um    see (s)
+``top_eco_4`` (t)      routed     -2.3      -2.3      -3.5 (FF)   n/a       0      346.0 x 247.1 um    see (t)
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -121,6 +122,12 @@ parasitics, the detector inputs left out of the shift repair, slew repaired, and
 Timing from its whole sign-off run, whose hold WNS is the detector inputs' in shift (functional: -1.8 ps); the
 setup misses are detector inputs behind the ECO's delay cells (``top_eco_1.rst``). The finish stage reads this
 database. Its scripts are those of the commit that adds the ``top_eco_3`` section of ``top_eco_1.rst``.
+
+(t) The ECO stage on the routed database of ``top_route_8`` with the detector inputs' buffers chosen from three
+one-corner timing tables instead of delay cells, a setup session at SS and a slew repair after ``repair_design``.
+Timing from its whole sign-off run: the setup miss is one detector input, the hold misses two hops from detector
+pin registers into the spine (``top_eco_1.rst``). Its scripts are those of the commit that adds the
+``top_eco_4`` section of ``top_eco_1.rst``.
 
 Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``top_route_7.rst``, ``top_eco_1.rst``, ``top_route_8.rst``, ``dim_route_5.rst``, ``dim_route_6.rst``, ``checks_1.rst``,
 ``bank_count.rst``, ``mutants_1.rst``.

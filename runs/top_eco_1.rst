@@ -267,3 +267,71 @@ trusted).
 The database trades the routing stage's two markers, its functional hold misses and 69 slew pins for setup
 misses on 47 detector inputs, which the next ECO can take back with the smaller delay cell or a cell beside the
 pin. It is taken because the route is clean and every physical check passes.
+
+``top_eco_4``: detector input buffers in place of delay cells
+-------------------------------------------------------------
+
+The stage on the same routed database of ``top_route_8``, with the sessions of ``flow/openroad/eco_top.tcl``
+reworked after the sign-off of ``top_eco_3``:
+
+- Three new one-corner sessions time every detector input with its buffer as it stands and with BUFx2, HB1xp67
+  and HB2xp67 in its place: functional hold at FF, shift hold at FF and functional setup at SS. The cells are no
+  wider than the buffer, so a swapped buffer keeps its place beside its pin. The hold session reads the three
+  tables and gives each input, of the cells that leave 5 ps of setup at SS, the one with the least delay that
+  meets 3 ps of hold in both modes; the detector inputs then get no delay cells from either hold repair.
+- The hold margin for the other paths is 5 ps (2 ps before), for the one scan hop that the new route took to
+  -1.8 ps.
+- A setup session at SS alone repairs setup with a margin of 15 ps, the detector inputs left out.
+- After ``repair_design`` the route session gives each net with a cell's input above 320 ps, or above 85% of it
+  on nets of at least 50 um, a stronger cell of its driver's function, or a buffer beside a port, block or
+  register driver; ``test_mode``, which an input under case analysis leaves without a port buffer, gets one.
+
+The tables, from the stage's own sessions on ``top_route_8``'s extracted wires (2,564 detector inputs):
+
+====================  =============  ===============  =============
+input buffer          func FF hold   shift FF hold    func SS setup
+====================  =============  ===============  =============
+as routed             -3.67 ps (35)  -12.87 ps (926)  +26.91 ps
+BUFx2 on every one    -3.67 ps (35)  -12.87 ps (926)  +11.40 ps
+HB1xp67 on every one  -0.94 ps (2)   -10.13 ps (294)  -71.41 ps
+HB2xp67 on every one  +8.29 ps       -0.90 ps (2)     -89.10 ps
+====================  =============  ===============  =============
+
+Each figure is the worst input, with the count below 0 ps in brackets. Against BUFx2, HB1xp67 adds 9.6 ps of
+hold at FF on average for 32.6 ps of setup at SS, and HB2xp67 19.4 ps for 50.3 ps. Shift hold at FF is 9.19 to
+9.20 ps below functional hold at FF at every input: the shift mode's reference register, picked nearest the mean
+clk_scan arrival, stands that much earlier against the detector pin registers than the functional one, while the
+pin registers lead the mean by about 45 ps at FF in both modes. The hold session swapped 922 buffers to HB1xp67
+and 461 to HB2xp67; 3 inputs have no cell that meets hold in both modes and leaves setup (``det_xi_sample[102]``,
+``det_xq_dec[15]``, ``det_yq_dec[37]``, at most 0.9 ps short in shift). Functional hold then took 37 delay cells
+(``top_eco_3``: 175) and shift hold none.
+
+The slew repair after ``repair_design`` made 163 changes in its first round (51 buffers, the rest stronger
+drivers), and the stage added 338 cells in all (``top_eco_3``: 425). The detailed route of the whole top went
+from 28,495 violations after pass 0 to none after pass 15, where the router stopped; the stage took 76 minutes
+on eight threads. The final reports and the whole sign-off run, ``signoff run signoff/mlse_top.toml --record``
+from the main checkout, so that the locked limits were compared (30 minutes)::
+
+    SIGNOFF FAIL mlse_top (not signed off): 27 passed; failed: slack; open: electrical
+
+``slack`` fails on its own bookkeeping: the pending row for ``output_setup/func/SS`` covered nothing, since every
+output now meets setup. The misses:
+
+======================  ============================================================================================
+item                    figure
+======================  ============================================================================================
+setup/func/SS           -2.3 ps, ``det_xq_sample[240]`` to ``u_south_xq.det_sample[240]_reg/D``, 1 endpoint: the
+                        table gave it +6.6 ps with HB1xp67, and the new route took 8.9 ps
+hold/func/FF            -3.5 ps, ``u_south_yi.det_sample[342]_reg`` to ``u_spine_det_yi.q[471]_reg/D``, 2 endpoints
+                        (the same in shift, and -1.0 ps on one at TT in both modes)
+slew/SS                 3 pins, worst 356 ps at ``wire14960/A``; two update pin registers' inputs, each 126 um from
+                        its AND2x2 in the spine, at 355 ps and 326 ps
+======================  ============================================================================================
+
+The detector inputs meet hold at every corner in both modes (``top_eco_3``: -7.8 ps on 668 at FF in shift), every
+scan output meets setup, and so does every register path at SS. The two hold misses are hops whose launching pin
+register also drives a hold chain: the slew repair, which ran after the hold sessions, put a buffer beside the
+register, and the lighter load made the hop's other branch faster. Passing: port skew 46.7 ps at SS (limit
+47.1), clock slew 55.3 ps at TT, IR drop 1.08% VDD, 1.23% VSS and 0.59% VDDA, 372.7 mW at TT; ``routing`` (0
+violations, 0 shorts), ``drc`` and ``lvs``.
+

@@ -1,23 +1,29 @@
-# ECO of the routed top, run as four sessions on the routing stage's database (ECO_STEP):
+# ECO of the routed top, run as sessions on the routing stage's database (ECO_STEP):
 #
-#   extract     extracts the routed database once, for the sessions below
-#   hold_func   FF alone, functional constraints: the detector pin registers' tree loses a delay buffer,
-#               and hold is repaired
-#   hold_shift  FF alone, shift constraints: hold is repaired
-#   route       SS and FF, functional constraints: slew and capacitance are repaired, and the top is routed
-#               again in detail
+#   extract       extracts the routed database once, for the sessions below
+#   det_func_ff   FF alone, functional constraints: each detector input's hold slack with each input buffer
+#   det_shift_ff  FF alone, shift constraints: the same in shift
+#   det_func_ss   SS alone, functional constraints: each detector input's setup slack with each input buffer
+#   hold_func     FF alone, functional constraints: the detector inputs get the input buffers that the three
+#                 tables choose, and the other hold misses are repaired
+#   hold_shift    FF alone, shift constraints: hold is repaired
+#   setup         SS alone, functional constraints: setup is repaired
+#   route         SS and FF, functional constraints: slew and capacitance are repaired, and the top is routed
+#                 again in detail
 #
-# Hold is repaired with one corner loaded, since with two the AXI clock's latency mixes them. Setup at SS
-# is read in the last session, with the new nets estimated and every other net extracted.
+# Hold and setup are repaired with one corner loaded, since with two the clock latencies mix them: the
+# AXI clock's, and the reference registers' of the port budgets.
 set step $::env(ECO_STEP)
-set corners [dict get {extract ss hold_func ff hold_shift ff route {ss ff}} $step]
+set corners [dict get {extract ss det_func_ff ff det_shift_ff ff det_func_ss ss hold_func ff hold_shift ff
+  setup ss route {ss ff}} $step]
+set shift_session [expr {$step in {det_shift_ff hold_shift}}]
 
 # LIBERTY
 # OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, and in shift every
 # gate's test enable is held, so nothing behind a gate would be timed. The shift session reads the
 # platform's sequential views with the gates' enable condition taken off their clock arc, in copies
 # made here, so that a held-open gate passes the clock as it does in silicon.
-if {$step eq "hold_shift"} {
+if {$shift_session} {
   set design $::env(DESIGN)
   set build $::env(BUILD)
   set platform $::env(PLATFORM)
@@ -55,7 +61,8 @@ if {$step eq "hold_shift"} {
   source flow/openroad/load_top.tcl
 }
 
-set input [dict get {extract route hold_func route hold_shift eco_hold_func route eco_hold_shift} $step]
+set input [dict get {extract route det_func_ff route det_shift_ff route det_func_ss route hold_func route
+  hold_shift eco_hold_func setup eco_hold_shift route eco_setup} $step]
 read_db $build/$input.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -90,6 +97,92 @@ proc pin_map {block} {
   return $pins
 }
 
+# DETECTOR INPUTS
+# Each detector input runs from its port through one input buffer to its pin register. The functional
+# hold repair of top_eco_3 put an HB2xp67 of 84 ps at SS ahead of the buffers of inputs that missed hold
+# at FF by up to 2.8 ps, above the strip's keep-out, and those 47 inputs then missed setup at SS by up to
+# 33.0 ps; in shift, 668 inputs missed hold at FF by up to 7.8 ps (sign-off of top_eco_3). Here each input
+# buffer takes, of the cells below that leave setup at SS, the one with the least delay that meets hold in
+# both modes at FF. The cells are no wider than the buffer, so each stays where it stands. Three sessions
+# time every input with each cell, one mode and corner each; the hold session reads their tables and swaps.
+set det_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set det_hold_margin 3.0                 ;# ps, for the new route's wires
+set det_setup_margin 5.0                ;# ps
+
+# {port instance}: each detector input's buffer, the only load of its port.
+proc det_buffers {block} {
+  set found {}
+  foreach port [get_ports det_*] {
+    set name [get_full_name $port]
+    set loads [[[$block findBTerm $name] getNet] getITerms]
+    if {[llength $loads] != 1} {
+      error "detector input $name has [llength $loads] loads, not one input buffer"
+    }
+    lappend found $name [[lindex $loads 0] getInst]
+  }
+  return $found
+}
+
+# The choice: of the buffer as it stands and the cells that leave the margin of setup at SS, the one with
+# the least delay that meets hold in both modes with its margin; where none does, the one with the most
+# hold slack at the worse mode.
+proc det_choice {block} {
+  global det_cells det_hold_margin det_setup_margin det_table build
+  foreach table {det_func_ff det_shift_ff det_func_ss} {
+    source $build/eco_$table.tcl
+  }
+  set choice {}
+  set short {}
+  dict for {port inst} [det_buffers $block] {
+    set best ""
+    set best_hold -1e9
+    # The buffer as it stands comes first, and stays a candidate whatever its setup.
+    set own [[$inst getMaster] getName]
+    foreach cell [concat [list $own] $det_cells] hold_func [dict get $det_table(det_func_ff) $port] \
+        hold_shift [dict get $det_table(det_shift_ff) $port] setup [dict get $det_table(det_func_ss) $port] {
+      set hold [expr {min($hold_func, $hold_shift)}]
+      if {$setup < $det_setup_margin && $cell ne $own} {
+        continue
+      }
+      if {$hold >= $det_hold_margin} {
+        if {$best_hold < $det_hold_margin || $hold < $best_hold} {
+          set best $cell
+          set best_hold $hold
+        }
+      } elseif {$best_hold < $det_hold_margin && $hold > $best_hold} {
+        set best $cell
+        set best_hold $hold
+      }
+    }
+    dict set choice $port [list $inst $best $best_hold]
+    if {$best_hold < 0} {
+      lappend short $port
+    }
+  }
+  return [list $choice $short]
+}
+
+# The hold session gives the detector inputs their buffers first, before any parasitics are set up, since
+# the estimator refuses an incremental route after cells were swapped under it (EST-0104).
+set det_report {}
+if {$step eq "hold_func"} {
+  lassign [det_choice $block] choice short
+  set swaps {}
+  dict for {port entry} $choice {
+    lassign $entry inst cell hold
+    if {[[$inst getMaster] getName] ne $cell} {
+      if {![$inst swapMaster [[ord::get_db] findMaster $cell]]} {
+        error "the buffer [$inst getName] of $port cannot take $cell"
+      }
+      dict incr swaps $cell
+    }
+  }
+  set det_report [format "detector input buffers swapped: %s; inputs left below 0 ps of hold at FF: %d%s" \
+    [expr {[dict size $swaps] ? $swaps : "none"}] [llength $short] \
+    [expr {[llength $short] ? ", the first [lrange $short 0 4]" : ""}]]
+  puts $det_report
+}
+
 # EXTRACTION
 # Extraction drops the router's patches, so the routed database is extracted in a session of its own
 # that writes no database. The routed database's pins are kept for the last session.
@@ -112,47 +205,6 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# DETECTOR PIN REGISTERS' TREE
-# The tree stage set the delay buffers ahead of the detector tap on placement estimates. Routed and
-# extracted, the detector inputs missed hold at FF by up to 13.6 ps at 1,060 pin registers, with at
-# least 27 ps of setup at SS (sign-off, top_route_6b). One buffer of the chain is worth about 15 ps at FF
-# and 23 ps at SS there, so the last one is taken out: timed alone (top_eco_1), that left 15 misses at FF,
-# on the pin registers' hops into the spine, which have over 680 ps of setup at SS, and 4.5 ps of setup
-# at SS on the detector inputs. A second buffer would break setup at SS on 156 of them.
-# The tree stage now takes that buffer out itself (flow/openroad/cts_top.tcl), so on a database of its
-# the ECO takes out none.
-set det_buffers_removed 0
-if {$step eq "hold_func"} {
-  set chain {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^det_delay_(\d+)$} [$inst getName] -> index]} {
-      lappend chain [list $index $inst]
-    }
-  }
-  set chain [lsort -integer -index 0 $chain]
-  if {$det_buffers_removed && [llength $chain] <= $det_buffers_removed} {
-    error "the detector tap has [llength $chain] delay buffers, $det_buffers_removed to remove"
-  }
-  for {set k 0} {$k < $det_buffers_removed} {incr k} {
-    set last [lindex $chain end 1]
-    set chain [lrange $chain 0 end-1]
-    set input_net [[$last findITerm A] getNet]
-    set output_net [[$last findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] ne $last} {
-        lappend loads $iterm
-      }
-    }
-    odb::dbInst_destroy $last
-    foreach iterm $loads {
-      $iterm connect $input_net
-    }
-    odb::dbNet_destroy $output_net
-  }
-  puts "detector tap delay buffers removed: $det_buffers_removed, left: [llength $chain]"
-}
-
 estimate_parasitics -placement
 foreach corner $corners {
   if {[llength $corners] > 1} {
@@ -162,13 +214,55 @@ foreach corner $corners {
   }
 }
 set ::clock_tree_built 1
-read_sdc [expr {$step eq "hold_shift" ? "constraints/${design}_shift.sdc" : "constraints/$design.sdc"}]
+read_sdc [expr {$shift_session ? "constraints/${design}_shift.sdc" : "constraints/$design.sdc"}]
 set_propagated_clock [all_clocks]
 
 foreach pattern $repair_dont_use {
   set_dont_use [get_lib_cells $pattern]
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
+
+# DETECTOR INPUTS
+# {port slack}: each detector input's worst slack, in ps, on the side given.
+proc det_slacks {side} {
+  set found {}
+  foreach path [find_timing_paths -from [get_ports det_*] -path_delay $side -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path startpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $found $start] || $slack < [dict get $found $start]} {
+      dict set found $start $slack
+    }
+  }
+  return $found
+}
+
+if {[string match det_* $step]} {
+  set side [expr {$step eq "det_func_ss" ? "max" : "min"}]
+  set buffers [det_buffers $block]
+  set table {}
+  # First with the buffers as they stand, then with each cell of the list.
+  foreach cell [concat [list {}] $det_cells] {
+    if {$cell ne ""} {
+      dict for {port inst} $buffers {
+        if {[[$inst getMaster] getName] ne $cell} {
+          replace_cell [$inst getName] $cell
+        }
+      }
+    }
+    set slacks [det_slacks $side]
+    dict for {port inst} $buffers {
+      if {![dict exists $slacks $port]} {
+        error "detector input $port has no $side path with [expr {$cell eq "" ? "its own buffer" : $cell}]"
+      }
+      dict lappend table $port [format %.2f [dict get $slacks $port]]
+    }
+  }
+  set file [open $build/eco_$step.tcl w]
+  puts $file [list set det_table($step) $table]
+  close $file
+  exit
+}
 
 # Global routing is incremental and may end with some overflow, as the routing stage's did; the detailed
 # route and its markers are what count.
@@ -186,13 +280,14 @@ proc legalize_new {block old_insts} {
   set core [$block getCoreArea]
   set keepout [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] \
     [expr {[$core yMin] + round($strip_keepout * $dbu)}]]
-  # Cells that were there before and keep their cell are locked, so that legalization moves only new,
-  # resized and spread ones.
+  # Cells that were there before and keep their cell, or took one no wider, are locked, so that
+  # legalization moves only new, widened and spread ones.
+  set db [ord::get_db]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $old_insts $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [[$inst getMaster] getWidth] <= [[$db findMaster [dict get $old_insts $name]] getWidth]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -214,20 +309,14 @@ proc inst_masters {block} {
 }
 
 # HOLD
-# Hold is repaired with a small margin for the new wires, since each delay cell on a detector input
-# costs about 2.3 times its FF delay in setup at SS. The misses are shallow: timed alone after the tree
-# change, the functional mode missed by up to 9 ps on the pin registers' hops into the spine, and shift
-# by up to 8 ps on the detector inputs and 30 ps on the AXI inputs (top_eco_1). Each of those detector
-# inputs kept at least 40 ps of setup at SS after a cell of 2.3 times its miss.
-set hold_margin 2                       ;# ps
-# In shift the detector inputs miss hold at every corner, by up to 11 ps at SS and 13 ps at FF and TT
-# (sign-off, top_route_8), and the delay cells that this session put on them (1,072 with the rest) each cost
-# their SS delay of the functional mode's setup at SS, where those inputs keep 26.9 ps. They are left out of
-# the shift repair, and their shift hold stays listed.
-if {$step eq "hold_shift"} {
-  set_false_path -hold -from [get_ports det_*]
-}
+# Hold is repaired with a margin for the new wires. Routed again, top_eco_3's repair at a margin of 2 ps
+# left one hop from a detector pin register into the spine at -1.8 ps at FF (sign-off), and those hops
+# have over 600 ps of setup at SS, so the margin is 5 ps.
+set hold_margin 5                       ;# ps
 if {$step in {hold_func hold_shift}} {
+  # The detector inputs get no delay cells: the hold session chose their buffers when it read the
+  # database, and the misses that no buffer mends stay listed.
+  set_false_path -hold -from [get_ports det_*]
   set old_insts [inst_masters $block]
   set before [expr {[sta::worst_slack_cmd min] * 1e12}]
   foreach {layer adjustment} {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05} {
@@ -247,11 +336,57 @@ if {$step in {hold_func hold_shift}} {
   set after [expr {[sta::worst_slack_cmd min] * 1e12}]
   set added [expr {[llength [$block getInsts]] - [dict size $old_insts]}]
   set file [open $reports/eco_$step.rpt w]
-  puts $file [format "%s: FF hold WNS before %.2f ps, after %.2f ps (estimated new nets), cells added %d" \
-    $step $before $after $added]
+  puts $file [format "%s: FF hold WNS before %.2f ps, after %.2f ps (estimated new nets, detector inputs\
+ left out), cells added %d" $step $before $after $added]
+  if {$det_report ne ""} {
+    puts $file $det_report
+  }
   close $file
   report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_${step}_hold.rpt
   write_db $build/eco_$step.odb
+  exit
+}
+
+# SETUP
+# The routed top missed setup at SS on one output, scan_out[6] of the partition u_dim_yq, by 13.4 ps
+# (sign-off of top_eco_3): its wire crosses the strip to the south pins through a chain of repeaters, and
+# no stage after routing repaired setup. Here setup is repaired at SS alone. The detector inputs are left
+# out, since their buffers were chosen against hold in the hold session; delay cells are not removed.
+# The margin allows for the new route: on the wires of top_route_8 the scan outputs missed by 6.2 ps at
+# most (sign-off), and after top_eco_3's route of the same paths by 13.4 ps.
+set setup_margin 15                     ;# ps
+if {$step eq "setup"} {
+  set old_insts [inst_masters $block]
+  set_false_path -setup -from [get_ports det_*]
+  set before [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set misses_before [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000]]
+  foreach {layer adjustment} {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental -congestion_iterations $congestion_iterations
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
+  legalize_new $block $old_insts
+  global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/eco_setup_congestion.rpt
+  estimate_parasitics -placement
+  read_spef $spef
+  set after [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set misses_after [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000]]
+  set changed 0
+  dict for {name master} $old_insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      incr changed
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $old_insts]}]
+  set file [open $reports/eco_setup.rpt w]
+  puts $file [format "setup: SS setup WNS before %.2f ps on %d endpoints, after %.2f ps on %d (estimated new\
+ nets, detector inputs left out), cells added %d, resized or removed %d" $before $misses_before $after \
+    $misses_after $added $changed]
+  close $file
+  report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_setup_paths.rpt
+  write_db $build/eco_setup.odb
   exit
 }
 
@@ -273,6 +408,172 @@ foreach {layer adjustment} {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05} {
 }
 global_route -start_incremental -congestion_iterations $congestion_iterations
 repair_design -slew_margin 10 -cap_margin 10
+
+# SLEW LEFT OVER
+# repair_design left 12 pins over their slew limit in top_eco_3, and after its new route sign-off found 5:
+# the test_mode input, which reaches the clock generator's gates, mux and test synchronizer over 90 um of
+# wire with no buffer, since an input under case analysis gets no port buffer, and an AND2x2 that drives a
+# pin register 126 um away in the strip, which the new route took from under the limit to 348 ps. Each net
+# of at least 50 um with a cell's pin above 85% of the cells' limit of 320 ps, or any net with a cell's pin
+# over the limit, gets a stronger cell of the same function as its driver, or, where a port, a block or a
+# register drives it, a buffer beside the driver; three rounds at most. Registers keep their cells, since
+# a faster register would take hold slack from the paths that the hold sessions mended. The partitions'
+# input pins keep their views' own limits, which they meet.
+set slew_limit 320.0                    ;# ps, the cells' Liberty default_max_transition
+set slew_target 0.85                    ;# of the limit, on nets of at least slew_span
+set slew_span 50.0                      ;# um, half the perimeter of the net's pins' box
+
+proc net_span {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] == 0} {
+    return 0.0
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+                 - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+# {pin slack}: the pins over their limit, from the timer's own list, and the cells' input pins above the
+# target on nets of at least slew_span.
+proc slew_candidates {report} {
+  global slew_limit slew_target slew_span
+  report_check_types -max_slew -violators > $report
+  set pins {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+      dict set pins $pin $slack
+    }
+  }
+  close $file
+  if {[dict size $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+    error "[sta::max_slew_violation_count] slew violations, but none read from $report"
+  }
+  set target [expr {$slew_target * $slew_limit}]
+  set file [open $report a]
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [net_span $db_net] < $slew_span} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $target && ![dict exists $pins [get_full_name $pin]]} {
+        dict set pins [get_full_name $pin] [expr {$target - $slew}]
+        puts $file [format "above the target of %.0f ps: %s %.2f" $target [get_full_name $pin] $slew]
+      }
+    }
+  }
+  close $file
+  return $pins
+}
+
+proc stronger_cell {master} {
+  if {![regexp {^([A-Za-z0-9]+)x([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> base size vt]} {
+    return ""
+  }
+  set sizes {}
+  foreach lib_cell [get_lib_cells -quiet ${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {[regexp "^${base}x(\[0-9\]+)f?_ASAP7_75t_$vt\$" $name -> other] && $other > $size} {
+      lappend sizes [list $other $name]
+    }
+  }
+  if {[llength $sizes] == 0} {
+    return ""
+  }
+  # The smallest of at least three times the drive, or else the strongest.
+  set sizes [lsort -integer -index 0 $sizes]
+  foreach entry $sizes {
+    if {[lindex $entry 0] >= 3 * $size} {
+      return [lindex $entry 1]
+    }
+  }
+  return [lindex $sizes end 1]
+}
+
+set slew_buffer_cell BUFx6f_ASAP7_75t_R
+set slew_fixes {}
+for {set round 1} {$round <= 3} {incr round} {
+  # The nets first, each once, since a buffer moves the net's other pins to a new net.
+  set nets {}
+  dict for {name slack} [slew_candidates $reports/eco_slew_round_$round.rpt] {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst in {NULL {}}} {
+        error "slew report names $name, whose instance is not in the database"
+      }
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+    } else {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "slew report names $name, which is no pin or port"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net in {NULL {}}} {
+      error "no net at $name"
+    }
+    if {![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] [list $net $name]
+    }
+  }
+  if {[dict size $nets] == 0} {
+    break
+  }
+  dict for {net_name entry} $nets {
+    lassign $entry net name
+    if {[$net getSigType] ne "SIGNAL"} {
+      lappend slew_fixes "round $round: $net_name is a [$net getSigType] net, left"
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set master [expr {$driver eq "" ? "" : [[$driver getInst] getMaster]}]
+    set register [expr {$master ne "" && [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]}]
+    set stronger [expr {$master eq "" || [$master isBlock] || $register ? "" : [stronger_cell [$master getName]]}]
+    if {$stronger ne ""} {
+      replace_cell [[$driver getInst] getName] $stronger
+      lappend slew_fixes "round $round: [[$driver getInst] getName] [$master getName] -> $stronger ($name)"
+      continue
+    }
+    if {$driver ne "" && ![$master isBlock] && !$register} {
+      lappend slew_fixes "round $round: [[$driver getInst] getName] [$master getName] has no stronger cell ($name)"
+      continue
+    }
+    # A port, a block or a register drives the net: a buffer beside the driver's pin takes every load.
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] != 1} {
+        error "net $net_name has no driving cell and [llength $bterms] ports"
+      }
+      set box [[lindex $bterms 0] getBBox]
+    } else {
+      set box [$driver getBBox]
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -net $net_name -buffer_cell $slew_buffer_cell -location [list $x $y] \
+      -buffer_name slew_buffer
+    lappend slew_fixes "round $round: $slew_buffer_cell at ([format %.1f $x], [format %.1f $y]) on $net_name ($name)"
+  }
+}
 
 # The routing stage's markers: their count, and the nets they name, for the report.
 set markers_before 0
@@ -316,6 +617,10 @@ puts $file [format "repaired, estimated:  slew violations %4d  capacitance viola
   $slews $capacitances $setup]
 puts $file "cells added since the routing stage [expr {[llength [$block getInsts]] - $old_inst_count}]"
 puts $file "nets changed $changed, of them [dict size $marker_nets] named by markers"
+puts $file "slew repairs after repair_design: [llength $slew_fixes]"
+foreach fix $slew_fixes {
+  puts $file "  $fix"
+}
 flush $file
 
 # DETAILED ROUTE
