@@ -243,9 +243,9 @@ build/top/stamps/droute.sum: build/top/route_global.odb FORCE
 build/top/route.odb: build/top/stamps/droute.sum
 	$(call run,top,droute,$(openroad_route) flow/openroad/droute_top.tcl)
 
-# The ECO on the routed database runs as sessions with one corner loaded each: extraction, the detector
-# inputs' slack with each input buffer in three, hold at FF in each mode, setup at SS; and then the repair
-# of slew and capacitance with a new detailed route (flow/openroad/eco_top.tcl). Its
+# The ECO on the routed database runs as sessions with one corner loaded each: extraction, the repair of
+# slew and capacitance at SS, the detector inputs' slack with each input buffer in three, hold at FF in
+# each mode, setup at SS; and then a new detailed route (flow/openroad/eco_top.tcl). Its
 # detailed route routes the whole top again; on top_route_8 it converged as the routing stage's did
 # (runs/top_eco_1.rst), so the finish stage reads the ECO's database.
 build/top/stamps/eco.sum: build/top/route.odb FORCE
@@ -253,6 +253,7 @@ build/top/stamps/eco.sum: build/top/route.odb FORCE
 
 build/top/eco.odb: build/top/stamps/eco.sum
 	$(call run,top,eco_extract,ECO_STEP=extract $(openroad_route) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_design,ECO_STEP=design $(openroad_route) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_det_func_ff,ECO_STEP=det_func_ff $(openroad_route) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_det_shift_ff,ECO_STEP=det_shift_ff $(openroad_route) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_det_func_ss,ECO_STEP=det_func_ss $(openroad_route) flow/openroad/eco_top.tcl)

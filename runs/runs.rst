@@ -38,6 +38,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_route_8`` (r)    routed     -6.2      -13.5     -17.5 (FF)  0         2      346.0 x 247.1 um    see (r)
 ``top_eco_3`` (s)      routed     -33.0     -289.8    -7.8 (FF)   n/a       0      346.0 x 247.1 um    see (s)
 ``top_eco_4`` (t)      routed     -2.3      -2.3      -3.5 (FF)   n/a       0      346.0 x 247.1 um    see (t)
+``top_eco_5`` (u)      routed     +1.9      0         +0.4 (FF)   n/a       1      346.0 x 247.1 um    see (u)
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -128,6 +129,12 @@ one-corner timing tables instead of delay cells, a setup session at SS and a sle
 Timing from its whole sign-off run: the setup miss is one detector input, the hold misses two hops from detector
 pin registers into the spine (``top_eco_1.rst``). Its scripts are those of the commit that adds the
 ``top_eco_4`` section of ``top_eco_1.rst``.
+
+(u) The same stage with the slew and capacitance repair moved ahead of the hold sessions, a second slew target on
+nets of at least 100 um, and 12 ps of setup margin in the detector inputs' buffer choice. Timing from its whole
+sign-off run, every mode and corner met (the hold WNS is a detector input in shift); the marker is the router's
+last, after pass 16 (``top_eco_1.rst``). The finish stage reads this database. Its scripts are those of the
+commit that adds the ``top_eco_5`` section of ``top_eco_1.rst``.
 
 Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``top_route_7.rst``, ``top_eco_1.rst``, ``top_route_8.rst``, ``dim_route_5.rst``, ``dim_route_6.rst``, ``checks_1.rst``,
 ``bank_count.rst``, ``mutants_1.rst``.

@@ -335,3 +335,108 @@ register, and the lighter load made the hop's other branch faster. Passing: port
 47.1), clock slew 55.3 ps at TT, IR drop 1.08% VDD, 1.23% VSS and 0.59% VDDA, 372.7 mW at TT; ``routing`` (0
 violations, 0 shorts), ``drc`` and ``lvs``.
 
+The run from the main checkout read ``SIGNOFF FAIL`` on the stale pending row alone. With ``signoff/pending``
+rewritten for this database, the whole run again, in a second checkout of the same commit (where the locked
+limits are not at hand, so ``lock`` is not applicable; it passed in the first run)::
+
+    SIGNOFF OPEN mlse_top (not signed off): 27 passed; open: slack, electrical
+
+Own checks on this database (``make check-scan-top check-flat check-vt check-pll-layers``):
+
+- scan flush: ``PASS 8 chains of 3737 to 3742 flops``, 7,684 shift cycles in 273 s;
+- SLVT share: ``PASS SLVT share 12.64 %, limit 35 %``;
+- layers over the PLL: ``PLL LAYERS PASS: no shape below M7 over u_pll``;
+- flat timing, both netlists with each partition's SPEF by ``-path``, one corner and mode a session, now with the
+  clock gates' enable condition taken off in shift (``flow/checks/flat_timing.tcl``) and the forwarded clock
+  ports not counted as data endpoints:
+
+  ==============  ====================================  ====================================
+  scene           setup WNS                             hold WNS
+  ==============  ====================================  ====================================
+  SS functional   -1.53 ps (1 endpoint, clk_core)       +1.87 ps
+  SS shift        +807.6 ps (path delay)                +1.87 ps
+  FF functional   +149.9 ps                             -3.54 ps (2 endpoints)
+  FF shift        +861.6 ps (path delay)                -3.54 ps (2 endpoints)
+  ==============  ====================================  ====================================
+
+  The misses are sign-off's (the detector input and the two hops); in flat timing the detector input reads
+  0.8 ps better. The script fails, as it must, on the three of four scenes with a miss.
+
+``top_eco_5``: slew repaired before the hold sessions
+-----------------------------------------------------
+
+The same stage on the same database, with two changes read off ``top_eco_4``'s misses:
+
+- The slew and capacitance repair runs in a session of its own at SS (``design``), first, so that the hold,
+  setup and table sessions time the cells that it changes. Its slew targets add 75% of the limit on nets of at
+  least 100 um, for the two update pin registers' nets that the new route took from under 85% to 355 ps.
+- The detector inputs' setup margin in the buffer choice is 12 ps (5 ps), for the 8.9 ps that the new route took
+  from one of them.
+
+The sessions (eight threads): extraction 29 s, slew and capacitance 66 s (410 repairs, 63 of them buffers in the
+first round, 313 cells added), the three tables 38 to 42 s, functional hold 70 s, shift hold 59 s, setup 62 s, and
+the route 5,124 s. The buffer choice swapped 899 buffers to HB1xp67 and 454 to HB2xp67, with 4 inputs left at most
+0.9 ps short of hold before the route. With the repair's stronger drivers in place, the functional hold session
+found 68 endpoints at up to -37.7 ps on the detector pin registers' hops and added 59 hold buffers; read again on
+the SPEF after legalization it left -15.9 ps, which the shift session then repaired with 9 more cells (the hops
+are the same in both modes). The setup session found the same three scan outputs as before (-6.2 ps) and resized
+5 cells, leaving ``scan_out[1]`` at -3.0 ps on the estimate. 392 cells were added in all.
+
+==========  ===============  ===============
+pass        ``top_eco_4``    ``top_eco_5``
+==========  ===============  ===============
+0           28,495           28,693
+1           11,216           11,804
+3           2,547            2,355
+7           359              563
+11          26               60
+15          0                6
+16          not run          1
+==========  ===============  ===============
+
+One marker is left: M3 spacing between VDD and the net ``_06255_`` in the strip's bottom row, at (233.63, 1.87) um.
+The final reports on the extracted database: setup WNS at SS +1.91 ps, hold WNS at FF +1.75 ps, one pin over the
+slew limit at SS (342 ps at ``u_south_yi.pin_upd_valid[4]_reg/D``).
+
+The whole sign-off run from the main checkout (locked limits compared), with ``signoff/pending`` holding rows for
+the marker and the slew pin, 30 minutes::
+
+    SIGNOFF FAIL mlse_top (not signed off): 26 passed; failed: clocks; open: routing, electrical
+
+``slack`` passes: every setup, hold, recovery and pulse-width item in both modes at SS, TT and FF. ``clocks``
+failed on one item with no row: port skew at SS for clk_core, 47.6 ps at ``u_spine_det_yq.q[358]_reg`` against
+47.1 ps. The register is the one that set port skew in ``top_eco_4`` (46.7 ps, clocked at 587.5 ps in both); the
+new route moved the mean core register arrival from 540.9 to 539.8 ps. The row is now in ``signoff/pending``.
+
+==========================  =========================================================================================
+item                        figure
+==========================  =========================================================================================
+setup, worst                +1.9 ps at SS, ``u_dim_yq/scan_out[1]`` to ``scan_out[1]``; registers +7.0 ps
+                            (``det_xi_dec[37]``)
+hold, worst                 +0.4 ps at FF in shift, ``det_yq_sample[436]``; functional at FF +1.7 ps, a hop from
+                            ``u_south_yi.det_sample[159]_reg`` into the spine
+routing                     1 M3 spacing marker, VDD and ``_06255_`` at (233.63, 1.87) um; no short, no open
+slew/SS                     1 pin, 342 ps at ``u_south_yi.pin_upd_valid[4]_reg/D``
+port_skew/func/SS/clk_core  47.6 ps, limit 47.1 ps
+==========================  =========================================================================================
+
+Passing: ``drc`` (the deck's sample) and ``lvs``, clock slew 55.3 ps at TT, IR drop 1.08% VDD, 1.23% VSS and
+0.59% VDDA, 372.8 mW at TT. Own checks on this database, all passing: the scan flush (``PASS 8 chains of 3737 to
+3742 flops``), SLVT share 12.63%, the layers over the PLL, and flat timing in all four scenes:
+
+==============  ====================================  ====================================
+scene           setup WNS                             hold WNS
+==============  ====================================  ====================================
+SS functional   +5.98 ps                              +19.35 ps
+SS shift        +807.9 ps (path delay)                +6.14 ps
+FF functional   +152.4 ps                             +1.75 ps
+FF shift        +861.9 ps (path delay)                +1.75 ps
+==============  ====================================  ====================================
+
+Flat timing reads the partitions' netlists and SPEF where sign-off reads their Liberty views. Its worst setup is
+a detector input (``det_xi_dec[37]``, sign-off +7.0 ps); ``scan_out[1]`` reads +6.9 ps there against sign-off's
++1.9 ps, so the partition's view is 5 ps slower than its netlist on that output.
+
+The database is taken: every timing check meets, and the misses left are one router marker, one slew pin and
+0.6 ps of port skew. Setup and hold meet with little to spare, so another route of the whole top can take some
+back; the next fixes are local ones on this database rather than another full route.

@@ -1,6 +1,7 @@
 # ECO of the routed top, run as sessions on the routing stage's database (ECO_STEP):
 #
 #   extract       extracts the routed database once, for the sessions below
+#   design        SS alone: slew and capacitance are repaired
 #   det_func_ff   FF alone, functional constraints: each detector input's hold slack with each input buffer
 #   det_shift_ff  FF alone, shift constraints: the same in shift
 #   det_func_ss   SS alone, functional constraints: each detector input's setup slack with each input buffer
@@ -8,14 +9,13 @@
 #                 tables choose, and the other hold misses are repaired
 #   hold_shift    FF alone, shift constraints: hold is repaired
 #   setup         SS alone, functional constraints: setup is repaired
-#   route         SS and FF, functional constraints: slew and capacitance are repaired, and the top is routed
-#                 again in detail
+#   route         SS and FF, functional constraints: the top is routed again in detail
 #
 # Hold and setup are repaired with one corner loaded, since with two the clock latencies mix them: the
 # AXI clock's, and the reference registers' of the port budgets.
 set step $::env(ECO_STEP)
-set corners [dict get {extract ss det_func_ff ff det_shift_ff ff det_func_ss ss hold_func ff hold_shift ff
-  setup ss route {ss ff}} $step]
+set corners [dict get {extract ss design ss det_func_ff ff det_shift_ff ff det_func_ss ss hold_func ff
+  hold_shift ff setup ss route {ss ff}} $step]
 set shift_session [expr {$step in {det_shift_ff hold_shift}}]
 
 # LIBERTY
@@ -61,8 +61,8 @@ if {$shift_session} {
   source flow/openroad/load_top.tcl
 }
 
-set input [dict get {extract route det_func_ff route det_shift_ff route det_func_ss route hold_func route
-  hold_shift eco_hold_func setup eco_hold_shift route eco_setup} $step]
+set input [dict get {extract route design route det_func_ff eco_design det_shift_ff eco_design
+  det_func_ss eco_design hold_func eco_design hold_shift eco_hold_func setup eco_hold_shift route eco_setup} $step]
 read_db $build/$input.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -107,7 +107,7 @@ proc pin_map {block} {
 # time every input with each cell, one mode and corner each; the hold session reads their tables and swaps.
 set det_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set det_hold_margin 3.0                 ;# ps, for the new route's wires
-set det_setup_margin 5.0                ;# ps
+set det_setup_margin 12.0               ;# ps, for the new route: top_eco_4's took 8.9 ps from one input
 
 # {port instance}: each detector input's buffer, the only load of its port.
 proc det_buffers {block} {
@@ -390,190 +390,226 @@ if {$step eq "setup"} {
   exit
 }
 
+# SLEW AND CAPACITANCE
+# Slew and capacitance are repaired first, at SS alone, so that the sessions after it time the cells that it
+# changes. In top_eco_4 this repair ran after the hold sessions, and the buffers that it put beside two
+# detector pin registers' outputs took the load off their other branch, whose hop into the spine then missed
+# hold by 3.5 ps at FF (sign-off).
+if {$step eq "design"} {
+  set old_insts [inst_masters $block]
+  set file [open $reports/eco_design.rpt w]
+  puts $file [format "before: slew violations %d, capacitance violations %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+  foreach {layer adjustment} {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental -congestion_iterations $congestion_iterations
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # SLEW LEFT OVER
+  # repair_design left 12 pins over their slew limit in top_eco_3, and after its new route sign-off found 5:
+  # the test_mode input, which reaches the clock generator's gates, mux and test synchronizer over 90 um of
+  # wire with no buffer, since an input under case analysis gets no port buffer, and an AND2x2 that drives a
+  # pin register 126 um away in the strip, which the new route took from under the limit to 348 ps. Each net
+  # of at least 50 um with a cell's pin above 85% of the cells' limit of 320 ps, each of at least 100 um
+  # above 75%, and any net with a cell's pin over the limit, gets a stronger cell of the same function as its
+  # driver, or, where a port, a block or a register drives it, a buffer beside the driver; three rounds at
+  # most. Registers keep their cells, since a faster register would take hold slack from the paths that the
+  # hold sessions mend. The partitions' input pins keep their views' own limits, which they meet. The
+  # second target is top_eco_4's: its new route took two nets of 126 um, each driven by an AND2x2 from
+  # the spine, from under 85% to 355 ps, the worst with 91.6 ps of wire delay at SS.
+  set slew_limit 320.0                    ;# ps, the cells' Liberty default_max_transition
+  set slew_targets {50.0 0.85 100.0 0.75} ;# um of half the perimeter of the net's pins' box, and the target
+
+  proc net_span {net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] == 0} {
+      return 0.0
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+                   - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  }
+
+  # {pin slack}: the pins over their limit, from the timer's own list, and the cells' input pins above the
+  # target for their net's span.
+  proc slew_candidates {report} {
+    global slew_limit slew_targets
+    report_check_types -max_slew -violators > $report
+    set pins {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+        dict set pins $pin $slack
+      }
+    }
+    close $file
+    if {[dict size $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+      error "[sta::max_slew_violation_count] slew violations, but none read from $report"
+    }
+    set file [open $report a]
+    foreach net [get_nets *] {
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set span [net_span $db_net]
+      set target ""
+      foreach {least fraction} $slew_targets {
+        if {$span >= $least} {
+          set target [expr {$fraction * $slew_limit}]
+        }
+      }
+      if {$target eq ""} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $target && ![dict exists $pins [get_full_name $pin]]} {
+          dict set pins [get_full_name $pin] [expr {$target - $slew}]
+          puts $file [format "above the target of %.0f ps: %s %.2f" $target [get_full_name $pin] $slew]
+        }
+      }
+    }
+    close $file
+    return $pins
+  }
+
+  proc stronger_cell {master} {
+    if {![regexp {^([A-Za-z0-9]+)x([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> base size vt]} {
+      return ""
+    }
+    set sizes {}
+    foreach lib_cell [get_lib_cells -quiet ${base}x*_ASAP7_75t_$vt] {
+      set name [get_name $lib_cell]
+      if {[regexp "^${base}x(\[0-9\]+)f?_ASAP7_75t_$vt\$" $name -> other] && $other > $size} {
+        lappend sizes [list $other $name]
+      }
+    }
+    if {[llength $sizes] == 0} {
+      return ""
+    }
+    # The smallest of at least three times the drive, or else the strongest.
+    set sizes [lsort -integer -index 0 $sizes]
+    foreach entry $sizes {
+      if {[lindex $entry 0] >= 3 * $size} {
+        return [lindex $entry 1]
+      }
+    }
+    return [lindex $sizes end 1]
+  }
+
+  set slew_buffer_cell BUFx6f_ASAP7_75t_R
+  set slew_fixes {}
+  for {set round 1} {$round <= 3} {incr round} {
+    # The nets first, each once, since a buffer moves the net's other pins to a new net.
+    set nets {}
+    dict for {name slack} [slew_candidates $reports/eco_slew_round_$round.rpt] {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst in {NULL {}}} {
+          error "slew report names $name, whose instance is not in the database"
+        }
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+      } else {
+        set pin [get_ports -quiet $name]
+      }
+      if {$pin eq ""} {
+        error "slew report names $name, which is no pin or port"
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net in {NULL {}}} {
+        error "no net at $name"
+      }
+      if {![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] [list $net $name]
+      }
+    }
+    if {[dict size $nets] == 0} {
+      break
+    }
+    dict for {net_name entry} $nets {
+      lassign $entry net name
+      if {[$net getSigType] ne "SIGNAL"} {
+        lappend slew_fixes "round $round: $net_name is a [$net getSigType] net, left"
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      set master [expr {$driver eq "" ? "" : [[$driver getInst] getMaster]}]
+      set register [expr {$master ne "" && [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]}]
+      set stronger [expr {$master eq "" || [$master isBlock] || $register ? "" : [stronger_cell [$master getName]]}]
+      if {$stronger ne ""} {
+        replace_cell [[$driver getInst] getName] $stronger
+        lappend slew_fixes "round $round: [[$driver getInst] getName] [$master getName] -> $stronger ($name)"
+        continue
+      }
+      if {$driver ne "" && ![$master isBlock] && !$register} {
+        lappend slew_fixes "round $round: [[$driver getInst] getName] [$master getName] has no stronger cell ($name)"
+        continue
+      }
+      # A port, a block or a register drives the net: a buffer beside the driver's pin takes every load.
+      if {$driver eq ""} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] != 1} {
+          error "net $net_name has no driving cell and [llength $bterms] ports"
+        }
+        set box [[lindex $bterms 0] getBBox]
+      } else {
+        set box [$driver getBBox]
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      insert_buffer -net $net_name -buffer_cell $slew_buffer_cell -location [list $x $y] \
+        -buffer_name slew_buffer
+      lappend slew_fixes "round $round: $slew_buffer_cell at ([format %.1f $x], [format %.1f $y]) on $net_name ($name)"
+    }
+  }
+
+  legalize_new $block $old_insts
+  global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/eco_design_congestion.rpt
+  estimate_parasitics -placement
+  read_spef $spef
+  puts $file [format "after (estimated new nets): slew violations %d, capacitance violations %d, cells added %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [expr {[llength [$block getInsts]] - [dict size $old_insts]}]]
+  puts $file "slew repairs after repair_design: [llength $slew_fixes]"
+  foreach fix $slew_fixes {
+    puts $file "  $fix"
+  }
+  close $file
+  write_db $build/eco_design.odb
+  exit
+}
+
 # ROUTE
-# Slew and capacitance are repaired here, with both corners loaded.
+# The top is routed again, with both corners loaded for the report.
 source $build/eco_route_pins.tcl
-set old_insts [inst_masters $block]
 set file [open $reports/eco.rpt w]
 proc electrical_state {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]]
 }
 lassign [electrical_state] slews capacitances setup
-puts $file [format "after hold repair:    slew violations %4d  capacitance violations %4d  setup WNS ss %8.2f ps" \
-  $slews $capacitances $setup]
-
-foreach {layer adjustment} {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental -congestion_iterations $congestion_iterations
-repair_design -slew_margin 10 -cap_margin 10
-
-# SLEW LEFT OVER
-# repair_design left 12 pins over their slew limit in top_eco_3, and after its new route sign-off found 5:
-# the test_mode input, which reaches the clock generator's gates, mux and test synchronizer over 90 um of
-# wire with no buffer, since an input under case analysis gets no port buffer, and an AND2x2 that drives a
-# pin register 126 um away in the strip, which the new route took from under the limit to 348 ps. Each net
-# of at least 50 um with a cell's pin above 85% of the cells' limit of 320 ps, or any net with a cell's pin
-# over the limit, gets a stronger cell of the same function as its driver, or, where a port, a block or a
-# register drives it, a buffer beside the driver; three rounds at most. Registers keep their cells, since
-# a faster register would take hold slack from the paths that the hold sessions mended. The partitions'
-# input pins keep their views' own limits, which they meet.
-set slew_limit 320.0                    ;# ps, the cells' Liberty default_max_transition
-set slew_target 0.85                    ;# of the limit, on nets of at least slew_span
-set slew_span 50.0                      ;# um, half the perimeter of the net's pins' box
-
-proc net_span {net} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set xs {}
-  set ys {}
-  foreach term [concat [$net getITerms] [$net getBTerms]] {
-    set box [$term getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  if {[llength $xs] == 0} {
-    return 0.0
-  }
-  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
-                 - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-}
-
-# {pin slack}: the pins over their limit, from the timer's own list, and the cells' input pins above the
-# target on nets of at least slew_span.
-proc slew_candidates {report} {
-  global slew_limit slew_target slew_span
-  report_check_types -max_slew -violators > $report
-  set pins {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
-      dict set pins $pin $slack
-    }
-  }
-  close $file
-  if {[dict size $pins] == 0 && [sta::max_slew_violation_count] > 0} {
-    error "[sta::max_slew_violation_count] slew violations, but none read from $report"
-  }
-  set target [expr {$slew_target * $slew_limit}]
-  set file [open $report a]
-  foreach net [get_nets *] {
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] ne "SIGNAL" || [net_span $db_net] < $slew_span} {
-      continue
-    }
-    foreach pin [get_pins -of_objects $net] {
-      if {[get_property $pin direction] ne "input"} {
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      if {$slew > $target && ![dict exists $pins [get_full_name $pin]]} {
-        dict set pins [get_full_name $pin] [expr {$target - $slew}]
-        puts $file [format "above the target of %.0f ps: %s %.2f" $target [get_full_name $pin] $slew]
-      }
-    }
-  }
-  close $file
-  return $pins
-}
-
-proc stronger_cell {master} {
-  if {![regexp {^([A-Za-z0-9]+)x([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $master -> base size vt]} {
-    return ""
-  }
-  set sizes {}
-  foreach lib_cell [get_lib_cells -quiet ${base}x*_ASAP7_75t_$vt] {
-    set name [get_name $lib_cell]
-    if {[regexp "^${base}x(\[0-9\]+)f?_ASAP7_75t_$vt\$" $name -> other] && $other > $size} {
-      lappend sizes [list $other $name]
-    }
-  }
-  if {[llength $sizes] == 0} {
-    return ""
-  }
-  # The smallest of at least three times the drive, or else the strongest.
-  set sizes [lsort -integer -index 0 $sizes]
-  foreach entry $sizes {
-    if {[lindex $entry 0] >= 3 * $size} {
-      return [lindex $entry 1]
-    }
-  }
-  return [lindex $sizes end 1]
-}
-
-set slew_buffer_cell BUFx6f_ASAP7_75t_R
-set slew_fixes {}
-for {set round 1} {$round <= 3} {incr round} {
-  # The nets first, each once, since a buffer moves the net's other pins to a new net.
-  set nets {}
-  dict for {name slack} [slew_candidates $reports/eco_slew_round_$round.rpt] {
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {$inst in {NULL {}}} {
-        error "slew report names $name, whose instance is not in the database"
-      }
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-    } else {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-      error "slew report names $name, which is no pin or port"
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net in {NULL {}}} {
-      error "no net at $name"
-    }
-    if {![dict exists $nets [$net getName]]} {
-      dict set nets [$net getName] [list $net $name]
-    }
-  }
-  if {[dict size $nets] == 0} {
-    break
-  }
-  dict for {net_name entry} $nets {
-    lassign $entry net name
-    if {[$net getSigType] ne "SIGNAL"} {
-      lappend slew_fixes "round $round: $net_name is a [$net getSigType] net, left"
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    set master [expr {$driver eq "" ? "" : [[$driver getInst] getMaster]}]
-    set register [expr {$master ne "" && [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]}]
-    set stronger [expr {$master eq "" || [$master isBlock] || $register ? "" : [stronger_cell [$master getName]]}]
-    if {$stronger ne ""} {
-      replace_cell [[$driver getInst] getName] $stronger
-      lappend slew_fixes "round $round: [[$driver getInst] getName] [$master getName] -> $stronger ($name)"
-      continue
-    }
-    if {$driver ne "" && ![$master isBlock] && !$register} {
-      lappend slew_fixes "round $round: [[$driver getInst] getName] [$master getName] has no stronger cell ($name)"
-      continue
-    }
-    # A port, a block or a register drives the net: a buffer beside the driver's pin takes every load.
-    if {$driver eq ""} {
-      set bterms [$net getBTerms]
-      if {[llength $bterms] != 1} {
-        error "net $net_name has no driving cell and [llength $bterms] ports"
-      }
-      set box [[lindex $bterms 0] getBBox]
-    } else {
-      set box [$driver getBBox]
-    }
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -net $net_name -buffer_cell $slew_buffer_cell -location [list $x $y] \
-      -buffer_name slew_buffer
-    lappend slew_fixes "round $round: $slew_buffer_cell at ([format %.1f $x], [format %.1f $y]) on $net_name ($name)"
-  }
-}
+puts $file [format "before routing (estimated new nets): slew violations %4d  capacitance violations %4d  setup WNS ss\
+ %8.2f ps" $slews $capacitances $setup]
 
 # The routing stage's markers: their count, and the nets they name, for the report.
 set markers_before 0
@@ -595,7 +631,6 @@ close $drc
 # The cells beside the south-west partition's pins are not spread here. Spread after routing, 1,566 of them
 # in 142 rows, they took the new route's first pass from 34,795 violations to 50,557 (top_eco_1), though
 # the same spreading before the tree had cleared that column in top_route_7.
-legalize_new $block $old_insts
 
 # Every net whose pins changed, moved or were resized, or that the routing stage's markers name, is
 # counted here for the report.
@@ -605,22 +640,8 @@ dict for {name terms} [pin_map $block] {
     incr changed
   }
 }
-global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
-  -congestion_report_file $reports/eco_congestion.rpt
-
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
-lassign [electrical_state] slews capacitances setup
-puts $file [format "repaired, estimated:  slew violations %4d  capacitance violations %4d  setup WNS ss %8.2f ps" \
-  $slews $capacitances $setup]
 puts $file "cells added since the routing stage [expr {[llength [$block getInsts]] - $old_inst_count}]"
 puts $file "nets changed $changed, of them [dict size $marker_nets] named by markers"
-puts $file "slew repairs after repair_design: [llength $slew_fixes]"
-foreach fix $slew_fixes {
-  puts $file "  $fix"
-}
 flush $file
 
 # DETAILED ROUTE

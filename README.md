@@ -16,34 +16,37 @@ pins on the east edge.
 
 <img src="runs/top_final.png" alt="mlse_top routed" width="480">
 
-The routed top (run `top_route_8` after its ECO, `top_eco_3`): the spine between the four partitions, the PLL at
+The routed top (run `top_route_8` after its ECO, `top_eco_5`): the spine between the four partitions, the PLL at
 its north end, the pin registers in the strip along the south edge, and the M8 pairs over the partitions' supply
 pins.
 
 Both levels have a routed database, a GDS from committed files and a whole `signoff` run with a verdict. The
 partition is signed off: its ECO now splits the two clock leaves that broke the clock slew limit, and its whole
-run reads SIGNOFF PASS, 27 checks passed (`dim_route_6`, `runs/dim_route_6.rst`).
+run reads SIGNOFF PASS, 28 checks passed, the locked limits compared (`dim_route_6`, `runs/dim_route_6.rst`).
 
 The top was rebuilt from its floorplan on the partition's new views (`top_route_8`, `runs/top_route_8.rst`),
 with room made beside the partition pins before the tree and after each hold repair, hold chains spaced along
 their way back, 100 ps of functional hold margin on the AXI inputs, and the detector tap one delay buffer shorter
 after the tree's own hold repair. Global routing ends with no overflow, and the detailed router went from 27,315
-violations after pass 0 to 2 after pass 16 (`top_route_6`: 318). The ECO stage on that database (`top_eco_3`,
-`runs/top_eco_1.rst`) repairs functional hold at FF and slew on extracted parasitics (425 cells) and routes the
-whole top again, which ended with no marker after pass 16; the finish stage now reads its database.
+violations after pass 0 to 2 after pass 16 (`top_route_6`: 318). The ECO stage on that database (`top_eco_5`,
+`runs/top_eco_1.rst`) repairs slew and capacitance at SS first, gives each detector input the input buffer that
+three one-corner timing tables choose (899 HB1xp67 and 454 HB2xp67 in place of delay cells), repairs hold at FF
+in both modes and setup at SS (392 cells in all), and routes the whole top again, which ended with one marker
+after pass 16; the finish stage reads its database.
 
-The top's whole run on it is OPEN: 26 checks pass, `routing`, `drc`, `lvs`, `ir`, `clocks` and `levels` among
-them, and `slack` and `electrical` are open (`top_eco_3`). What remains is listed in `signoff/pending`: setup at
-SS on 47 detector inputs, by up to 33.0 ps, where the ECO's functional hold repair put a delay cell between the
-port and its input buffer for misses of at most 2.8 ps, and on `scan_out[6]` (-13.4 ps); functional hold at FF on
-one scan hop (-1.8 ps); the detector inputs' hold in shift (up to -7.8 ps at FF, 668 endpoints); and 5 pins over
-the slew limit (348 ps). Before the ECO (`top_route_8`) the run was OPEN with 24 checks passed: two router markers
-and a short, three scan outputs 6.2 ps short of setup, functional hold at FF on 57 endpoints (worst -17.5 ps) and
-74 slew pins, with the detector inputs' setup at +26.9 ps. The top's scan flush, SLVT share and PLL-layer checks
-pass on the ECO's database; its flat timing fails.
+The top's whole run on it is OPEN: 26 checks pass, `drc`, `lvs`, `ir` and `levels` among them, and `routing`,
+`clocks` and `electrical` are open (`top_eco_5`). Every
+setup, hold, recovery and pulse-width check passes in both modes at every corner: setup WNS +1.9 ps at SS (an
+output, `scan_out[1]`; registers +7.0 ps), hold WNS +0.4 ps at FF (a detector input in shift; functional
++1.7 ps). What remains is listed in `signoff/pending`: one router marker (M3 spacing to VDD in the strip's
+bottom row), one pin over the slew limit (342 ps), and port skew at SS, 47.6 ps against 47.1 ps, where the new
+route moved the mean core arrival 1.1 ps away from a spine port register (46.7 ps in `top_eco_4`). The ECO before it (`top_eco_4`) left one detector input
+2.3 ps short of setup, two hops 3.5 ps short of hold and 3 slew pins, with no marker; `top_eco_3` left 47
+detector inputs up to 33.0 ps short of setup behind its delay cells. The top's scan flush, SLVT share, PLL-layer
+and flat timing checks pass on the ECO's database.
 
 RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
-closed in the clock tree, floorplan and abstracts.
+closed in the clock tree, floorplan, abstracts and the ECO.
 Timing figures of both levels rest on the table macro's typical-only Liberty, derated by 10%, and are estimates in
 that sense.
 
@@ -62,7 +65,7 @@ that sense.
 | DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_6` |
 | cells per partition as placed | about 26,000 (limit 52,000) | 37,859 with taps and tree | signoff `size`, `dim_route_4` |
 | partition start utilization | 53% | 52.9% | `dim_place_1`, e5385ef |
-| SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.6% in the whole top | `make check-vt`, `dim_route_6`, `top_eco_3` |
+| SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.6% in the whole top | `make check-vt`, `dim_route_6`, `top_eco_5` |
 | scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_6` |
 | four-state run, `mlse_top` RTL | no control output unknown after reset | passes | `make check-xstate`, 006c601 |
 | line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | `mutants_1`, f40c12d; in CI |
@@ -72,34 +75,34 @@ that sense.
 | hold at FF, `mlse_top` after its clock tree | no violation | +15.4 ps (one-corner session) | `top_cts_2`, 74f6406 |
 | setup at SS and hold at FF, `mlse_top` at global route | no violation | +21.5 ps and +6.0 ps (global-route parasitics, two corners, detector inputs left to the one-corner sessions) | `top_route_8` |
 | top global route | no overflow | none after 30 passes (`top_route_6`: 26 g-cells) | `top_route_8` |
-| top detailed route | no violation | 0 markers after the ECO's route of passes 0 to 16 (`top_route_8`: 2; `top_route_6`: 318) | `top_eco_3`; `top_route_8` |
-| setup at SS, `mlse_top`, extracted | no violation | -33.0 ps on 47 detector inputs behind the ECO's delay cells, `scan_out[6]` -13.4 ps (open; `top_route_8` before the ECO: registers +26.9 ps, 3 scan outputs -6.2 ps) | signoff `slack`, `top_eco_3` |
-| hold at FF, `mlse_top`, extracted | no violation | functional -1.8 ps on 1 endpoint; shift -7.8 ps on the detector inputs, 668 endpoints at FF, 180 at TT, 22 at SS (open; `top_route_8`: functional -17.5 ps on 57, shift -13.1 ps) | signoff `slack`, `top_eco_3` |
-| port skew at port registers, `mlse_top` | at most 47.1 ps | 45.3 ps at SS, with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_eco_3` |
-| data slew, `mlse_top` | at most 320 ps | 348 ps at SS on 5 pins (open; `top_route_8`: 391 ps on 74 pins); capacitance met | signoff `electrical`, `top_eco_3` |
-| top ECO stage, detailed route of the whole top | no more markers than the routing stage's | 0 after pass 16 on `top_route_8` (routing stage: 2); on `top_route_6` 912 after pass 15, not finished (`top_eco_2`) | `top_eco_3` |
-| routing, DRC and LVS, `mlse_top` | clean | clean; DRC in the deck's sample of 175 of 875 windows (`top_route_8`: 2 markers and one short) | signoff `routing`, `drc`, `lvs`, `top_eco_3` |
-| scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_eco_3` |
-| flat timing, both levels, extracted | no violation | SS func setup -33.5 ps (51 endpoints), FF func hold -1.8 ps (1); both forwarded clock ports counted unconstrained; shift not trusted (see `top_route_3.rst`) | `make check-flat`, `top_eco_3` |
-| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_eco_3` |
-| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +15.1 ps at SS, +4.9 ps at FF (extracted) | `top_eco_3` |
+| top detailed route | no violation | 1 marker after the ECO's route of passes 0 to 16, M3 spacing to VDD (open; `top_eco_4`: 0 after pass 15; `top_route_8`: 2) | `top_eco_5`; `top_route_8` |
+| setup at SS, `mlse_top`, extracted | no violation | +1.9 ps at `scan_out[1]`, registers +7.0 ps (`top_eco_4`: -2.3 ps on one detector input; `top_eco_3`: -33.0 ps on 47) | signoff `slack`, `top_eco_5` |
+| hold at FF, `mlse_top`, extracted | no violation | +0.4 ps in shift at a detector input, functional +1.7 ps; met at TT and SS too (`top_eco_4`: -3.5 ps on 2 hops; `top_eco_3`: shift -7.8 ps on 668 detector inputs) | signoff `slack`, `top_eco_5` |
+| port skew at port registers, `mlse_top` | at most 47.1 ps | 47.6 ps at SS at `u_spine_det_yq.q[358]_reg` (open; `top_eco_4`: 46.7 ps), with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_eco_5` |
+| data slew, `mlse_top` | at most 320 ps | 342 ps at SS on 1 pin (open; `top_eco_4`: 356 ps on 3; `top_route_8`: 391 ps on 74); capacitance met | signoff `electrical`, `top_eco_5` |
+| top ECO stage, detailed route of the whole top | no more markers than the routing stage's | 1 after pass 16 on `top_route_8` (routing stage: 2); `top_eco_4` 0 after pass 15, `top_eco_3` 0 after pass 16 | `top_eco_5` |
+| routing, DRC and LVS, `mlse_top` | clean | routing: 1 M3 spacing marker (open); DRC clean in the deck's sample, LVS clean (`top_eco_4`: all clean) | signoff `routing`, `drc`, `lvs`, `top_eco_5` |
+| scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_eco_5` |
+| flat timing, both levels, extracted | no violation | met in all four scenes: SS functional setup +6.0 ps, FF hold +1.75 ps in both modes, SS shift hold +6.1 ps (`top_eco_4`: -1.5 ps setup, -3.5 ps hold) | `make check-flat`, `top_eco_5` |
+| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_eco_5` |
+| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +14.0 ps at SS, +4.1 ps at FF (extracted) | `top_eco_5` |
 | top cells, synthesized | at most 1.5 x 24,000 | 19,972 | `top_place_3` |
-| top cells as placed, with the tree | about 12,000 (planned) | 33,348 with taps after the ECO (`top_route_8`: 32,923, of them 3,292 hold and delay cells) | signoff `placement`, `top_eco_3` |
+| top cells as placed, with the tree | about 12,000 (planned) | 33,315 with taps after the ECO (`top_route_8`: 32,923, of them 3,292 hold and delay cells) | `top_eco_5` final report |
 | top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
-| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 1.08% VDD at `u_dim_xq`, 1.24% VSS in the strip, 0.59% VDDA | signoff `ir`, `top_eco_3` |
-| power, `mlse_top`, TT workload | reported | 373 mW (partitions at their own runs' figures) | signoff `power`, `top_eco_3` |
-| sign-off | SIGNOFF PASS at both levels | `mlse_dim` PASS, 27 checks; `mlse_top` OPEN: 26 checks pass, and `slack` and `electrical` are open (`top_route_8`: 24, with `routing` and `lvs` open too) | `dim_route_6`; `top_eco_3` |
+| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 1.08% VDD at `u_dim_xq`, 1.23% VSS in the strip, 0.59% VDDA | signoff `ir`, `top_eco_5` |
+| power, `mlse_top`, TT workload | reported | 372.8 mW (partitions at their own runs' figures) | signoff `power`, `top_eco_5` |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` PASS, 28 checks; `mlse_top` OPEN: 26 checks pass, and `routing`, `clocks` and `electrical` are open (`top_eco_4`: 27, with `slack` and `electrical` open) | `dim_route_6`; `top_eco_5` |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own from an SDC
 without `set_driving_cell`, netlist, SPEF) and its sign-off (SIGNOFF PASS), the own checks with their bad-input
-tests (excerpts in `runs/checks_1.rst` and `runs/top_route_3.rst`), the top's clock tree, global route with no
-overflow, a clean detailed route after its ECO, its GDS, routing, DRC in the deck's sample, LVS, IR drop, clocks
-and port skew, and a whole sign-off run at both levels. What is open at the top: setup at SS on 47 detector
-inputs and one scan output, hold at FF on one scan hop and the detector inputs' hold in shift, and 5 slew pins,
-all in `signoff/pending`; and the weak points below.
+tests (excerpts in `runs/checks_1.rst`, `runs/top_route_3.rst` and `runs/top_eco_1.rst`), the top's clock tree,
+global route with no overflow, its GDS, DRC in the deck's sample, LVS, IR drop, clock slew, setup and hold in
+every mode at every corner, and a whole sign-off run at both levels. What is
+open at the top: one router marker, one slew pin and port skew 0.6 ps over its limit, all in
+`signoff/pending`; and the weak points below.
 
 Known weak points:
 
@@ -118,13 +121,16 @@ Known weak points:
   on the partition of `dim_route_4`, the stage listed no pin and wrote a database byte for byte equal to the old
   one, so the partition's views and figures stand.
 - The routing stage left two markers on M3 over supply rails (`top_route_8`); the ECO's route of the whole top
-  ended clean (`top_eco_3`). The router keeps its last pass rather than its best, and both stop after pass 16;
+  ended clean in `top_eco_3` and `top_eco_4`, and with one such marker in `top_eco_5`. The router keeps its last pass rather than its best, and both stop after pass 16;
   on the old grid the same flow rose from 282 markers after pass 16 to 1,540 after pass 17 (`top_route_6`).
 - Hold chains moved out of the strip get repeaters right after the move, and their cells now stand spaced along
   the way back to their register: the slew misses behind them are gone. 74 pins still break the slew limit at
   SS before the ECO (391 ps), the inputs of update pin registers in the strip, the worst of them driven from its
-  gate in the spine 125 um away; the ECO's repair on extracted parasitics leaves 5 (348 ps), among them the root
-  and AXI gates' SE pins.
+  gate in the spine 125 um away. The ECO's repair on extracted parasitics, with stronger drivers on long nets
+  above 85% of the limit (75% from 100 um), leaves 1 after its new route (342 ps, `top_eco_5`). In `top_eco_4`
+  the new route took two update pin registers' inputs, 126 um from their AND2x2 and under 85% before it, to 355
+  and 326 ps: the route of the whole top moves such nets' slew by up to about 100 ps, which no margin before it
+  covers well.
 - Sign-off's IR check draws each partition's current along the partition's centre line. The M7 straps that close
   it go in at the finish stage, after routing, and the stage stops if a signal wire lies on M7 within 3 um of a
   line; no DRC run other than sign-off's sampled deck has looked at them. The check counts each table macro at
@@ -137,38 +143,46 @@ Known weak points:
   after the tree's repair the fast-corner session needs 109 delay cells on them; with it left in, 1,824 in the
   strip's bottom rows, where the detailed route of `top_route_7` failed.
 - The top's ECO stage routes the whole top again from its guides, since routing only the changed nets in a fresh
-  session routed every net again over its old wires (177,736 violations after pass 0, `top_eco_1`). With 425
-  cells added it converged as the routing stage's route did (`top_eco_3`); with 1,497, most of them delay cells on
-  the detector inputs for shift hold, its first pass ran 54% above the routing stage's and it was stopped. Its
-  functional hold repair put HB2xp67 delay cells between detector ports and their input buffers for misses of at
-  most 2.8 ps at FF, kept above the strip's bottom 10 um, so that each such input's wire runs up to its cell and
-  back down: 47 of them now miss setup at SS by up to 33.0 ps, where the inputs kept 26.9 ps before. Its route session reads the detector inputs' setup against the reference
-  register of a two-corner session, which showed them at -6.2 ps at most, so the cost was not seen before
-  routing. The smaller delay cell alone, or a cell in the bottom rows beside the pin, is the next fix.
+  session routed every net again over its old wires (177,736 violations after pass 0, `top_eco_1`); clearing the
+  other nets' guides first, in a trial, routed only the changed ones but stopped on pins without access point
+  (DRT-1231) on nets that it had not touched, so it is not used. With 338 to 425 cells added the whole route
+  converged as the routing stage's did (`top_eco_3`, `top_eco_4`, `top_eco_5`, the last to one marker); with
+  1,497, most of them delay cells on the
+  detector inputs for shift hold, its first pass ran 54% above the routing stage's and it was stopped. Each
+  new route moves slack by a few picoseconds: it took 8.9 ps of setup from one detector input whose buffer the
+  tables had chosen with 6.6 ps to spare (`top_eco_4`).
+- The detector inputs' buffers are chosen from tables timed on the routing stage's wires, with 3 ps of hold
+  and 12 ps of setup to spare; 4 inputs have no cell that meets both, and stand at most 0.9 ps short of hold
+  in shift before the new route (they met it after, `top_eco_5`). The slew repair now runs before the hold
+  sessions: run after them (`top_eco_4`), its buffers beside two detector pin registers made their hops into the
+  spine faster, and those two missed hold by 3.5 ps. Setup and hold are met with little to spare (+1.9 and
+  +0.4 ps), so the next route of the whole top may take some back.
 - The detector tap's delay buffers are set on placement estimates, which read the pin registers' lead about
   30 ps larger at FF than the routed top does, so the tree stage takes its last buffer out after its own hold
   repair. On `top_route_8` the detector inputs kept 26.9 ps of setup at SS and missed functional hold at FF by at
   most 2.8 ps; the worst functional misses (-17.5 ps) were 21 hops from the Y-Q and X-Q detector pin registers,
   which the ECO repaired.
-- The AXI inputs pass hold in shift (+2.9 ps at FF) with 100 ps of functional margin after the tree, since the
-  flow cannot time shift through the held-open AXI gate. The detector inputs miss hold in shift at every corner,
-  by up to 7.8 ps after the ECO (13.1 ps before): in shift they are timed from the nearest clk_scan register, and
-  the ECO leaves them out of its shift repair, since each delay cell there costs the functional mode's setup at
-  SS on the same input.
-- The flat timing script's shift mode reads AXI input hold about 420 ps worse than sign-off does; the cause (the
-  clock gates' test enables set to unknown) is presumed, not shown.
+- The AXI inputs pass hold in shift (+2.9 ps at FF) with 100 ps of functional margin after the tree. The
+  detector inputs read 9.2 ps less hold at FF in shift than in the functional mode at every input: the shift
+  mode's reference register, picked nearest the mean clk_scan arrival, stands that much earlier against the
+  detector pin registers. Their buffers are chosen for both modes (`top_eco_4`).
+- The flat timing script's shift mode once set the clock gates' test enables to unknown, and the port budgets'
+  reference register, picked when the SDC is read, was then one ahead of the gates (118 ps at FF against 360 ps
+  at the detector pin registers): shift hold read -242 ps. It now reads the sequential views with the gates'
+  enable condition taken off, as the ECO's shift session does, and agrees with sign-off (`top_eco_4`).
 - The top places about 4,500 repeaters on the long hops between the strip and the spine stages, and the strip
   cannot hold every pin's buffer beside its pin: port buffers far from their pin are moved back at global route.
 - The top's clock tree balances the partitions on placement estimates; on the routed top their registers stand
-  28 to 39 ps (SS) after the top's mean (`top_route_8`, `top_eco_3`).
+  28 to 39 ps (SS) after the top's mean (`top_route_8`, `top_eco_3`; 28 to 38 ps in `top_eco_4`).
 - Synthesis merges equal registers (the eight banks' copies of the broadcast write word). The `rtl` check pairs
   what these registers feed only by its random runs (208 of 18,978 points), as listed in the configuration.
 - The top's cell count is above the 12,000 estimate, mostly scan flops with inverted outputs and their inverters.
 - `clk_axi` has a 25% duty cycle, since it is gated from `clk_core`.
 - In the functional mode `scan_en` is held by case analysis, and its tree is timed only in shift.
 - Two mutants survive at the top: the AXI write-address capture condition and the bank's `done_valid` reset.
-- OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the flat timing script sets
-  those enables to unknown in shift. The flow's own shift reports have that blind spot, and signoff does not.
+- OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the ECO's shift session
+  and the flat timing script read the sequential views with the gates' enable condition taken off. The flow's
+  other shift reports, before the ECO, have that blind spot, and signoff does not.
 
 ## Layout of the repository
 
@@ -206,7 +220,7 @@ checks, and `signoff run --early` at both levels. A fresh clone passed it in abo
 | `make handoff` | the hand-off set in `build/handoff`; it stops while the top's flat timing fails, as it does now |
 | `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO, fill, GDS and final reports |
 | `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then its detailed route, bounded to passes 0 to 16 |
-| `make top-eco` | the top's ECO stage on its routed database (`eco.odb`): hold at FF in each mode, slew repair, a new detailed route of the whole top; the finish stage reads it (`runs/top_eco_1.rst`) |
+| `make top-eco` | the top's ECO stage on its routed database (`eco.odb`): slew repair, the detector inputs' buffers from three timing tables, hold at FF in each mode, setup at SS, a new detailed route of the whole top; the finish stage reads it (`runs/top_eco_1.rst`) |
 | `make dim-abstract` | the partition's LEF and one Liberty view a corner, from the routed partition |
 | `make dim-place`, `make top-place` | synthesis, floorplan, power grid and placement in `build/dim`, `build/top` |
 | `make check-scan-dim`, `check-scan-top` | scan shift flush through every chain of a final netlist |
