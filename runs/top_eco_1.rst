@@ -406,7 +406,10 @@ the marker and the slew pin, 30 minutes::
 ``slack`` passes: every setup, hold, recovery and pulse-width item in both modes at SS, TT and FF. ``clocks``
 failed on one item with no row: port skew at SS for clk_core, 47.6 ps at ``u_spine_det_yq.q[358]_reg`` against
 47.1 ps. The register is the one that set port skew in ``top_eco_4`` (46.7 ps, clocked at 587.5 ps in both); the
-new route moved the mean core register arrival from 540.9 to 539.8 ps. The row is now in ``signoff/pending``.
+new route moved the mean core register arrival from 540.9 to 539.8 ps. With that row added to
+``signoff/pending``, the whole run again from the main checkout (29 minutes)::
+
+    SIGNOFF OPEN mlse_top (not signed off): 26 passed; open: routing, clocks, electrical
 
 ==========================  =========================================================================================
 item                        figure

@@ -212,7 +212,7 @@ not measure.
 The test command is `make ci` (`.ci/run` installs what is missing and calls it). It runs the model's tests, the
 four-state run and the own checks' bad-input tests that need no layout, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition's flow to placement with its flow and floorplan
-checks, and `signoff run --early` at both levels. A fresh clone passed it in about 10 minutes (commit d38e1f8).
+checks, and `signoff run --early` at both levels. A fresh clone passed it in about 11 minutes (commit f6eeaf8).
 
 | command | result |
 |---|---|
