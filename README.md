@@ -45,6 +45,18 @@ route moved the mean core arrival 1.1 ps away from a spine port register (46.7 p
 detector inputs up to 33.0 ps short of setup behind its delay cells. The top's scan flush, SLVT share, PLL-layer
 and flat timing checks pass on the ECO's database.
 
+A patch stage now stands between the ECO and the finish stage (`flow/openroad/patch_top.tcl`, `make top-patch`),
+for the three misses that the ECO's route of the whole top left: it gives the drivers of pins above 92% of the
+slew limit a stronger cell, moves a port register more than 43 ps from the mean clock arrival to a leaf of the
+same clock source nearby whose sinks there arrive nearer the mean, and routes again only the nets that it
+changes and those that the ECO route's markers name, with their neighbours, while every other net's wires stay
+in place as special wiring. Its rounds route the nets held beside any marker of its own too, and its checks
+(terminal connectivity, no wire below M7 across a macro, antennas, the router's checker around every routed
+net) stop it or feed the next round. So far it has run only on its self-test's small routed case
+(`tests/checks/test_patch_wires.sh`, in CI), where it passes and fails on four faults; it has not yet run on the
+top, so the top's figures here are still those of `top_eco_5`, whose finish stage read the ECO's database
+directly (commit 59d0f58).
+
 RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
 closed in the clock tree, floorplan, abstracts and the ECO.
 Timing figures of both levels rest on the table macro's typical-only Liberty, derated by 10%, and are estimates in
@@ -180,6 +192,13 @@ Known weak points:
 - `clk_axi` has a 25% duty cycle, since it is gated from `clk_core`.
 - In the functional mode `scan_en` is held by case analysis, and its tree is timed only in shift.
 - Two mutants survive at the top: the AXI write-address capture condition and the bank's `done_valid` reset.
+- The patch stage's router sees every net that it does not route as special wiring, and its detailed router's
+  own report is not taken as the verdict: in a scratch trial on the flow scripts' example design (gcd) it reported no violation where
+  the router's checker, run after the wires went back into the database, found a corner spacing marker
+  against a held net. The stage therefore runs the checker on boxes around every net it routed and every
+  cell it changed, and no wider; the whole layout is checked only by sign-off. Its hold guard at FF times a
+  moved clock pin on its new leaf's old parasitics, and its port skew estimate takes the arrival of the new
+  leaf's nearest sinks, not the moved pin's own.
 - OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the ECO's shift session
   and the flat timing script read the sequential views with the gates' enable condition taken off. The flow's
   other shift reports, before the ECO, have that blind spot, and signoff does not.
@@ -212,7 +231,8 @@ not measure.
 The test command is `make ci` (`.ci/run` installs what is missing and calls it). It runs the model's tests, the
 four-state run and the own checks' bad-input tests that need no layout, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition's flow to placement with its flow and floorplan
-checks, and `signoff run --early` at both levels. A fresh clone passed it in about 11 minutes (commit f6eeaf8).
+checks, and `signoff run --early` at both levels. A fresh clone passed it in about 11 minutes (commit f6eeaf8), and in 22 minutes with the partition's route
+running beside it (commit cba3308, with the patch stage's self-test).
 
 | command | result |
 |---|---|
@@ -220,7 +240,8 @@ checks, and `signoff run --early` at both levels. A fresh clone passed it in abo
 | `make handoff` | the hand-off set in `build/handoff`; it stops while the top's flat timing fails, as it does now |
 | `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO, fill, GDS and final reports |
 | `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then its detailed route, bounded to passes 0 to 16 |
-| `make top-eco` | the top's ECO stage on its routed database (`eco.odb`): slew repair, the detector inputs' buffers from three timing tables, hold at FF in each mode, setup at SS, a new detailed route of the whole top; the finish stage reads it (`runs/top_eco_1.rst`) |
+| `make top-eco` | the top's ECO stage on its routed database (`eco.odb`): slew repair, the detector inputs' buffers from three timing tables, hold at FF in each mode, setup at SS, a new detailed route of the whole top (`runs/top_eco_1.rst`) |
+| `make top-patch` | the patch on the ECO's database (`patch.odb`): stronger slew drivers, a port register moved to a nearby leaf, the marker nets, each changed net routed again with the rest held; the finish stage reads it |
 | `make dim-abstract` | the partition's LEF and one Liberty view a corner, from the routed partition |
 | `make dim-place`, `make top-place` | synthesis, floorplan, power grid and placement in `build/dim`, `build/top` |
 | `make check-scan-dim`, `check-scan-top` | scan shift flush through every chain of a final netlist |
