@@ -3,8 +3,14 @@
 # routes the listed nets and splices their wires into the edited database, and a round whose checker finds
 # markers of the patch's own routes the nets held beside them too in the next. It stops at the first round
 # with none, or after four, and takes the round with the fewest as $BUILD/patch.odb; the markers left are
-# judged by sign-off. It fails on any error of a session.
+# judged by sign-off. With no net to route, the edited database is taken. It fails on any error of a session.
 set -e
+if grep -q '^nets to route: 0$' "$BUILD/reports/patch_edit.rpt"; then
+  echo "no net to route: the edited database is taken as it stands" | tee "$BUILD/reports/patch.rpt"
+  cat "$BUILD/reports/patch_edit.rpt" >> "$BUILD/reports/patch.rpt"
+  cp "$BUILD/patch_edit.odb" "$BUILD/patch.odb"
+  exit 0
+fi
 best=""
 best_markers=""
 round=1

@@ -226,6 +226,7 @@ proc stronger_cell {master} {
   return [lindex $sizes end 1]
 }
 
+# A pin's worst slack in the session's time unit, ps.
 proc pin_slack {pin side} {
   set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
   return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
@@ -270,12 +271,16 @@ if {$step eq "edit"} {
   # MARKERS
   set marker_boxes {}
   set markers [read_markers $reports/eco_drc.rpt]
+  set net_names [db_net_names $block]
   foreach marker $markers {
     lassign $marker type layer sources box
     lappend marker_boxes $box
     foreach source $sources {
       if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS VDDA}} {
-        dict set keep $name "named by the marker $type on $layer"
+        if {![dict exists $net_names [plain_name $name]]} {
+          error "the marker $type on $layer names the net $name, which is not in the database"
+        }
+        dict set keep [dict get $net_names [plain_name $name]] "named by the marker $type on $layer"
       }
     }
   }
@@ -339,8 +344,8 @@ if {$step eq "edit"} {
   }
   dict for {inst_name entry} $drivers {
     lassign $entry master stronger name slew
-    set setup [expr {1e12 * [worst_pin_slack $inst_name max output]}]
-    set hold [expr {1e12 * [worst_pin_slack $inst_name min output]}]
+    set setup [worst_pin_slack $inst_name max output]
+    set hold [worst_pin_slack $inst_name min output]
     if {$setup < $slew_slack_least || $hold < $slew_slack_least} {
       puts $report [format "  %s: %s %s has %.1f ps of setup and %.1f ps of hold at SS, left" $name $inst_name \
         $master $setup $hold]
@@ -360,7 +365,7 @@ if {$step eq "edit"} {
   }
 
   # PORT SKEW
-  set period [expr {1e12 * [get_property [get_clocks $skew_clock] period]}]
+  set period [get_property [get_clocks $skew_clock] period]
   set bar [expr {max($skew_share * $period, 30.0)}]
   set latencies [clock_latencies $skew_clock]
   set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
@@ -379,10 +384,10 @@ if {$step eq "edit"} {
     if {abs($off) <= $skew_target} {
       continue
     }
-    set inst_name [get_full_name [get_cells -of_objects $pin]]
+    set inst_name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
     set listed 0
     foreach pattern $offsets {
-      if {[string match $pattern $inst_name]} {
+      if {[string match $pattern [string map {\\ {}} $inst_name]]} {
         set listed 1
       }
     }
@@ -439,7 +444,7 @@ if {$step eq "edit"} {
     }
     # The move takes setup from the register's inputs at SS by the change of arrival.
     set shift [expr {$best_estimate - $latency}]
-    set setup [expr {1e12 * [worst_pin_slack $inst_name max input]}]
+    set setup [worst_pin_slack $inst_name max input]
     if {$setup + min(0.0, $shift) < $skew_slack_least} {
       puts $report [format "  %s at %.1f ps from the mean: %.1f ps of setup at its inputs, too little for a move of\
  %.1f ps, left" $inst_name $off $setup $shift]
@@ -491,7 +496,7 @@ if {$step in {guard_func guard_shift}} {
   set file [open $reports/patch_$step.rpt w]
   set worst 1e9
   dict for {inst_name reason} $changed {
-    set slack [expr {1e12 * min([worst_pin_slack $inst_name min output], [worst_pin_slack $inst_name min input])}]
+    set slack [expr {min([worst_pin_slack $inst_name min output], [worst_pin_slack $inst_name min input])}]
     puts $file [format "%s: hold at FF %.2f ps (%s)" $inst_name $slack $reason]
     set worst [expr {min($worst, $slack)}]
   }
@@ -567,13 +572,22 @@ if {$step eq "splice"} {
   set found [check_boxes $block $boxes $reports/patch_check_$round]
   set own {}
   set next $keep
+  set net_names [db_net_names $block]
+  set kept {}
+  foreach name [dict keys $keep] {
+    dict set kept [plain_name $name] 1
+  }
+  set cells {}
+  foreach name [dict keys $changed] {
+    dict set cells [plain_name $name] 1
+  }
   foreach marker $found {
     lassign $marker type layer sources box
     set ours 0
     foreach source $sources {
-      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $keep $name]} {
+      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $kept [plain_name $name]]} {
         set ours 1
-      } elseif {[regexp {^inst:(.*)$} $source -> name] && [dict exists $changed $name]} {
+      } elseif {[regexp {^inst:(.*)$} $source -> name] && [dict exists $cells [plain_name $name]]} {
         set ours 1
       }
     }
@@ -582,8 +596,14 @@ if {$step eq "splice"} {
     }
     lappend own $marker
     foreach source $sources {
-      if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS VDDA} && ![dict exists $next $name]} {
-        dict set next $name "held beside a marker of round $round"
+      if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS VDDA}} {
+        if {![dict exists $net_names [plain_name $name]]} {
+          error "a marker names the net $name, which is not in the database"
+        }
+        set name [dict get $net_names [plain_name $name]]
+        if {![dict exists $next $name]} {
+          dict set next $name "held beside a marker of round $round"
+        }
       }
     }
     dict for {name _} [nets_near $block [list $box] [expr {round($marker_halo * $dbu)}]] {

@@ -2,6 +2,21 @@
 # other net's wires held in place as special wiring, and the new wires are carried back to the database
 # as text.
 
+# Names are compared without their escapes: the database from the DEF may escape a bus bit's brackets where
+# the database written by the flow does not.
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# {plain name: the database's name} of every net, for the names in a router's report.
+proc db_net_names {block} {
+  set names {}
+  foreach net [$block getNets] {
+    dict set names [plain_name [$net getName]] [$net getName]
+  }
+  return $names
+}
+
 # Every signal and clock net outside keep that has a wire gets that wire as special wiring and becomes a
 # special net, which the global and detailed routers leave as it is and route around; the wires of the
 # nets in keep are taken off. Returns {nets shapes}.
@@ -11,12 +26,16 @@ proc hold_other_nets {block keep} {
   set paths [odb::dbWirePathItr]
   set held 0
   set shapes 0
+  set kept {}
+  foreach name [dict keys $keep] {
+    dict set kept [plain_name $name] 1
+  }
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set wire [$net getWire]
-    if {[dict exists $keep [$net getName]]} {
+    if {[dict exists $kept [plain_name [$net getName]]]} {
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
@@ -57,21 +76,30 @@ proc hold_other_nets {block keep} {
 }
 
 # The wires of the nets in keep, as a Tcl script that sets patch_wires to {net ops}; each op is one of
-# path LAYER TYPE, point X Y, point X Y EXT, via NAME BOXES, tech_via NAME, rect DX1 DY1 DX2 DY2. Any other op
+# path LAYER TYPE [RULE], point X Y, point X Y EXT, via NAME BOXES, tech_via NAME, rect DX1 DY1 DX2 DY2. Any other op
 # stops the dump, since the splice would not rebuild it.
 proc dump_wires {block keep file_name} {
   set decoder [odb::dbWireDecoder]
   set names {}
+  set by_name {}
+  foreach net [$block getNets] {
+    dict set by_name [plain_name [$net getName]] $net
+  }
   dict for {name _} $keep {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    if {![dict exists $by_name [plain_name $name]]} {
       error "net $name to route is not in the database"
     }
+    set net [dict get $by_name [plain_name $name]]
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      error "net $name has no wire after the route"
-    }
     set ops {}
+    if {$wire eq "NULL"} {
+      # A net left with one terminal needs no wire.
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "net $name has no wire after the route"
+      }
+      lappend names $name $ops
+      continue
+    }
     $decoder begin $wire
     while {1} {
       set op [$decoder next]
@@ -93,6 +121,12 @@ proc dump_wires {block keep file_name} {
         lappend ops [list via [$via getName] $via_boxes]
       } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
         lappend ops [list tech_via [[$decoder getTechVia] getName]]
+      } elseif {$op == $odb::dbWireDecoder_RULE} {
+        # A non-default rule goes with the path before it.
+        if {[lindex $ops end 0] ne "path" || [llength [lindex $ops end]] != 3} {
+          error "net $name: a wire rule that follows no path"
+        }
+        lset ops end [concat [lindex $ops end] [list [[[$decoder getRule] getNonDefaultRule] getName]]]
       } elseif {$op == $odb::dbWireDecoder_RECT} {
         # The Tcl binding of getRect takes no output arguments, so the rectangle's four offsets from the
         # last point are read from the wire's data at the op.
@@ -124,6 +158,10 @@ proc splice_wires {block patch_wires} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    if {[llength $ops] == 0} {
+      incr spliced
+      continue
+    }
     set wire [odb::dbWire_create $net]
     $encoder begin $wire
     foreach op $ops {
@@ -133,7 +171,18 @@ proc splice_wires {block patch_wires} {
           if {$layer eq "NULL"} {
             error "net $name: no layer [lindex $op 1]"
           }
-          $encoder newPath $layer [lindex $op 2]
+          if {[llength $op] == 4} {
+            set rule [$tech findNonDefaultRule [lindex $op 3]]
+            if {$rule eq "NULL"} {
+              set rule [$block findNonDefaultRule [lindex $op 3]]
+            }
+            if {$rule eq "NULL" || [set layer_rule [$rule getLayerRule $layer]] eq "NULL"} {
+              error "net $name: no rule [lindex $op 3] on [lindex $op 1]"
+            }
+            $encoder newPath $layer [lindex $op 2] $layer_rule
+          } else {
+            $encoder newPath $layer [lindex $op 2]
+          }
         }
         point {
           $encoder addPoint {*}[lrange $op 1 end]

@@ -193,12 +193,12 @@ Known weak points:
 - In the functional mode `scan_en` is held by case analysis, and its tree is timed only in shift.
 - Two mutants survive at the top: the AXI write-address capture condition and the bank's `done_valid` reset.
 - The patch stage's router sees every net that it does not route as special wiring, and its detailed router's
-  own report is not taken as the verdict: in a scratch trial on the flow scripts' example design (gcd) it reported no violation where
-  the router's checker, run after the wires went back into the database, found a corner spacing marker
-  against a held net. The stage therefore runs the checker on boxes around every net it routed and every
-  cell it changed, and no wider; the whole layout is checked only by sign-off. Its hold guard at FF times a
-  moved clock pin on its new leaf's old parasitics, and its port skew estimate takes the arrival of the new
-  leaf's nearest sinks, not the moved pin's own.
+  own report is not taken as the verdict: in a scratch trial on the flow scripts' example design (gcd) it
+  reported no violation where the router's checker, run after the wires went back into the database, found a
+  corner spacing marker against a held net. The stage therefore runs the checker on boxes around every net it
+  routed and every cell it changed, and no wider; the whole layout is checked only by sign-off. Its hold guard
+  at FF times a moved clock pin on its new leaf's old parasitics, and its port skew estimate takes the arrival
+  of the new leaf's nearest sinks, not the moved pin's own.
 - OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the ECO's shift session
   and the flat timing script read the sequential views with the gates' enable condition taken off. The flow's
   other shift reports, before the ECO, have that blind spot, and signoff does not.
