@@ -265,17 +265,15 @@ build/top/eco.odb: build/top/stamps/eco.sum
 # The patch on the ECO's database (flow/openroad/patch_top.tcl) mends the last misses of its route without
 # routing the whole top again: stronger drivers for the pins above the slew target, a port register moved to
 # a nearby leaf of its tree, and the nets that the markers name, with their neighbours, routed again with
-# every other net held. It runs as one-corner sessions and then rounds of route and splice
-# (flow/openroad/patch_top.sh); the finish stage reads its database.
+# every other net held. It runs as one-corner sessions, the edit again without the cells whose hold at FF
+# falls short, and then rounds of route and splice (flow/openroad/patch_top.sh); the finish stage reads its
+# database.
 build/top/stamps/patch.sum: build/top/eco.odb FORCE
 	$(call stamp,flow/openroad/patch_top.tcl flow/openroad/patch_wires.tcl flow/openroad/patch_top.sh $(top_openroad) $(top_block_views) constraints/mlse_top.sdc constraints/mlse_top_shift.sdc signoff/mlse_top.toml build/top/eco.odb build/top/reports/eco_drc.rpt)
 
 build/top/patch.odb: build/top/stamps/patch.sum
 	$(call run,top,patch_extract,PATCH_STEP=extract $(openroad_route) flow/openroad/patch_top.tcl)
-	$(call run,top,patch_edit,PATCH_STEP=edit $(openroad_route) flow/openroad/patch_top.tcl)
-	$(call run,top,patch_guard_func,PATCH_STEP=guard_func $(openroad_route) flow/openroad/patch_top.tcl)
-	$(call run,top,patch_guard_shift,PATCH_STEP=guard_shift $(openroad_route) flow/openroad/patch_top.tcl)
-	$(call run,top,patch_route,flow/openroad/patch_top.sh $(openroad_route) flow/openroad/patch_top.tcl)
+	$(call run,top,patch,flow/openroad/patch_top.sh $(openroad_route) flow/openroad/patch_top.tcl)
 
 build/top/stamps/finish.sum: build/top/patch.odb build/dim/final.odb FORCE
 	$(call stamp,flow/openroad/finish_top.tcl flow/openroad/supply_top.tcl flow/klayout/def2gds.py $(top_openroad) $(top_block_views) build/dim/final.gds build/top/patch.odb)

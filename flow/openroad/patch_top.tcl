@@ -5,7 +5,8 @@
 #                cell, a port register clocked too far from the mean core arrival moves to a leaf of the
 #                same tree nearby, and the nets that the ECO route's markers name, with their neighbours,
 #                are listed to be routed again
-#   guard_func   FF alone, functional constraints: hold on the changed cells' paths
+#   guard_func   FF alone, functional constraints: hold on the changed cells' paths; the cells short of it
+#                are listed for the edit to leave out when it runs again
 #   guard_shift  FF alone, shift constraints: the same in shift
 #   route        one round (PATCH_ROUND): the listed nets are routed again with every other net's wires held
 #                in place, and their new wires written out as text
@@ -267,6 +268,11 @@ if {$step eq "edit"} {
   set keep {}
   set changed {}
   set resized {}
+  # Cells that a guard session found short of hold at FF in an earlier attempt.
+  set exclude {}
+  if {[file exists $build/patch_exclude.tcl]} {
+    source $build/patch_exclude.tcl
+  }
 
   # MARKERS
   set marker_boxes {}
@@ -344,6 +350,10 @@ if {$step eq "edit"} {
   }
   dict for {inst_name entry} $drivers {
     lassign $entry master stronger name slew
+    if {[dict exists $exclude $inst_name]} {
+      puts $report "  $name: $inst_name left, short of hold at FF in [dict get $exclude $inst_name] with a stronger cell"
+      continue
+    }
     set setup [worst_pin_slack $inst_name max output]
     set hold [worst_pin_slack $inst_name min output]
     if {$setup < $slew_slack_least || $hold < $slew_slack_least} {
@@ -392,6 +402,11 @@ if {$step eq "edit"} {
       }
     }
     if {$listed || ![is_port_register $inst_name]} {
+      continue
+    }
+    if {[dict exists $exclude $inst_name]} {
+      puts $report [format "  %s at %.1f ps from the mean: left, short of hold at FF in %s when moved" $inst_name \
+        $off [dict get $exclude $inst_name]]
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
@@ -495,17 +510,28 @@ if {$step in {guard_func guard_shift}} {
   source $build/patch_keep_1.tcl
   set file [open $reports/patch_$step.rpt w]
   set worst 1e9
+  set short {}
   dict for {inst_name reason} $changed {
     set slack [expr {min([worst_pin_slack $inst_name min output], [worst_pin_slack $inst_name min input])}]
     puts $file [format "%s: hold at FF %.2f ps (%s)" $inst_name $slack $reason]
     set worst [expr {min($worst, $slack)}]
+    if {$slack < $guard_hold_least} {
+      lappend short $inst_name
+    }
   }
   puts $file [format "worst hold on the changed cells' pins at FF, %s: %s" [string range $step 6 end] \
     [expr {[dict size $changed] ? [format "%.2f ps" $worst] : "no cell changed"}]]
   puts $file [format "hold WNS at FF, %s: %.2f ps" [string range $step 6 end] [expr {1e12 * [sta::worst_slack_cmd min]}]]
   close $file
   if {$worst < $guard_hold_least} {
-    error "a changed cell leaves [format %.2f $worst] ps of hold at FF ([string range $step 6 end]), see $reports/patch_$step.rpt"
+    # The cells short of hold are listed, one a line, for the next edit to leave out.
+    set out [open $build/patch_exclude.tcl a]
+    foreach inst_name $short {
+      puts $out [list dict set exclude $inst_name [string range $step 6 end]]
+    }
+    close $out
+    error "[llength $short] changed cells leave as little as [format %.2f $worst] ps of hold at FF\
+ ([string range $step 6 end]), see $reports/patch_$step.rpt"
   }
   exit
 }
