@@ -266,8 +266,9 @@ build/top/eco.odb: build/top/stamps/eco.sum
 # routing the whole top again: stronger drivers for the pins above the slew target, a port register moved to
 # a nearby leaf of its tree, and the nets that the markers name, with their neighbours, routed again with
 # every other net held. It runs as one-corner sessions, the edit again without the cells whose hold at FF
-# falls short, and then rounds of route and splice (flow/openroad/patch_top.sh); the finish stage reads its
-# database.
+# falls short, and then rounds of route and splice (flow/openroad/patch_top.sh). It is a trial stage: on the
+# partition's routed database its first round left 14 markers of the router's checker against held nets that
+# its router had not reported (runs/patch_trial_1.rst), so the finish stage still reads the ECO's database.
 build/top/stamps/patch.sum: build/top/eco.odb FORCE
 	$(call stamp,flow/openroad/patch_top.tcl flow/openroad/patch_wires.tcl flow/openroad/patch_top.sh $(top_openroad) $(top_block_views) constraints/mlse_top.sdc constraints/mlse_top_shift.sdc signoff/mlse_top.toml build/top/eco.odb build/top/reports/eco_drc.rpt)
 
@@ -275,8 +276,8 @@ build/top/patch.odb: build/top/stamps/patch.sum
 	$(call run,top,patch_extract,PATCH_STEP=extract $(openroad_route) flow/openroad/patch_top.tcl)
 	$(call run,top,patch,flow/openroad/patch_top.sh $(openroad_route) flow/openroad/patch_top.tcl)
 
-build/top/stamps/finish.sum: build/top/patch.odb build/dim/final.odb FORCE
-	$(call stamp,flow/openroad/finish_top.tcl flow/openroad/supply_top.tcl flow/klayout/def2gds.py $(top_openroad) $(top_block_views) build/dim/final.gds build/top/patch.odb)
+build/top/stamps/finish.sum: build/top/eco.odb build/dim/final.odb FORCE
+	$(call stamp,flow/openroad/finish_top.tcl flow/openroad/supply_top.tcl flow/klayout/def2gds.py $(top_openroad) $(top_block_views) build/dim/final.gds build/top/eco.odb)
 
 build/top/final.odb: build/top/stamps/finish.sum
 	$(call run,top,finish,KLAYOUT=$(KLAYOUT) $(openroad_route) flow/openroad/finish_top.tcl)

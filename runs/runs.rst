@@ -137,4 +137,4 @@ last, after pass 16 (``top_eco_1.rst``). The finish stage reads this database. I
 commit that adds the ``top_eco_5`` section of ``top_eco_1.rst``.
 
 Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``top_route_7.rst``, ``top_eco_1.rst``, ``top_route_8.rst``, ``dim_route_5.rst``, ``dim_route_6.rst``, ``checks_1.rst``,
-``bank_count.rst``, ``mutants_1.rst``.
+``bank_count.rst``, ``mutants_1.rst``, ``patch_trial_1.rst`` (the patch stage's trials and the rebuild ``rebuild_1``).

@@ -1,5 +1,5 @@
 source flow/openroad/load_top.tcl
-read_db $build/patch.odb
+read_db $build/eco.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -45,17 +45,21 @@ route moved the mean core arrival 1.1 ps away from a spine port register (46.7 p
 detector inputs up to 33.0 ps short of setup behind its delay cells. The top's scan flush, SLVT share, PLL-layer
 and flat timing checks pass on the ECO's database.
 
-A patch stage now stands between the ECO and the finish stage (`flow/openroad/patch_top.tcl`, `make top-patch`),
-for the three misses that the ECO's route of the whole top left: it gives the drivers of pins above 92% of the
-slew limit a stronger cell, moves a port register more than 43 ps from the mean clock arrival to a leaf of the
-same clock source nearby whose sinks there arrive nearer the mean, and routes again only the nets that it
-changes and those that the ECO route's markers name, with their neighbours, while every other net's wires stay
-in place as special wiring. Its rounds route the nets held beside any marker of its own too, and its checks
-(terminal connectivity, no wire below M7 across a macro, antennas, the router's checker around every routed
-net) stop it or feed the next round. So far it has run only on its self-test's small routed case
-(`tests/checks/test_patch_wires.sh`, in CI), where it passes and fails on four faults; it has not yet run on the
-top, so the top's figures here are still those of `top_eco_5`, whose finish stage read the ECO's database
-directly (commit 59d0f58).
+A patch stage for those three misses is written and tried, but is not on the flow's path
+(`flow/openroad/patch_top.tcl`, `make top-patch`, `runs/patch_trial_1.rst`): on the ECO's database it gives the
+drivers of pins above 92% of the slew limit a stronger cell, moves a port register more than 43 ps from the mean
+clock arrival to a leaf of the same clock source nearby, guards hold at FF on every changed cell, and routes
+again only the changed nets and those of the ECO route's markers, with every other net's wires held as special
+wiring, in rounds checked by the router's checker. On the partition's routed database its edit, guards and
+route ran (2 cells resized, 10 port registers moved, 12 nets routed with 38,776 held), but the checker then found
+14 markers between routed and held nets that the route's own router had not reported, so the finish stage still
+reads the ECO's database and the top's figures are those of `top_eco_5` (commit 59d0f58). Its self-test on a
+small routed case (`tests/checks/test_patch_wires.sh`, in CI) passes and fails on four faults.
+
+The build folder was lost with its machine, and the flow is being rebuilt from an empty folder on a new one
+(`rebuild_1`, `runs/patch_trial_1.rst`): the partition is routed again (0 violations after pass 6),
+and its ECO, views and the top's stages had not finished when this was written. The figures below are those of the
+runs they name, on the old machine.
 
 RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
 closed in the clock tree, floorplan, abstracts and the ECO.
@@ -192,13 +196,14 @@ Known weak points:
 - `clk_axi` has a 25% duty cycle, since it is gated from `clk_core`.
 - In the functional mode `scan_en` is held by case analysis, and its tree is timed only in shift.
 - Two mutants survive at the top: the AXI write-address capture condition and the bank's `done_valid` reset.
-- The patch stage's router sees every net that it does not route as special wiring, and its detailed router's
-  own report is not taken as the verdict: in a scratch trial on the flow scripts' example design (gcd) it
-  reported no violation where the router's checker, run after the wires went back into the database, found a
-  corner spacing marker against a held net. The stage therefore runs the checker on boxes around every net it
-  routed and every cell it changed, and no wider; the whole layout is checked only by sign-off. Its hold guard
-  at FF times a moved clock pin on its new leaf's old parasitics, and its port skew estimate takes the arrival
-  of the new leaf's nearest sinks, not the moved pin's own.
+- The patch stage's router sees every net that it does not route as special wiring, and does not hold the nets
+  it routes to every rule against it: on the flow scripts' example design and on the partition the router's
+  checker, run after the wires went back into the database, found spacing, end-of-line and corner spacing
+  markers against held nets that the router had not reported (`runs/patch_trial_1.rst`). The stage runs the
+  checker only on boxes around the nets it routed and the cells it changed; its hold guard at FF times a moved
+  clock pin on its new leaf's old parasitics, and its port skew estimate takes the arrival of the new leaf's
+  nearest sinks, not the moved pin's own. Moving port registers one at a time can separate a register from the
+  one it feeds, which the guard then finds short of hold.
 - OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the ECO's shift session
   and the flat timing script read the sequential views with the gates' enable condition taken off. The flow's
   other shift reports, before the ECO, have that blind spot, and signoff does not.
@@ -241,7 +246,7 @@ running beside it (commit cba3308, with the patch stage's self-test).
 | `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO, fill, GDS and final reports |
 | `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then its detailed route, bounded to passes 0 to 16 |
 | `make top-eco` | the top's ECO stage on its routed database (`eco.odb`): slew repair, the detector inputs' buffers from three timing tables, hold at FF in each mode, setup at SS, a new detailed route of the whole top (`runs/top_eco_1.rst`) |
-| `make top-patch` | the patch on the ECO's database (`patch.odb`): stronger slew drivers, a port register moved to a nearby leaf, the marker nets, each changed net routed again with the rest held; the finish stage reads it |
+| `make top-patch` | a trial stage on the ECO's database (`patch.odb`): stronger slew drivers, a port register moved to a nearby leaf, the marker nets, each changed net routed again with the rest held; the finish stage does not read it (`runs/patch_trial_1.rst`) |
 | `make dim-abstract` | the partition's LEF and one Liberty view a corner, from the routed partition |
 | `make dim-place`, `make top-place` | synthesis, floorplan, power grid and placement in `build/dim`, `build/top` |
 | `make check-scan-dim`, `check-scan-top` | scan shift flush through every chain of a final netlist |
