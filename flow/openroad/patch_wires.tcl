@@ -68,6 +68,28 @@ proc hold_other_nets {block keep} {
         incr shapes
       }
     }
+    # The path iterator gives no patch (a wire's RECT op), so the patches come from the decoder: each is
+    # offset from the last point, on the layer current there.
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set x 0
+    set y 0
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      } elseif {$op == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y
+      } elseif {$op == $odb::dbWireDecoder_RECT} {
+        set at [$decoder getJunctionId]
+        odb::dbSBox_create $special [$decoder getLayer] [expr {$x + [$wire getData $at]}] \
+          [expr {$y + [$wire getData [expr {$at + 1}]]}] [expr {$x + [$wire getData [expr {$at + 2}]]}] \
+          [expr {$y + [$wire getData [expr {$at + 3}]]}] NONE
+        incr shapes
+      }
+    }
     odb::dbWire_destroy $wire
     $net setSpecial
     incr held
