@@ -14,9 +14,18 @@ Rebuild so far (``rebuild_1``)
 2.0 GHz), four threads for the partition's tree, routing and ECO as before. Stage times: partition synthesis
 55 s, floorplan 16 s, power grid 40 s, placement 572 s (the top's synthesis ran beside it), clock tree 268 s.
 The partition's detailed route ended with 0 violations after pass 6; its seven passes took 43, 57, 48, 28, 4, 1 and
-0.4 minutes, violations after each 16,483, 4,093, 3,368, 153, 17, 1 and 0. The partition's ECO was still
-running when this record was written; the top's stages wait for the partition's views. Nothing of the rebuild
-has been compared with ``dim_route_6`` yet beyond the route's final count (0 markers in both).
+0.4 minutes, violations after each 16,483, 4,093, 3,368, 153, 17, 1 and 0 (the route stage 11,957 s in all). The
+ECO took 5,799 s, the finish 40 s, the final reports 82 and 75 s and the three views 62, 55 and 56 s.
+
+The rebuilt partition matches ``dim_route_6``: its final report reads setup WNS +5.81 ps at SS and hold WNS
++3.77 ps at FF, and ``signoff run signoff/mlse_dim.toml --record -j 4`` from the main checkout (45 minutes)::
+
+    SIGNOFF PASS mlse_dim: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the same 19 figures to ``runs/signoff.csv`` as ``dim_route_6`` had, byte for byte (wire length
+317,100 um, power 84.175 mW, setup +5.808 ps, hold +3.772 ps). The top's synthesis, floorplan, power grid
+(143 s), placement (1,628 s) and clock tree (925 s and two one-corner hold sessions of 48 and 32 s) followed;
+its routing stage was running when this record was written.
 
 What the patch stage does
 -------------------------
@@ -63,15 +72,24 @@ handle.
   table macro obstructs only M1 to M4 and the routes pass over it on M5 and M6 as the partition's own do; with
   the check held to M1 to M4 in the copy, the checker found 247 markers in the one merged box around the routed
   nets, 14 of them naming a routed net: spacing, end-of-line and corner spacing on M2 to M4 between a routed net
-  and a held one, none of which the route session's router had reported. The next round would have routed 511
-  nets; it was not run.
+  and a held one, none of which the route session's router had reported. The second round routed 511 nets, and
+  its router went from 3,541 violations after pass 0 to none after pass 13, in 46 minutes on four threads; its
+  splice session's checker, on one box around all 511 nets, had not finished after 25 minutes when this record
+  was written.
+
+Two faults were found after these trials. The wire path iterator gives no patch (a wire's RECT op), so the
+held nets went into the route sessions above without their patches, and a routed net could be laid against a
+patch that the router did not see; the stage now takes each patch from the wire decoder. And the router's
+checker finds markers on layouts that the router left clean: 5 on the example design as routed, whose router
+ended with none, and 233 in the partition trial's box that name no routed net. A marker of the checker that
+names a routed net is therefore not yet proof of a fault of the patch; the stage still counts every one.
 
 What this shows
 ---------------
 
 The mechanics hold at the partition's size: the edit, the guards and their loop, the route with 38,776 nets
-held, the text carried back and the checks. The router does not hold a routed net to every rule against the held
-special wiring (end of line, corner spacing), so the patch's first round leaves markers against held nets that
-only the checker finds; whether further rounds clear them, or the checker's box finds false markers at its
-tile edges as sign-off's own use of it allows for, was not tried. Until a trial on the top's ECO database
-closes its misses, the stage stays off the flow's path, and ``make top-finish`` rebuilds ``top_eco_5``.
+held, the text carried back and the checks. The patch's first round left markers against held nets that only
+the checker found, some of them perhaps at held nets' patches, which the route did not see then; which of them
+are faults and which the checker's own (it finds markers on layouts that the router left clean) is not settled,
+and neither is whether later rounds clear them. Until a trial on the top's ECO database closes its misses, the
+stage stays off the flow's path, and ``make top-finish`` rebuilds ``top_eco_5``.

@@ -57,9 +57,10 @@ reads the ECO's database and the top's figures are those of `top_eco_5` (commit 
 small routed case (`tests/checks/test_patch_wires.sh`, in CI) passes and fails on four faults.
 
 The build folder was lost with its machine, and the flow is being rebuilt from an empty folder on a new one
-(`rebuild_1`, `runs/patch_trial_1.rst`): the partition is routed again (0 violations after pass 6),
-and its ECO, views and the top's stages had not finished when this was written. The figures below are those of the
-runs they name, on the old machine.
+(`rebuild_1`, `runs/patch_trial_1.rst`). The rebuilt partition matches `dim_route_6`: its whole sign-off run
+reads SIGNOFF PASS, 28 checks passed, and writes the same figures to `runs/signoff.csv` byte for byte. The top
+had reached its routing stage when this was written; its figures below are those of `top_eco_5` on the old
+machine.
 
 RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
 closed in the clock tree, floorplan, abstracts and the ECO.
@@ -108,7 +109,7 @@ that sense.
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
 | static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 1.08% VDD at `u_dim_xq`, 1.23% VSS in the strip, 0.59% VDDA | signoff `ir`, `top_eco_5` |
 | power, `mlse_top`, TT workload | reported | 372.8 mW (partitions at their own runs' figures) | signoff `power`, `top_eco_5` |
-| sign-off | SIGNOFF PASS at both levels | `mlse_dim` PASS, 28 checks; `mlse_top` OPEN: 26 checks pass, and `routing`, `clocks` and `electrical` are open (`top_eco_4`: 27, with `slack` and `electrical` open) | `dim_route_6`; `top_eco_5` |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` PASS, 28 checks (again in `rebuild_1`, the same figures); `mlse_top` OPEN: 26 checks pass, and `routing`, `clocks` and `electrical` are open (`top_eco_4`: 27, with `slack` and `electrical` open) | `dim_route_6`; `top_eco_5` |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
@@ -196,14 +197,15 @@ Known weak points:
 - `clk_axi` has a 25% duty cycle, since it is gated from `clk_core`.
 - In the functional mode `scan_en` is held by case analysis, and its tree is timed only in shift.
 - Two mutants survive at the top: the AXI write-address capture condition and the bank's `done_valid` reset.
-- The patch stage's router sees every net that it does not route as special wiring, and does not hold the nets
-  it routes to every rule against it: on the flow scripts' example design and on the partition the router's
-  checker, run after the wires went back into the database, found spacing, end-of-line and corner spacing
-  markers against held nets that the router had not reported (`runs/patch_trial_1.rst`). The stage runs the
-  checker only on boxes around the nets it routed and the cells it changed; its hold guard at FF times a moved
-  clock pin on its new leaf's old parasitics, and its port skew estimate takes the arrival of the new leaf's
-  nearest sinks, not the moved pin's own. Moving port registers one at a time can separate a register from the
-  one it feeds, which the guard then finds short of hold.
+- The patch stage's router sees every net that it does not route as special wiring. On the flow scripts'
+  example design and on the partition the router's checker, run after the wires went back into the database,
+  found spacing, end-of-line and corner spacing markers against held nets that the router had not reported;
+  the held nets had gone into those routes without their patches, which the stage now adds, and the checker
+  also finds markers on layouts that the router left clean, so which of those markers are real is not settled
+  (`runs/patch_trial_1.rst`). The stage runs the checker only on boxes around the nets it routed and the cells
+  it changed; its hold guard at FF times a moved clock pin on its new leaf's old parasitics, and its port skew
+  estimate takes the arrival of the new leaf's nearest sinks, not the moved pin's own. Moving port registers
+  one at a time can separate a register from the one it feeds, which the guard then finds short of hold.
 - OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the ECO's shift session
   and the flat timing script read the sequential views with the gates' enable condition taken off. The flow's
   other shift reports, before the ECO, have that blind spot, and signoff does not.
