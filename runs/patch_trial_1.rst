@@ -74,8 +74,9 @@ handle.
   nets, 14 of them naming a routed net: spacing, end-of-line and corner spacing on M2 to M4 between a routed net
   and a held one, none of which the route session's router had reported. The second round routed 511 nets, and
   its router went from 3,541 violations after pass 0 to none after pass 13, in 46 minutes on four threads; its
-  splice session's checker, on one box around all 511 nets, had not finished after 25 minutes when this record
-  was written.
+  splice session's checker, on one box around all 511 nets, found 829 markers there, 248 of them naming a
+  routed net, most of them corner spacing on M2 and M3. Both rounds routed with the held nets' patches left out
+  (below).
 
 Two faults were found after these trials. The wire path iterator gives no patch (a wire's RECT op), so the
 held nets went into the route sessions above without their patches, and a routed net could be laid against a
