@@ -83,7 +83,11 @@ held nets went into the route sessions above without their patches, and a routed
 patch that the router did not see; the stage now takes each patch from the wire decoder. And the router's
 checker finds markers on layouts that the router left clean: 5 on the example design as routed, whose router
 ended with none, and 233 in the partition trial's box that name no routed net. A marker of the checker that
-names a routed net is therefore not yet proof of a fault of the patch; the stage still counts every one.
+names a routed net is therefore not yet proof of a fault of the patch, and each round now ends in a judge
+session that runs the checker on the same boxes of the ECO's database and counts as the patch's own only the
+markers with no marker of the same rule and layer overlapping them there. On the example design with the
+stage's limits turned down (8 nets at first), the rounds then left 6, 15 and 0 markers of their own, the
+third round routing 381 nets; the box held 5 markers in the design as routed.
 
 What this shows
 ---------------

@@ -1,8 +1,8 @@
 #!/bin/sh
 # Runs the patch's sessions (flow/openroad/patch_top.tcl) with the openroad command line given: the edit and
-# its two hold guards at FF, and then the rounds: each round
-# routes the listed nets and splices their wires into the edited database, and a round whose checker finds
-# markers of the patch's own routes the nets held beside them too in the next. It stops at the first round
+# its two hold guards at FF, and then the rounds: each round routes the listed nets, splices their wires into
+# the edited database and compares the checker's markers there with the ECO's database, and a round that
+# leaves markers of the patch's own routes the nets held beside them too in the next. It stops at the first round
 # with none, or after four, and takes the round with the fewest as $BUILD/patch.odb; the markers left are
 # judged by sign-off. With no net to route, the edited database is taken. It fails on any error of a session.
 set -e
@@ -40,6 +40,7 @@ round=1
 while [ "$round" -le 4 ]; do
   PATCH_STEP=route PATCH_ROUND=$round "$@"
   PATCH_STEP=splice PATCH_ROUND=$round "$@"
+  PATCH_STEP=judge PATCH_ROUND=$round "$@"
   markers=$(sed -n 's/^new markers: \([0-9][0-9]*\)$/\1/p' "$BUILD/reports/patch_round_$round.rpt")
   if [ -z "$markers" ]; then
     echo "round $round: no marker count in $BUILD/reports/patch_round_$round.rpt" >&2

@@ -11,13 +11,15 @@
 #   route        one round (PATCH_ROUND): the listed nets are routed again with every other net's wires held
 #                in place, and their new wires written out as text
 #   splice       the same round: the new wires go into the edited database, which is checked and written
+#   judge        the same round: the checker's markers are compared with those of the ECO's database in the
+#                same boxes, and the nets beside the patch's own join the next round
 #
 # flow/openroad/patch_top.sh runs the rounds. The ECO's route of the whole top ended with one marker, one pin
 # over the slew limit and one port register 0.6 ps beyond the port skew limit (top_eco_5); a route of the
 # whole top again moves every net and brings misses of its own, so the patch touches only the nets that it
 # changes.
 set step $::env(PATCH_STEP)
-set corners [dict get {extract ss edit ss guard_func ff guard_shift ff route ss splice ss} $step]
+set corners [dict get {extract ss edit ss guard_func ff guard_shift ff route ss splice ss judge ss} $step]
 set shift_session [expr {$step eq "guard_shift"}]
 
 # LIBERTY
@@ -591,11 +593,33 @@ if {$step eq "splice"} {
     error "antenna violations after the patch, see $reports/patch_antennas_$round.rpt"
   }
 
-  # The router's checker on the routed nets' boxes and the changed cells: a marker there that names a routed
-  # net or a changed cell is the patch's own. The nets held beside such markers are routed too in the next
-  # round.
+  # The router's checker on the routed nets' boxes and the changed cells; the judge session compares its
+  # markers with the ECO's database.
   set boxes [patch_boxes $block [dict keys $keep] [dict keys $changed] [expr {round(2.0 * $dbu)}]]
   set found [check_boxes $block $boxes $reports/patch_check_$round]
+  puts $file "markers of the router's checker in [llength $boxes] boxes: [llength $found]"
+  close $file
+  set out [open $build/patch_check_$round.tcl w]
+  puts $out [list set boxes $boxes]
+  puts $out [list set found $found]
+  close $out
+  write_db $build/patch_round_$round.odb
+  exit
+}
+
+# JUDGE
+# The checker also finds markers where the router left the layout clean, so the same boxes are checked on
+# the ECO's database. A marker of the patched database is the patch's own where it names a routed net or a
+# changed cell and the ECO's database has no marker of the same rule and layer overlapping it. The nets held
+# beside the patch's own markers are routed too in the next round.
+if {$step eq "judge"} {
+  read_db $build/eco.odb
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  source $build/patch_check_$round.tcl
+  set before [check_boxes $block $boxes $reports/patch_baseline_$round]
+  set file [open $reports/patch_round_$round.rpt a]
+  puts $file "markers of the router's checker in the same boxes of the ECO's database: [llength $before]"
   set own {}
   set next $keep
   set net_names [db_net_names $block]
@@ -615,6 +639,15 @@ if {$step eq "splice"} {
         set ours 1
       } elseif {[regexp {^inst:(.*)$} $source -> name] && [dict exists $cells [plain_name $name]]} {
         set ours 1
+      }
+    }
+    lassign $box x1 y1 x2 y2
+    foreach old $before {
+      lassign $old old_type old_layer old_sources old_box
+      lassign $old_box a1 b1 a2 b2
+      if {$old_type eq $type && $old_layer eq $layer && $a1 <= $x2 && $a2 >= $x1 && $b1 <= $y2 && $b2 >= $y1} {
+        set ours 0
+        break
       }
     }
     if {!$ours} {
@@ -638,7 +671,6 @@ if {$step eq "splice"} {
       }
     }
   }
-  puts $file "markers of the router's checker in [llength $boxes] boxes: [llength $found]"
   puts $file "new markers: [llength $own]"
   foreach marker $own {
     lassign $marker type layer sources box
@@ -650,7 +682,6 @@ if {$step eq "splice"} {
   puts $out [list set keep $next]
   puts $out [list set changed $changed]
   close $out
-  write_db $build/patch_round_$round.odb
   exit
 }
 
