@@ -205,7 +205,9 @@ Known weak points:
   (`runs/patch_trial_1.rst`). The stage runs the checker only on boxes around the nets it routed and the cells
   it changed; its hold guard at FF times a moved clock pin on its new leaf's old parasitics, and its port skew
   estimate takes the arrival of the new leaf's nearest sinks, not the moved pin's own. Moving port registers
-  one at a time can separate a register from the one it feeds, which the guard then finds short of hold.
+  one at a time can separate a register from the one it feeds, which the guard then finds short of hold. The
+  judge session's comparison with the ECO's database has no bad-input test in the self-test; only a scratch
+  trial on the example design saw it count markers of the patch's own (6 and 15 in two rounds).
 - OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the ECO's shift session
   and the flat timing script read the sequential views with the gates' enable condition taken off. The flow's
   other shift reports, before the ECO, have that blind spot, and signoff does not.
