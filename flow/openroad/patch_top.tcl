@@ -620,7 +620,6 @@ if {$step eq "judge"} {
   set before [check_boxes $block $boxes $reports/patch_baseline_$round]
   set file [open $reports/patch_round_$round.rpt a]
   puts $file "markers of the router's checker in the same boxes of the ECO's database: [llength $before]"
-  set own {}
   set next $keep
   set net_names [db_net_names $block]
   set kept {}
@@ -631,29 +630,9 @@ if {$step eq "judge"} {
   foreach name [dict keys $changed] {
     dict set cells [plain_name $name] 1
   }
-  foreach marker $found {
+  set own [own_markers $found $before $kept $cells]
+  foreach marker $own {
     lassign $marker type layer sources box
-    set ours 0
-    foreach source $sources {
-      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $kept [plain_name $name]]} {
-        set ours 1
-      } elseif {[regexp {^inst:(.*)$} $source -> name] && [dict exists $cells [plain_name $name]]} {
-        set ours 1
-      }
-    }
-    lassign $box x1 y1 x2 y2
-    foreach old $before {
-      lassign $old old_type old_layer old_sources old_box
-      lassign $old_box a1 b1 a2 b2
-      if {$old_type eq $type && $old_layer eq $layer && $a1 <= $x2 && $a2 >= $x1 && $b1 <= $y2 && $b2 >= $y1} {
-        set ours 0
-        break
-      }
-    }
-    if {!$ours} {
-      continue
-    }
-    lappend own $marker
     foreach source $sources {
       if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS VDDA}} {
         if {![dict exists $net_names [plain_name $name]]} {

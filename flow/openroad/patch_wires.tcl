@@ -526,3 +526,34 @@ proc check_boxes {block boxes prefix} {
   }
   return $found
 }
+
+# The patch's own markers: of the markers found on the patched database, those that name a routed net of
+# kept or a changed cell of cells (dicts keyed by plain names) and that no marker of before, found in the
+# same boxes of the database before the patch, of the same rule and layer overlaps.
+proc own_markers {found before kept cells} {
+  set own {}
+  foreach marker $found {
+    lassign $marker type layer sources box
+    set ours 0
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $kept [plain_name $name]]} {
+        set ours 1
+      } elseif {[regexp {^inst:(.*)$} $source -> name] && [dict exists $cells [plain_name $name]]} {
+        set ours 1
+      }
+    }
+    lassign $box x1 y1 x2 y2
+    foreach old $before {
+      lassign $old old_type old_layer old_sources old_box
+      lassign $old_box a1 b1 a2 b2
+      if {$old_type eq $type && $old_layer eq $layer && $a1 <= $x2 && $a2 >= $x1 && $b1 <= $y2 && $b2 >= $y1} {
+        set ours 0
+        break
+      }
+    }
+    if {$ours} {
+      lappend own $marker
+    }
+  }
+  return $own
+}

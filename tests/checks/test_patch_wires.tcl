@@ -5,6 +5,7 @@
 #   edit      gives u_and0 a stronger cell, legalizes it alone, and lists its nets to route
 #   route     routes those nets with every other net held, as the stage does, and writes their wires
 #   splice    puts the wires (WIRES) into the edited database and prints the checks' findings
+#   judge     compares the markers of a splice (CHECK) with those in the same boxes of the routed case
 #
 # The faults are made in the shell script: a wire that leaves a pin (open), a wire across the PLL (crossing),
 # a wire over another net's (short, which the router's checker must find) and a marker report with a line
@@ -110,18 +111,40 @@ if {$step eq "splice"} {
   set opens [open_terminals $block [dict keys $keep]]
   set crossings [macro_crossings $block [dict keys $keep] {M1 M2 M3 M4 M5 M6} 400]
   set boxes [patch_boxes $block [dict keys $keep] {u_and0} 2000]
-  set own 0
-  foreach marker [check_boxes $block $boxes $work/check] {
-    foreach source [lindex $marker 2] {
-      if {[regexp {^net:(.*)$} $source -> name] && [dict exists $keep $name]} {
-        incr own
-        break
-      }
-    }
+  set found [check_boxes $block $boxes $work/check]
+  # The boxes and markers are kept for the judge step, before any error.
+  set file [open $work/check_[file rootname [file tail $::env(WIRES)]].tcl w]
+  puts $file [list set boxes $boxes]
+  puts $file [list set found $found]
+  close $file
+  set kept {}
+  foreach name [dict keys $keep] {
+    dict set kept [plain_name $name] 1
   }
+  set own [llength [own_markers $found {} $kept {u_and0 1}]]
   puts "RESULT opens [llength $opens] crossings $crossings own_markers $own"
   if {[llength $opens] || $crossings || $own} {
     error "the patch's checks failed: opens $opens, crossings $crossings, own markers $own"
+  }
+  exit
+}
+
+# The judge compares the patched database's markers (CHECK, written by a splice) with those that the
+# checker finds in the same boxes of the database as routed, before the edit.
+if {$step eq "judge"} {
+  read_db $work/routed.odb
+  set block [ord::get_db_block]
+  source $work/keep.tcl
+  source $::env(CHECK)
+  set before [check_boxes $block $boxes $work/baseline]
+  set kept {}
+  foreach name [dict keys $keep] {
+    dict set kept [plain_name $name] 1
+  }
+  set own [own_markers $found $before $kept {u_and0 1}]
+  puts "RESULT markers [llength $found] before [llength $before] own [llength $own]"
+  if {[llength $own]} {
+    error "the judge found [llength $own] markers of the patch's own: $own"
   }
   exit
 }

@@ -206,8 +206,10 @@ Known weak points:
   it changed; its hold guard at FF times a moved clock pin on its new leaf's old parasitics, and its port skew
   estimate takes the arrival of the new leaf's nearest sinks, not the moved pin's own. Moving port registers
   one at a time can separate a register from the one it feeds, which the guard then finds short of hold. The
-  judge session's comparison with the ECO's database has no bad-input test in the self-test; only a scratch
-  trial on the example design saw it count markers of the patch's own (6 and 15 in two rounds).
+  judge's comparison with the ECO's database counts a marker as old where any marker of the same rule and
+  layer overlaps it, whatever nets that one names, so a new marker beside an old one of the same rule is not
+  counted. The self-test judges its good case (no marker of its own) and its short fault (7 of its own) against
+  the case as routed, and the comparison alone on nine made-up cases.
 - OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the ECO's shift session
   and the flat timing script read the sequential views with the gates' enable condition taken off. The flow's
   other shift reports, before the ECO, have that blind spot, and signoff does not.
