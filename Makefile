@@ -125,6 +125,13 @@ ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
 openroad_route = $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS)
 
+# The top's detailed route and its ECO run alone on the machine, on 14 of its 15 cores. On the machine of
+# rebuild_1 the partition's route took 2.1 times and its ECO 2.5 times as long as before, on the same
+# threads, which puts the top's detailed route and ECO at eight threads at about seven hours (3.2 for
+# top_eco_5's). Detailed routing repeats exactly only at the same count, so top_eco_5 is not repeated.
+TOP_DROUTE_THREADS ?= 14
+openroad_top_droute = $(OPENROAD) -exit -no_init -threads $(TOP_DROUTE_THREADS)
+
 # The partition's clock tree, routing and ECO ran on four threads for its current database, and they
 # repeat exactly only at the same count.
 DIM_ROUTE_THREADS ?= 4
@@ -241,7 +248,7 @@ build/top/stamps/droute.sum: build/top/route_global.odb FORCE
 	$(call stamp,flow/openroad/droute_top.tcl $(top_openroad) $(top_block_views) build/top/route_global.odb)
 
 build/top/route.odb: build/top/stamps/droute.sum
-	$(call run,top,droute,$(openroad_route) flow/openroad/droute_top.tcl)
+	$(call run,top,droute,$(openroad_top_droute) flow/openroad/droute_top.tcl)
 
 # The ECO on the routed database runs as sessions with one corner loaded each: extraction, the repair of
 # slew and capacitance at SS, the detector inputs' slack with each input buffer in three, hold at FF in
@@ -252,15 +259,15 @@ build/top/stamps/eco.sum: build/top/route.odb FORCE
 	$(call stamp,flow/openroad/eco_top.tcl $(top_openroad) $(top_block_views) constraints/mlse_top.sdc constraints/mlse_top_shift.sdc build/top/route.odb build/top/reports/droute_drc.rpt)
 
 build/top/eco.odb: build/top/stamps/eco.sum
-	$(call run,top,eco_extract,ECO_STEP=extract $(openroad_route) flow/openroad/eco_top.tcl)
-	$(call run,top,eco_design,ECO_STEP=design $(openroad_route) flow/openroad/eco_top.tcl)
-	$(call run,top,eco_det_func_ff,ECO_STEP=det_func_ff $(openroad_route) flow/openroad/eco_top.tcl)
-	$(call run,top,eco_det_shift_ff,ECO_STEP=det_shift_ff $(openroad_route) flow/openroad/eco_top.tcl)
-	$(call run,top,eco_det_func_ss,ECO_STEP=det_func_ss $(openroad_route) flow/openroad/eco_top.tcl)
-	$(call run,top,eco_hold_func,ECO_STEP=hold_func $(openroad_route) flow/openroad/eco_top.tcl)
-	$(call run,top,eco_hold_shift,ECO_STEP=hold_shift $(openroad_route) flow/openroad/eco_top.tcl)
-	$(call run,top,eco_setup,ECO_STEP=setup $(openroad_route) flow/openroad/eco_top.tcl)
-	$(call run,top,eco_route,ECO_STEP=route $(openroad_route) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_extract,ECO_STEP=extract $(openroad_top_droute) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_design,ECO_STEP=design $(openroad_top_droute) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_det_func_ff,ECO_STEP=det_func_ff $(openroad_top_droute) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_det_shift_ff,ECO_STEP=det_shift_ff $(openroad_top_droute) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_det_func_ss,ECO_STEP=det_func_ss $(openroad_top_droute) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_hold_func,ECO_STEP=hold_func $(openroad_top_droute) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_hold_shift,ECO_STEP=hold_shift $(openroad_top_droute) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_setup,ECO_STEP=setup $(openroad_top_droute) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_route,ECO_STEP=route $(openroad_top_droute) flow/openroad/eco_top.tcl)
 
 # The patch on the ECO's database (flow/openroad/patch_top.tcl) mends the last misses of its route without
 # routing the whole top again: stronger drivers for the pins above the slew target, a port register moved to
