@@ -250,13 +250,13 @@ build/top/stamps/droute.sum: build/top/route_global.odb FORCE
 build/top/route.odb: build/top/stamps/droute.sum
 	$(call run,top,droute,$(openroad_top_droute) flow/openroad/droute_top.tcl)
 
-# The ECO on the routed database runs as sessions with one corner loaded each: extraction, the repair of
-# slew and capacitance at SS, the detector inputs' slack with each input buffer in three, hold at FF in
+# The ECO on the routed database runs as sessions with one corner loaded each: extraction, the moves of
+# port registers to another leaf and the repair of slew and capacitance at SS, the detector inputs' slack with each input buffer in three, hold at FF in
 # each mode, setup at SS; and then a new detailed route (flow/openroad/eco_top.tcl). Its
 # detailed route routes the whole top again; on top_route_8 it converged as the routing stage's did
 # (runs/top_eco_1.rst), so the finish stage reads the ECO's database.
 build/top/stamps/eco.sum: build/top/route.odb FORCE
-	$(call stamp,flow/openroad/eco_top.tcl $(top_openroad) $(top_block_views) constraints/mlse_top.sdc constraints/mlse_top_shift.sdc build/top/route.odb build/top/reports/droute_drc.rpt)
+	$(call stamp,flow/openroad/eco_top.tcl flow/openroad/port_skew.tcl signoff/mlse_top.toml $(top_openroad) $(top_block_views) constraints/mlse_top.sdc constraints/mlse_top_shift.sdc build/top/route.odb build/top/reports/droute_drc.rpt)
 
 build/top/eco.odb: build/top/stamps/eco.sum
 	$(call run,top,eco_extract,ECO_STEP=extract $(openroad_top_droute) flow/openroad/eco_top.tcl)
@@ -277,7 +277,7 @@ build/top/eco.odb: build/top/stamps/eco.sum
 # partition's routed database its first round left 14 markers of the router's checker against held nets that
 # its router had not reported (runs/patch_trial_1.rst), so the finish stage still reads the ECO's database.
 build/top/stamps/patch.sum: build/top/eco.odb FORCE
-	$(call stamp,flow/openroad/patch_top.tcl flow/openroad/patch_wires.tcl flow/openroad/patch_top.sh $(top_openroad) $(top_block_views) constraints/mlse_top.sdc constraints/mlse_top_shift.sdc signoff/mlse_top.toml build/top/eco.odb build/top/reports/eco_drc.rpt)
+	$(call stamp,flow/openroad/patch_top.tcl flow/openroad/patch_wires.tcl flow/openroad/port_skew.tcl flow/openroad/patch_top.sh $(top_openroad) $(top_block_views) constraints/mlse_top.sdc constraints/mlse_top_shift.sdc signoff/mlse_top.toml build/top/eco.odb build/top/reports/eco_drc.rpt)
 
 build/top/patch.odb: build/top/stamps/patch.sum
 	$(call run,top,patch_extract,PATCH_STEP=extract $(openroad_route) flow/openroad/patch_top.tcl)

@@ -1,7 +1,8 @@
 # ECO of the routed top, run as sessions on the routing stage's database (ECO_STEP):
 #
 #   extract       extracts the routed database once, for the sessions below
-#   design        SS alone: slew and capacitance are repaired
+#   design        SS alone: port registers far from the mean clock arrival move to another leaf, and slew
+#                 and capacitance are repaired
 #   det_func_ff   FF alone, functional constraints: each detector input's hold slack with each input buffer
 #   det_shift_ff  FF alone, shift constraints: the same in shift
 #   det_func_ss   SS alone, functional constraints: each detector input's setup slack with each input buffer
@@ -396,6 +397,7 @@ if {$step eq "setup"} {
 # detector pin registers' outputs took the load off their other branch, whose hop into the spine then missed
 # hold by 3.5 ps at FF (sign-off).
 if {$step eq "design"} {
+  source flow/openroad/port_skew.tcl
   set old_insts [inst_masters $block]
   set file [open $reports/eco_design.rpt w]
   puts $file [format "before: slew violations %d, capacitance violations %d" [sta::max_slew_violation_count] \
@@ -404,6 +406,23 @@ if {$step eq "design"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental -congestion_iterations $congestion_iterations
+
+  # PORT SKEW
+  # Sign-off of top_eco_5 found one port register of the spine clocked 47.6 ps after the mean core arrival
+  # at SS, against 47.1 ps; it had stood at 46.7 ps in top_eco_4 on the same tree, and each route moved
+  # the mean by about a picosecond. Each port register beyond 43 ps
+  # moves its clock pin to a leaf nearby that brings it within 39 ps (flow/openroad/port_skew.tcl), here
+  # before the route, so that the route takes the changed leaves and the hold and setup sessions after this
+  # one time the registers where they are clocked now.
+  set skew_clock clk_core
+  set skew_share 0.05
+  set skew_target 43.0                  ;# ps from the mean
+  set leaf_reach 15.0                   ;# um from the register's clock pin to the leaf's nearest sink
+  set leaf_fanout_most 40
+  set skew_slack_least 10.0             ;# ps of setup at SS beyond the move, at the register's inputs
+  set moves [move_port_registers $block $file {}]
+  puts $file "port registers moved to another leaf: [llength $moves]"
+
   repair_design -slew_margin 10 -cap_margin 10
 
   # SLEW LEFT OVER

@@ -67,6 +67,7 @@ if {$shift_session} {
   source flow/config/$design.tcl
 }
 source flow/openroad/patch_wires.tcl
+source flow/openroad/port_skew.tcl
 set reports $build/reports
 set spef $build/patch_eco.spef
 
@@ -120,90 +121,6 @@ proc timing_setup {odb sdc} {
   set_propagated_clock [all_clocks]
 }
 
-# Each register's clock arrival at its active edge, midway between early and late, in ps: {pin ps}.
-proc clock_latencies {clock} {
-  set found {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    dict set found $pin [expr {[lindex $corners 1] * 1e12}]
-  }
-  return $found
-}
-
-# The registers that sign-off lists as clocked apart from the mean, from its configuration.
-proc offset_patterns {} {
-  set file [open signoff/mlse_top.toml]
-  set text [read $file]
-  close $file
-  set patterns {}
-  foreach block [lrange [split [string map {"\[\[timing.offset\]\]" \x01} $text] \x01] 1 end] {
-    if {![regexp {(?n)^name = \[([^\]]*)\]} $block -> names]} {
-      error "a timing.offset entry of signoff/mlse_top.toml has no name list"
-    }
-    foreach name [split $names ,] {
-      lappend patterns [string trim $name " \""]
-    }
-  }
-  if {[llength $patterns] == 0} {
-    error "no timing.offset entry read from signoff/mlse_top.toml"
-  }
-  return $patterns
-}
-
-# A register is a port register where a timed path runs from an input port to it, or from it to an output.
-proc is_port_register {inst_name} {
-  set inputs [all_inputs -no_clocks]
-  set pins [get_pins -quiet ${inst_name}/*]
-  foreach pin $pins {
-    if {[get_property $pin direction] eq "input"
-        && [llength [find_timing_paths -from $inputs -to $pin -path_delay max]] > 0} {
-      return 1
-    }
-  }
-  foreach pin $pins {
-    if {[get_property $pin direction] eq "output"
-        && [llength [find_timing_paths -through $pin -to [all_outputs] -path_delay max]] > 0} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# The first cell up a clock net's tree that is neither buffer nor inverter, or the port, with the number of
-# inverters passed: two leaves with the same source carry the same clock, gated alike.
-proc clock_source {net} {
-  set inversions 0
-  for {set depth 0} {$depth < 100} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return [list port:[lmap bterm [$net getBTerms] {$bterm getName}] $inversions]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-    } elseif {[string match INV* $master]} {
-      incr inversions
-    } else {
-      return [list [$inst getName] $inversions]
-    }
-    set input ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq ""} {
-      return [list [$inst getName] $inversions]
-    }
-    set net $input
-  }
-  error "the clock tree above [$net getName] is deeper than 100 cells"
-}
-
 # The smallest cell of the same function and threshold with at least three times the drive, or else the
 # strongest; the rule of the ECO's slew repair.
 proc stronger_cell {master} {
@@ -227,22 +144,6 @@ proc stronger_cell {master} {
     }
   }
   return [lindex $sizes end 1]
-}
-
-# A pin's worst slack in the session's time unit, ps.
-proc pin_slack {pin side} {
-  set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
-  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
-}
-
-proc worst_pin_slack {inst_name side direction} {
-  set worst 1e9
-  foreach pin [get_pins -quiet ${inst_name}/*] {
-    if {[get_property $pin direction] eq $direction} {
-      set worst [expr {min($worst, [pin_slack $pin $side])}]
-    }
-  }
-  return $worst
 }
 
 # Cells placed before that keep their width are locked, and the rest legalized.
@@ -377,104 +278,11 @@ if {$step eq "edit"} {
   }
 
   # PORT SKEW
-  set period [get_property [get_clocks $skew_clock] period]
-  set bar [expr {max($skew_share * $period, 30.0)}]
-  set latencies [clock_latencies $skew_clock]
-  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
-  set offsets [offset_patterns]
-  puts $report [format "%s at SS: mean register arrival %.1f ps over %d registers; port skew limit %.1f ps,\
- target %.1f ps" $skew_clock $mean [dict size $latencies] $bar $skew_target]
-  # Leaves: the clock nets driven by a buffer, with their sinks' arrivals and places.
-  set leaves {}
-  dict for {pin latency} $latencies {
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    dict lappend leaves [$net getName] [list $latency [$iterm getBBox]]
-  }
-  dict for {pin latency} $latencies {
-    set off [expr {$latency - $mean}]
-    if {abs($off) <= $skew_target} {
-      continue
-    }
-    set inst_name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
-    set listed 0
-    foreach pattern $offsets {
-      if {[string match $pattern [string map {\\ {}} $inst_name]]} {
-        set listed 1
-      }
-    }
-    if {$listed || ![is_port_register $inst_name]} {
-      continue
-    }
-    if {[dict exists $exclude $inst_name]} {
-      puts $report [format "  %s at %.1f ps from the mean: left, short of hold at FF in %s when moved" $inst_name \
-        $off [dict get $exclude $inst_name]]
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set own [$iterm getNet]
-    set own_source [clock_source $own]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_off [expr {abs($off)}]
-    dict for {leaf sinks} $leaves {
-      set net [$block findNet $leaf]
-      if {$net eq $own || [llength $sinks] >= $leaf_fanout_most} {
-        continue
-      }
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [[$other getInst] getMaster]
-        }
-      }
-      if {$driver eq "" || ![string match BUF* [$driver getName]] || [clock_source $net] ne $own_source} {
-        continue
-      }
-      # The arrival of the leaf's sinks within reach, nearest first.
-      set near {}
-      foreach sink $sinks {
-        lassign $sink latency sink_box
-        set distance [um [expr {abs(([$sink_box xMin] + [$sink_box xMax]) / 2 - $x)
-                                + abs(([$sink_box yMin] + [$sink_box yMax]) / 2 - $y)}]]
-        if {$distance <= $leaf_reach} {
-          lappend near [list $distance $latency]
-        }
-      }
-      if {[llength $near] == 0} {
-        continue
-      }
-      set near [lrange [lsort -real -index 0 $near] 0 2]
-      set estimate [expr {[tcl::mathop::+ {*}[lmap entry $near {lindex $entry 1}]] / [llength $near]}]
-      if {abs($estimate - $mean) < $best_off} {
-        set best $net
-        set best_off [expr {abs($estimate - $mean)}]
-        set best_estimate $estimate
-      }
-    }
-    if {$best eq "" || $best_off > $skew_target - 4.0} {
-      puts $report [format "  %s at %.1f ps from the mean: no leaf within %.0f um brings it under %.1f ps, left" \
-        $inst_name $off $leaf_reach [expr {$skew_target - 4.0}]]
-      continue
-    }
-    # The move takes setup from the register's inputs at SS by the change of arrival.
-    set shift [expr {$best_estimate - $latency}]
-    set setup [worst_pin_slack $inst_name max input]
-    if {$setup + min(0.0, $shift) < $skew_slack_least} {
-      puts $report [format "  %s at %.1f ps from the mean: %.1f ps of setup at its inputs, too little for a move of\
- %.1f ps, left" $inst_name $off $setup $shift]
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $best
-    dict set keep [$own getName] "the clock pin of $inst_name left it"
-    dict set keep [$best getName] "took the clock pin of $inst_name"
-    dict set changed $inst_name "clock pin from [$own getName] to [$best getName]"
-    puts $report [format "  %s at %.1f ps from the mean: clock pin from %s to %s, whose sinks nearby arrive %.1f ps\
- from the mean (setup %.1f ps at its inputs)" $inst_name $off [$own getName] [$best getName] \
-      [expr {$best_estimate - $mean}] $setup]
+  foreach move [move_port_registers $block $report $exclude] {
+    lassign $move inst_name old_leaf new_leaf
+    dict set keep $old_leaf "the clock pin of $inst_name left it"
+    dict set keep $new_leaf "took the clock pin of $inst_name"
+    dict set changed $inst_name "clock pin from $old_leaf to $new_leaf"
   }
 
   # The resized cells are legalized with every other cell locked.
