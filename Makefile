@@ -260,6 +260,7 @@ build/top/stamps/eco.sum: build/top/route.odb FORCE
 
 build/top/eco.odb: build/top/stamps/eco.sum
 	$(call run,top,eco_extract,ECO_STEP=extract $(openroad_top_droute) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_skew,ECO_STEP=skew $(openroad_top_droute) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_design,ECO_STEP=design $(openroad_top_droute) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_det_func_ff,ECO_STEP=det_func_ff $(openroad_top_droute) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_det_shift_ff,ECO_STEP=det_shift_ff $(openroad_top_droute) flow/openroad/eco_top.tcl)

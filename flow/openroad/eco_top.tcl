@@ -1,8 +1,9 @@
 # ECO of the routed top, run as sessions on the routing stage's database (ECO_STEP):
 #
 #   extract       extracts the routed database once, for the sessions below
-#   design        SS alone: port registers far from the mean clock arrival move to another leaf, and slew
-#                 and capacitance are repaired
+#   skew          SS alone, functional constraints: port registers far from the mean clock arrival are
+#                 given another leaf, written as a list of moves
+#   design        SS alone: the moves are made, and slew and capacitance are repaired
 #   det_func_ff   FF alone, functional constraints: each detector input's hold slack with each input buffer
 #   det_shift_ff  FF alone, shift constraints: the same in shift
 #   det_func_ss   SS alone, functional constraints: each detector input's setup slack with each input buffer
@@ -15,7 +16,7 @@
 # Hold and setup are repaired with one corner loaded, since with two the clock latencies mix them: the
 # AXI clock's, and the reference registers' of the port budgets.
 set step $::env(ECO_STEP)
-set corners [dict get {extract ss design ss det_func_ff ff det_shift_ff ff det_func_ss ss hold_func ff
+set corners [dict get {extract ss skew ss design ss det_func_ff ff det_shift_ff ff det_func_ss ss hold_func ff
   hold_shift ff setup ss route {ss ff}} $step]
 set shift_session [expr {$step in {det_shift_ff hold_shift}}]
 
@@ -62,7 +63,7 @@ if {$shift_session} {
   source flow/openroad/load_top.tcl
 }
 
-set input [dict get {extract route design route det_func_ff eco_design det_shift_ff eco_design
+set input [dict get {extract route skew route design route det_func_ff eco_design det_shift_ff eco_design
   det_func_ss eco_design hold_func eco_design hold_shift eco_hold_func setup eco_hold_shift route eco_setup} $step]
 read_db $build/$input.odb
 set block [ord::get_db_block]
@@ -184,6 +185,48 @@ if {$step eq "hold_func"} {
   puts $det_report
 }
 
+# PORT SKEW
+# Sign-off of top_eco_5 found one port register of the spine clocked 47.6 ps after the mean core arrival at
+# SS, against 47.1 ps; it had stood at 46.7 ps in top_eco_4 on the same tree, and each route moved the mean
+# by about a picosecond. Each port register beyond 43 ps gets a leaf nearby that brings it within 39 ps
+# (flow/openroad/port_skew.tcl), here before the route, so that the route takes the changed leaves and the
+# sessions after this one time the registers where they are clocked now. The skew session finds the moves on
+# the extracted database; the design session makes them when it reads the database, before any parasitics
+# are set up, since the estimator refuses an incremental route after a pin changed net under it (EST-0104,
+# when the moves were made in the design session itself).
+set skew_clock clk_core
+set skew_share 0.05
+set skew_target 43.0                    ;# ps from the mean
+set leaf_reach 15.0                     ;# um from the register's clock pin to the leaf's nearest sink
+set leaf_fanout_most 40
+set skew_slack_least 10.0               ;# ps of setup at SS beyond the move, at the register's inputs
+set skew_report {}
+if {$step eq "design"} {
+  source $build/eco_skew_moves.tcl
+  foreach move $skew_moves {
+    lassign $move inst_name old_leaf new_leaf
+    set inst [$block findInst $inst_name]
+    set old_net [$block findNet $old_leaf]
+    set new_net [$block findNet $new_leaf]
+    if {$inst eq "NULL" || $old_net eq "NULL" || $new_net eq "NULL"} {
+      error "the move of $inst_name from $old_leaf to $new_leaf names what is not in the database"
+    }
+    set moved 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq $old_net} {
+        $iterm disconnect
+        $iterm connect $new_net
+        incr moved
+      }
+    }
+    if {$moved != 1} {
+      error "$inst_name has $moved pins on $old_leaf, not one clock pin"
+    }
+  }
+  set skew_report "port registers moved to another leaf: [llength $skew_moves]"
+  puts $skew_report
+}
+
 # EXTRACTION
 # Extraction drops the router's patches, so the routed database is extracted in a session of its own
 # that writes no database. The routed database's pins are kept for the last session.
@@ -222,6 +265,20 @@ foreach pattern $repair_dont_use {
   set_dont_use [get_lib_cells $pattern]
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
+
+# The skew session: the moves, found on the extracted database and written for the design session; this
+# session writes no database.
+if {$step eq "skew"} {
+  source flow/openroad/port_skew.tcl
+  set file [open $reports/eco_skew.rpt w]
+  set moves [move_port_registers $block $file {}]
+  puts $file "port registers to move to another leaf: [llength $moves]"
+  close $file
+  set file [open $build/eco_skew_moves.tcl w]
+  puts $file [list set skew_moves $moves]
+  close $file
+  exit
+}
 
 # DETECTOR INPUTS
 # {port slack}: each detector input's worst slack, in ps, on the side given.
@@ -397,31 +454,15 @@ if {$step eq "setup"} {
 # detector pin registers' outputs took the load off their other branch, whose hop into the spine then missed
 # hold by 3.5 ps at FF (sign-off).
 if {$step eq "design"} {
-  source flow/openroad/port_skew.tcl
   set old_insts [inst_masters $block]
   set file [open $reports/eco_design.rpt w]
+  puts $file $skew_report
   puts $file [format "before: slew violations %d, capacitance violations %d" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
   foreach {layer adjustment} {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental -congestion_iterations $congestion_iterations
-
-  # PORT SKEW
-  # Sign-off of top_eco_5 found one port register of the spine clocked 47.6 ps after the mean core arrival
-  # at SS, against 47.1 ps; it had stood at 46.7 ps in top_eco_4 on the same tree, and each route moved
-  # the mean by about a picosecond. Each port register beyond 43 ps
-  # moves its clock pin to a leaf nearby that brings it within 39 ps (flow/openroad/port_skew.tcl), here
-  # before the route, so that the route takes the changed leaves and the hold and setup sessions after this
-  # one time the registers where they are clocked now.
-  set skew_clock clk_core
-  set skew_share 0.05
-  set skew_target 43.0                  ;# ps from the mean
-  set leaf_reach 15.0                   ;# um from the register's clock pin to the leaf's nearest sink
-  set leaf_fanout_most 40
-  set skew_slack_least 10.0             ;# ps of setup at SS beyond the move, at the register's inputs
-  set moves [move_port_registers $block $file {}]
-  puts $file "port registers moved to another leaf: [llength $moves]"
 
   repair_design -slew_margin 10 -cap_margin 10
 

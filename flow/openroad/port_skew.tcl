@@ -168,12 +168,15 @@ proc worst_pin_slack {inst_name side direction} {
 # Each port register beyond skew_target from the mean, and not listed as clocked apart, moves its clock
 # pin to the leaf of the same clock source within leaf_reach whose nearest sinks arrive nearest the mean,
 # where that brings it 4 ps inside the target and its inputs keep skew_slack_least of setup. Registers
-# named in exclude stay. Each finding goes to the open file report; returns {instance old_leaf new_leaf}
+# named in exclude and the synchronizers' stages stay. Each finding goes to the open file report; returns {instance old_leaf new_leaf}
 # for each move.
 proc move_port_registers {block report exclude} {
   global skew_clock skew_share skew_target leaf_reach leaf_fanout_most skew_slack_least
   set dbu [$block getDbUnitsPerMicron]
   set moves {}
+  # A synchronizer's stages keep their leaf, so that they stay clocked together and no hold buffer comes
+  # between them: the first trial on the top would have moved a reset synchronizer's first stage.
+  set synchronizers {*sync.*}
   set period [get_property [get_clocks $skew_clock] period]
   set bar [expr {max($skew_share * $period, 30.0)}]
   set latencies [clock_latencies $skew_clock]
@@ -198,7 +201,7 @@ proc move_port_registers {block report exclude} {
     }
     set inst_name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
     set listed 0
-    foreach pattern $offsets {
+    foreach pattern [concat $offsets $synchronizers] {
       if {[string match $pattern [string map {\\ {}} $inst_name]]} {
         set listed 1
       }
