@@ -127,8 +127,9 @@ openroad_route = $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS)
 
 # The top's detailed route and its ECO run alone on the machine, on 14 of its 15 cores. On the machine of
 # rebuild_1 the partition's route took 2.1 times and its ECO 2.5 times as long as before, on the same
-# threads, which puts the top's detailed route and ECO at eight threads at about seven hours (3.2 for
-# top_eco_5's). Detailed routing repeats exactly only at the same count, so top_eco_5 is not repeated.
+# threads, which put the top's detailed route and ECO at eight threads at about seven hours (3.2 for
+# top_eco_5's). At 14 threads the top's detailed route took 5,700 s and matched top_route_8's at eight
+# pass for pass, with the same two markers (runs/top_eco_6.rst).
 TOP_DROUTE_THREADS ?= 14
 openroad_top_droute = $(OPENROAD) -exit -no_init -threads $(TOP_DROUTE_THREADS)
 

@@ -25,7 +25,8 @@ The rebuilt partition matches ``dim_route_6``: its final report reads setup WNS 
 It wrote the same 19 figures to ``runs/signoff.csv`` as ``dim_route_6`` had, byte for byte (wire length
 317,100 um, power 84.175 mW, setup +5.808 ps, hold +3.772 ps). The top's synthesis, floorplan, power grid
 (143 s), placement (1,628 s) and clock tree (925 s and two one-corner hold sessions of 48 and 32 s) followed;
-its routing stage was running when this record was written.
+its routing stage was running when this record was written. The top's routing stages and ECO that followed
+are recorded in ``runs/top_eco_6.rst`` (``top_route_9``, ``top_eco_6``).
 
 What the patch stage does
 -------------------------

@@ -39,6 +39,8 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_eco_3`` (s)      routed     -33.0     -289.8    -7.8 (FF)   n/a       0      346.0 x 247.1 um    see (s)
 ``top_eco_4`` (t)      routed     -2.3      -2.3      -3.5 (FF)   n/a       0      346.0 x 247.1 um    see (t)
 ``top_eco_5`` (u)      routed     +1.9      0         +0.4 (FF)   n/a       1      346.0 x 247.1 um    see (u)
+``top_route_9`` (v)    detailed   +21.5     0         +6.0 (FF)   0         2      346.0 x 247.1 um    see (v)
+``top_eco_6`` (w)      routed     +0.5      0         +1.9 (FF)   n/a       0      346.0 x 247.1 um    see (w)
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -136,5 +138,16 @@ sign-off run, every mode and corner met (the hold WNS is a detector input in shi
 last, after pass 16 (``top_eco_1.rst``). The finish stage reads this database. Its scripts are those of the
 commit that adds the ``top_eco_5`` section of ``top_eco_1.rst``.
 
+(v) The rebuild (``rebuild_1``) of the routing stage and detailed route of ``top_route_8`` from the committed
+scripts, the detailed route on 14 threads. Timing is that of the global route after repair, as in
+``top_route_8`` (setup at SS +21.45 ps, hold at FF +5.97 ps); the detailed route had the same violations after
+every pass and the same two markers (``top_eco_6.rst``). Its scripts are those of the commit that adds ``top_eco_6.rst``.
+
+(w) The ECO stage on ``top_route_9`` with a session that moves port registers beyond 43 ps from the mean core
+arrival to a leaf nearby before the route (one moved). Timing from the final reports on the extracted database;
+the router ended clean after pass 13 (``top_eco_6.rst``). The finish stage reads this database. Its scripts are
+those of the commit that adds ``top_eco_6.rst``.
+
 Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``top_route_7.rst``, ``top_eco_1.rst``, ``top_route_8.rst``, ``dim_route_5.rst``, ``dim_route_6.rst``, ``checks_1.rst``,
-``bank_count.rst``, ``mutants_1.rst``, ``patch_trial_1.rst`` (the patch stage's trials and the rebuild ``rebuild_1``).
+``bank_count.rst``, ``mutants_1.rst``, ``patch_trial_1.rst`` (the patch stage's trials and the rebuild ``rebuild_1``),
+``top_eco_6.rst`` (the rebuilt top's routing stages and ECO).

@@ -16,51 +16,41 @@ pins on the east edge.
 
 <img src="runs/top_final.png" alt="mlse_top routed" width="480">
 
-The routed top (run `top_route_8` after its ECO, `top_eco_5`): the spine between the four partitions, the PLL at
+The routed top (run `top_route_9` after its ECO, `top_eco_6`): the spine between the four partitions, the PLL at
 its north end, the pin registers in the strip along the south edge, and the M8 pairs over the partitions' supply
 pins.
 
 Both levels have a routed database, a GDS from committed files and a whole `signoff` run with a verdict. The
-partition is signed off: its ECO now splits the two clock leaves that broke the clock slew limit, and its whole
-run reads SIGNOFF PASS, 28 checks passed, the locked limits compared (`dim_route_6`, `runs/dim_route_6.rst`).
+partition is signed off: its ECO splits the two clock leaves that broke the clock slew limit, and its whole run
+reads SIGNOFF PASS, 28 checks passed, the locked limits compared (`dim_route_6`, `runs/dim_route_6.rst`; again
+in the rebuild `rebuild_1` on a new machine, with the same figures byte for byte, `runs/patch_trial_1.rst`).
 
-The top was rebuilt from its floorplan on the partition's new views (`top_route_8`, `runs/top_route_8.rst`),
-with room made beside the partition pins before the tree and after each hold repair, hold chains spaced along
-their way back, 100 ps of functional hold margin on the AXI inputs, and the detector tap one delay buffer shorter
-after the tree's own hold repair. Global routing ends with no overflow, and the detailed router went from 27,315
-violations after pass 0 to 2 after pass 16 (`top_route_6`: 318). The ECO stage on that database (`top_eco_5`,
-`runs/top_eco_1.rst`) repairs slew and capacitance at SS first, gives each detector input the input buffer that
-three one-corner timing tables choose (899 HB1xp67 and 454 HB2xp67 in place of delay cells), repairs hold at FF
-in both modes and setup at SS (392 cells in all), and routes the whole top again, which ended with one marker
-after pass 16; the finish stage reads its database.
+The top was rebuilt from an empty build folder on the new machine (`rebuild_1`). Its floorplan, placement, tree,
+routing stage and detailed route come from the scripts of `top_route_8` and repeat it: no overflow after global
+routing, the same violations after every detailed pass (27,315 after pass 0, 2 after pass 16) and the same two
+markers (`top_route_9`, `runs/top_eco_6.rst`); the detailed route and the ECO now run on 14 threads. The ECO stage
+(`top_eco_6`) repairs slew and capacitance at SS, gives each detector input the input buffer that three
+one-corner timing tables choose (899 HB1xp67 and 454 HB2xp67), repairs hold at FF in both modes and setup at SS
+(392 cells in all), and routes the whole top again. It now also moves, before its route, each port register more
+than 43 ps from the mean core clock arrival to a leaf nearby (`flow/openroad/port_skew.tcl`): the spine register
+that missed port skew in `top_eco_5` moved. The ECO's route ended with no marker after pass 13, and the final
+reports on the extracted database read setup WNS +0.48 ps at SS (`scan_out[1]`; registers +6.2 ps), hold WNS
++1.89 ps at FF and one pin over the slew limit at SS (341.6 ps, the same update pin register input as in
+`top_eco_5`). The finish stage reads this database.
 
-The top's whole run on it is OPEN: 26 checks pass, `drc`, `lvs`, `ir` and `levels` among them, and `routing`,
-`clocks` and `electrical` are open (`top_eco_5`). Every
-setup, hold, recovery and pulse-width check passes in both modes at every corner: setup WNS +1.9 ps at SS (an
-output, `scan_out[1]`; registers +7.0 ps), hold WNS +0.4 ps at FF (a detector input in shift; functional
-+1.7 ps). What remains is listed in `signoff/pending`: one router marker (M3 spacing to VDD in the strip's
-bottom row), one pin over the slew limit (342 ps), and port skew at SS, 47.6 ps against 47.1 ps, where the new
-route moved the mean core arrival 1.1 ps away from a spine port register (46.7 ps in `top_eco_4`). The ECO before it (`top_eco_4`) left one detector input
-2.3 ps short of setup, two hops 3.5 ps short of hold and 3 slew pins, with no marker; `top_eco_3` left 47
-detector inputs up to 33.0 ps short of setup behind its delay cells. The top's scan flush, SLVT share, PLL-layer
-and flat timing checks pass on the ECO's database.
+The top's whole sign-off run on this database was running when this was written; the rows below that name
+`top_eco_5` are that run's figures (`runs/top_eco_1.rst`), and `signoff/pending` holds the rows for the slew
+pin and for port skew at the reset synchronizer's first stage.
 
-A patch stage for those three misses is written and tried, but is not on the flow's path
-(`flow/openroad/patch_top.tcl`, `make top-patch`, `runs/patch_trial_1.rst`): on the ECO's database it gives the
-drivers of pins above 92% of the slew limit a stronger cell, moves a port register more than 43 ps from the mean
-clock arrival to a leaf of the same clock source nearby, guards hold at FF on every changed cell, and routes
-again only the changed nets and those of the ECO route's markers, with every other net's wires held as special
-wiring, in rounds checked by the router's checker. On the partition's routed database its edit, guards and
-route ran (2 cells resized, 10 port registers moved, 12 nets routed with 38,776 held), but the checker then found
-14 markers between routed and held nets that the route's own router had not reported, so the finish stage still
-reads the ECO's database and the top's figures are those of `top_eco_5` (commit 59d0f58). Its self-test on a
-small routed case (`tests/checks/test_patch_wires.sh`, in CI) passes and fails on four faults.
-
-The build folder was lost with its machine, and the flow is being rebuilt from an empty folder on a new one
-(`rebuild_1`, `runs/patch_trial_1.rst`). The rebuilt partition matches `dim_route_6`: its whole sign-off run
-reads SIGNOFF PASS, 28 checks passed, and writes the same figures to `runs/signoff.csv` byte for byte. The top
-had reached its routing stage when this was written; its figures below are those of `top_eco_5` on the old
-machine.
+A patch stage for the misses that a route of the whole top leaves is written and tried, but is not on the flow's
+path (`flow/openroad/patch_top.tcl`, `make top-patch`, `runs/patch_trial_1.rst`): on the ECO's database it gives
+the drivers of pins above 92% of the slew limit a stronger cell, moves port registers more than 43 ps from the
+mean clock arrival to a leaf nearby, guards hold at FF on every changed cell, and routes again only the changed
+nets and those of the ECO route's markers, with every other net's wires held as special wiring, in rounds checked
+by the router's checker and judged against the ECO's database. On the partition's routed database its edit,
+guards and route ran, but the checker then found markers between routed and held nets that the route's own
+router had not reported. It has not been run on the top's ECO database. Its self-test on a small routed case
+(`tests/checks/test_patch_wires.sh`, in CI) passes, and fails on five faults, the judge's among them.
 
 RTL freeze: the RTL is frozen at bf4f46a. The top's runs since then called for no RTL change; their misses were
 closed in the clock tree, floorplan, abstracts and the ECO.
@@ -90,21 +80,21 @@ that sense.
 | mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff --only mutants`, d014bc8 |
 | setup at SS, `mlse_top` after its clock tree | no violation | -1.9 ps on one `det_*` input (placement parasitics, one-corner session) | `top_cts_2`, 74f6406 |
 | hold at FF, `mlse_top` after its clock tree | no violation | +15.4 ps (one-corner session) | `top_cts_2`, 74f6406 |
-| setup at SS and hold at FF, `mlse_top` at global route | no violation | +21.5 ps and +6.0 ps (global-route parasitics, two corners, detector inputs left to the one-corner sessions) | `top_route_8` |
-| top global route | no overflow | none after 30 passes (`top_route_6`: 26 g-cells) | `top_route_8` |
-| top detailed route | no violation | 1 marker after the ECO's route of passes 0 to 16, M3 spacing to VDD (open; `top_eco_4`: 0 after pass 15; `top_route_8`: 2) | `top_eco_5`; `top_route_8` |
+| setup at SS and hold at FF, `mlse_top` at global route | no violation | +21.5 ps and +6.0 ps (global-route parasitics, two corners, detector inputs left to the one-corner sessions); the same in the rebuild | `top_route_8`, `top_route_9` |
+| top global route | no overflow | none after 30 passes (`top_route_6`: 26 g-cells) | `top_route_8`, `top_route_9` |
+| top detailed route | no violation | none after the ECO's route, clean after pass 13 (`top_eco_5`: 1 after pass 16; the routing stage's: 2 after pass 16) | `top_eco_6`; `top_route_9` |
 | setup at SS, `mlse_top`, extracted | no violation | +1.9 ps at `scan_out[1]`, registers +7.0 ps (`top_eco_4`: -2.3 ps on one detector input; `top_eco_3`: -33.0 ps on 47) | signoff `slack`, `top_eco_5` |
 | hold at FF, `mlse_top`, extracted | no violation | +0.4 ps in shift at a detector input, functional +1.7 ps; met at TT and SS too (`top_eco_4`: -3.5 ps on 2 hops; `top_eco_3`: shift -7.8 ps on 668 detector inputs) | signoff `slack`, `top_eco_5` |
 | port skew at port registers, `mlse_top` | at most 47.1 ps | 47.6 ps at SS at `u_spine_det_yq.q[358]_reg` (open; `top_eco_4`: 46.7 ps), with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_eco_5` |
 | data slew, `mlse_top` | at most 320 ps | 342 ps at SS on 1 pin (open; `top_eco_4`: 356 ps on 3; `top_route_8`: 391 ps on 74); capacitance met | signoff `electrical`, `top_eco_5` |
-| top ECO stage, detailed route of the whole top | no more markers than the routing stage's | 1 after pass 16 on `top_route_8` (routing stage: 2); `top_eco_4` 0 after pass 15, `top_eco_3` 0 after pass 16 | `top_eco_5` |
+| top ECO stage, detailed route of the whole top | no more markers than the routing stage's | 0 after pass 13 on `top_route_9` (routing stage: 2); `top_eco_5` 1 after pass 16, `top_eco_4` 0 after pass 15 | `top_eco_6` |
 | routing, DRC and LVS, `mlse_top` | clean | routing: 1 M3 spacing marker (open); DRC clean in the deck's sample, LVS clean (`top_eco_4`: all clean) | signoff `routing`, `drc`, `lvs`, `top_eco_5` |
 | scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_eco_5` |
 | flat timing, both levels, extracted | no violation | met in all four scenes: SS functional setup +6.0 ps, FF hold +1.75 ps in both modes, SS shift hold +6.1 ps (`top_eco_4`: -1.5 ps setup, -3.5 ps hold) | `make check-flat`, `top_eco_5` |
 | layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_eco_5` |
-| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +14.0 ps at SS, +4.1 ps at FF (extracted) | `top_eco_5` |
+| `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +13.8 ps at SS, +3.9 ps at FF (extracted; `top_eco_5`: +14.0 and +4.1 ps) | `top_eco_6` final report |
 | top cells, synthesized | at most 1.5 x 24,000 | 19,972 | `top_place_3` |
-| top cells as placed, with the tree | about 12,000 (planned) | 33,315 with taps after the ECO (`top_route_8`: 32,923, of them 3,292 hold and delay cells) | `top_eco_5` final report |
+| top cells as placed, with the tree | about 12,000 (planned) | 33,315 with taps after the ECO, as in `top_eco_5` (`top_route_8`: 32,923, of them 3,292 hold and delay cells) | `top_eco_6` final report |
 | top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
 | static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 1.08% VDD at `u_dim_xq`, 1.23% VSS in the strip, 0.59% VDDA | signoff `ir`, `top_eco_5` |
@@ -138,13 +128,14 @@ Known weak points:
   on the partition of `dim_route_4`, the stage listed no pin and wrote a database byte for byte equal to the old
   one, so the partition's views and figures stand.
 - The routing stage left two markers on M3 over supply rails (`top_route_8`); the ECO's route of the whole top
-  ended clean in `top_eco_3` and `top_eco_4`, and with one such marker in `top_eco_5`. The router keeps its last pass rather than its best, and both stop after pass 16;
+  ended clean in `top_eco_3` and `top_eco_4`, with one such marker in `top_eco_5`, and clean after pass 13 in
+  `top_eco_6`. The router keeps its last pass rather than its best, and both stop after pass 16;
   on the old grid the same flow rose from 282 markers after pass 16 to 1,540 after pass 17 (`top_route_6`).
 - Hold chains moved out of the strip get repeaters right after the move, and their cells now stand spaced along
   the way back to their register: the slew misses behind them are gone. 74 pins still break the slew limit at
   SS before the ECO (391 ps), the inputs of update pin registers in the strip, the worst of them driven from its
   gate in the spine 125 um away. The ECO's repair on extracted parasitics, with stronger drivers on long nets
-  above 85% of the limit (75% from 100 um), leaves 1 after its new route (342 ps, `top_eco_5`). In `top_eco_4`
+  above 85% of the limit (75% from 100 um), leaves 1 after its new route (342 ps, `top_eco_5`; the same pin at 341.6 ps in `top_eco_6`). In `top_eco_4`
   the new route took two update pin registers' inputs, 126 um from their AND2x2 and under 85% before it, to 355
   and 326 ps: the route of the whole top moves such nets' slew by up to about 100 ps, which no margin before it
   covers well.
@@ -197,6 +188,12 @@ Known weak points:
 - `clk_axi` has a 25% duty cycle, since it is gated from `clk_core`.
 - In the functional mode `scan_en` is held by case analysis, and its tree is timed only in shift.
 - Two mutants survive at the top: the AXI write-address capture condition and the bank's `done_valid` reset.
+- The ECO's skew session moves port registers by the arrival of the new leaf's nearest sinks, before the
+  route, and leaves a synchronizer's stages on their leaf so that they stay clocked together. The core reset
+  synchronizer's first stage, `u_clkgen.u_core_reset.u_sync.d_reg`, stood 46.7 ps from the mean on the
+  routing stage's wires and 47.5 ps after the ECO's route (`top_eco_6`, a probe on the final database); moving
+  both of a synchronizer's stages together is not done. Registers within 43 ps are not moved, and a route of
+  the whole top moves the mean by about a picosecond.
 - The patch stage's router sees every net that it does not route as special wiring. On the flow scripts'
   example design and on the partition the router's checker, run after the wires went back into the database,
   found spacing, end-of-line and corner spacing markers against held nets that the router had not reported;
