@@ -30,11 +30,11 @@ mlse_top,core_area_um2,84197.6
 mlse_top,die_area_um2,85473.9
 mlse_top,excepted_endpoints,116
 mlse_top,exceptions,17
-mlse_top,hold_slack_ns,0.000399
+mlse_top,hold_slack_ns,-0.000447
 mlse_top,max_delays_ns,2.82353
 mlse_top,period_ns,4.70588
-mlse_top,power_mw,372.787
-mlse_top,setup_slack_ns,0.001908
+mlse_top,power_mw,372.781
+mlse_top,setup_slack_ns,0.000475
 mlse_top,synth_cells,19967
 mlse_top,timed_endpoints,41934
-mlse_top,wire_length_um,964536
+mlse_top,wire_length_um,964528

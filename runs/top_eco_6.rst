@@ -104,7 +104,39 @@ The slew pin is ``u_south_yi.pin_upd_valid[4]_reg/D`` again, fed from the spine 
 route of the whole top takes that net above the limit whatever the ECO's repair before it reads.
 
 A probe in a scratch folder (the port register sets and clock arrivals of ``flow/openroad/port_skew.tcl`` on the
-final database and its SS SPEF; not committed) found one port register outside 40 ps of the mean: the reset
-synchronizer's first stage, ``u_clkgen.u_core_reset.u_sync.d_reg``, at 47.5 ps (46.7 ps on the routing stage's
-wires), which the skew session had left on its leaf as a synchronizer's stage. ``u_spine_det_yq.q[358]_reg``,
-moved, is no longer among them.
+final database and its SS SPEF; not committed) found one register of its port register sets outside 40 ps of the
+mean: the reset synchronizer's first stage, ``u_clkgen.u_core_reset.u_sync.d_reg``, at 47.5 ps (46.7 ps on the
+routing stage's wires), which the skew session had left on its leaf as a synchronizer's stage.
+``u_spine_det_yq.q[358]_reg``, moved, is no longer among them. Sign-off does not count the synchronizer: the reset
+inputs are timed by ``set_max_delay`` alone, with no port budget, and its ``clocks`` check passed port skew (below).
+
+Own checks on this database (``make check-scan-top check-flat check-vt check-pll-layers``):
+
+- scan flush: ``PASS 8 chains of 3737 to 3742 flops``;
+- flat timing: SS functional setup +4.33 ps and hold +18.57 ps, SS shift hold +6.33 ps, FF functional and FF
+  shift hold +1.89 ps;
+- SLVT share 12.63% of the whole top (15.41% in the partition);
+- layers over the PLL: ``PLL LAYERS PASS``, no shape below M7 over ``u_pll``.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/mlse_top.toml --record -j 8`` from the main checkout (locked limits compared), 46 minutes,
+with ``signoff/pending`` holding rows for the slew pin and for port skew at the reset synchronizer::
+
+    SIGNOFF FAIL mlse_top (not signed off): 26 passed; failed: slack, clocks; open: electrical
+
+``routing`` passes (no marker), as do ``lvs``, ``ir``, ``power``, ``sdc``, ``constrained`` and ``exceptions``.
+``electrical`` is open on its listed row: the slew pin, 341.6 ps at SS in both modes. ``slack`` failed on one
+item with no row: hold in shift at FF, 3 detector inputs short by 0.88 ps in all, the worst
+``det_yq_sample[495]`` to ``u_south_yq.det_sample[495]_reg`` by 0.45 ps, through its HB1xp67 input buffer
+(the buffer choice had found no cell meeting both modes with its margins for 4 inputs). ``clocks`` failed only on
+the port skew row, under which nothing failed: sign-off does not hold the reset synchronizer to the mean, and
+every port register stands within the limit (clk_core at SS: 35.5 ps at ``u_spine_upd_yq.q[49]_reg``, mean
+575.1 - 35.5 = 539.6 ps; the worst port skew figure of the run 46.6 ps). The rows now in ``signoff/pending`` are those of the slew pin and
+of the detector inputs' shift hold; the port skew row is taken out.
+
+
+Other figures of the run: IR drop 1.08% VDD at ``u_dim_xq``, 1.22% VSS at a detector clock leaf buffer in the
+strip and 0.59% VDDA; power 372.8 mW at TT; clock slew 54.1 ps; DRC on 175 of the die's 875 windows; 964,528 um
+of wire. ``runs/signoff.csv`` holds the run's recorded figures.

@@ -38,9 +38,13 @@ reports on the extracted database read setup WNS +0.48 ps at SS (`scan_out[1]`; 
 +1.89 ps at FF and one pin over the slew limit at SS (341.6 ps, the same update pin register input as in
 `top_eco_5`). The finish stage reads this database.
 
-The top's whole sign-off run on this database was running when this was written; the rows below that name
-`top_eco_5` are that run's figures (`runs/top_eco_1.rst`), and `signoff/pending` holds the rows for the slew
-pin and for port skew at the reset synchronizer's first stage.
+The top's whole sign-off run on this database (`top_eco_6`, `runs/top_eco_6.rst`) reads SIGNOFF FAIL: 26 checks
+pass, `routing` (no marker), `drc`, `lvs`, `ir` and `levels` among them; `electrical` is open on its listed row,
+the one slew pin; `slack` failed on hold in shift at FF, where 3 detector inputs miss by 0.88 ps in all (the
+worst by 0.45 ps); and `clocks` failed only on a stale row of `signoff/pending`: port skew passes (clk_core at
+SS 35.5 ps against 47.1 ps), since sign-off does not hold the reset synchronizer that the row named. The rows
+now in `signoff/pending` are those of the slew pin and of the detector inputs' shift hold. Setup is met at every
+corner in both modes (+0.48 ps at SS, `scan_out[1]`).
 
 A patch stage for the misses that a route of the whole top leaves is written and tried, but is not on the flow's
 path (`flow/openroad/patch_top.tcl`, `make top-patch`, `runs/patch_trial_1.rst`): on the ECO's database it gives
@@ -72,7 +76,7 @@ that sense.
 | DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_6` |
 | cells per partition as placed | about 26,000 (limit 52,000) | 37,859 with taps and tree | signoff `size`, `dim_route_4` |
 | partition start utilization | 53% | 52.9% | `dim_place_1`, e5385ef |
-| SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.6% in the whole top | `make check-vt`, `dim_route_6`, `top_eco_5` |
+| SLVT share | at most 35% | 15.4% in `mlse_dim`; 12.6% in the whole top | `make check-vt`, `dim_route_6`, `top_eco_6` |
 | scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_6` |
 | four-state run, `mlse_top` RTL | no control output unknown after reset | passes | `make check-xstate`, 006c601 |
 | line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | `mutants_1`, f40c12d; in CI |
@@ -83,33 +87,33 @@ that sense.
 | setup at SS and hold at FF, `mlse_top` at global route | no violation | +21.5 ps and +6.0 ps (global-route parasitics, two corners, detector inputs left to the one-corner sessions); the same in the rebuild | `top_route_8`, `top_route_9` |
 | top global route | no overflow | none after 30 passes (`top_route_6`: 26 g-cells) | `top_route_8`, `top_route_9` |
 | top detailed route | no violation | none after the ECO's route, clean after pass 13 (`top_eco_5`: 1 after pass 16; the routing stage's: 2 after pass 16) | `top_eco_6`; `top_route_9` |
-| setup at SS, `mlse_top`, extracted | no violation | +1.9 ps at `scan_out[1]`, registers +7.0 ps (`top_eco_4`: -2.3 ps on one detector input; `top_eco_3`: -33.0 ps on 47) | signoff `slack`, `top_eco_5` |
-| hold at FF, `mlse_top`, extracted | no violation | +0.4 ps in shift at a detector input, functional +1.7 ps; met at TT and SS too (`top_eco_4`: -3.5 ps on 2 hops; `top_eco_3`: shift -7.8 ps on 668 detector inputs) | signoff `slack`, `top_eco_5` |
-| port skew at port registers, `mlse_top` | at most 47.1 ps | 47.6 ps at SS at `u_spine_det_yq.q[358]_reg` (open; `top_eco_4`: 46.7 ps), with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_eco_5` |
-| data slew, `mlse_top` | at most 320 ps | 342 ps at SS on 1 pin (open; `top_eco_4`: 356 ps on 3; `top_route_8`: 391 ps on 74); capacitance met | signoff `electrical`, `top_eco_5` |
+| setup at SS, `mlse_top`, extracted | no violation | +0.48 ps at `scan_out[1]` (`top_eco_5`: +1.9 ps; `top_eco_4`: -2.3 ps on one detector input; `top_eco_3`: -33.0 ps on 47) | signoff `slack`, `top_eco_6` |
+| hold at FF, `mlse_top`, extracted | no violation | -0.45 ps in shift at FF on 3 detector inputs, -0.88 ps in all (open; `top_eco_5`: +0.4 ps; `top_eco_4`: -3.5 ps on 2 hops; `top_eco_3`: shift -7.8 ps on 668 detector inputs) | signoff `slack`, `top_eco_6` |
+| port skew at port registers, `mlse_top` | at most 47.1 ps | met: clk_core at SS 35.5 ps at `u_spine_upd_yq.q[49]_reg`, worst figure 46.6 ps (`top_eco_5`: 47.6 ps at `u_spine_det_yq.q[358]_reg`, moved by the ECO), with the detector and update pin registers listed as clocked apart | signoff `clocks`, `top_eco_6` |
+| data slew, `mlse_top` | at most 320 ps | 341.6 ps at SS on 1 pin (open; `top_eco_5`: 342 ps, the same pin; `top_eco_4`: 356 ps on 3; `top_route_8`: 391 ps on 74); capacitance met | signoff `electrical`, `top_eco_6` |
 | top ECO stage, detailed route of the whole top | no more markers than the routing stage's | 0 after pass 13 on `top_route_9` (routing stage: 2); `top_eco_5` 1 after pass 16, `top_eco_4` 0 after pass 15 | `top_eco_6` |
-| routing, DRC and LVS, `mlse_top` | clean | routing: 1 M3 spacing marker (open); DRC clean in the deck's sample, LVS clean (`top_eco_4`: all clean) | signoff `routing`, `drc`, `lvs`, `top_eco_5` |
-| scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_eco_5` |
-| flat timing, both levels, extracted | no violation | met in all four scenes: SS functional setup +6.0 ps, FF hold +1.75 ps in both modes, SS shift hold +6.1 ps (`top_eco_4`: -1.5 ps setup, -3.5 ps hold) | `make check-flat`, `top_eco_5` |
-| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_eco_5` |
+| routing, DRC and LVS, `mlse_top` | clean | clean: no router marker, DRC clean in the deck's sample (175 of 875 windows), LVS clean (`top_eco_5`: 1 M3 spacing marker) | signoff `routing`, `drc`, `lvs`, `top_eco_6` |
+| scan chains, `mlse_top` | eight, flushed | eight of 3,737 to 3,742 flops through all levels, flush passes | `make check-scan-top`, `top_eco_6` |
+| flat timing, both levels, extracted | no violation | met in all four scenes: SS functional setup +4.33 ps, FF hold +1.89 ps in both modes, SS shift hold +6.33 ps (`top_eco_5`: +6.0, +1.75 and +6.1 ps) | `make check-flat`, `top_eco_6` |
+| layers over the PLL | nothing below M7 | none | `make check-pll-layers`, `top_eco_6` |
 | `clk_core_out` from the mean core register arrival | measured, counted in the budgets | +13.8 ps at SS, +3.9 ps at FF (extracted; `top_eco_5`: +14.0 and +4.1 ps) | `top_eco_6` final report |
 | top cells, synthesized | at most 1.5 x 24,000 | 19,972 | `top_place_3` |
 | top cells as placed, with the tree | about 12,000 (planned) | 33,315 with taps after the ECO, as in `top_eco_5` (`top_route_8`: 32,923, of them 3,292 hold and delay cells) | `top_eco_6` final report |
 | top outline | 1.4:1, wide side south | 346.0 x 247.1 um, 1.400 | `top_place_1` |
 | channel between partitions | at most 12 um | 11.55 um | `top_place_1` |
-| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 1.08% VDD at `u_dim_xq`, 1.23% VSS in the strip, 0.59% VDDA | signoff `ir`, `top_eco_5` |
-| power, `mlse_top`, TT workload | reported | 372.8 mW (partitions at their own runs' figures) | signoff `power`, `top_eco_5` |
-| sign-off | SIGNOFF PASS at both levels | `mlse_dim` PASS, 28 checks (again in `rebuild_1`, the same figures); `mlse_top` OPEN: 26 checks pass, and `routing`, `clocks` and `electrical` are open (`top_eco_4`: 27, with `slack` and `electrical` open) | `dim_route_6`; `top_eco_5` |
+| static IR drop, `mlse_top` | at most 1.5% per rail, VDDA included | 1.08% VDD at `u_dim_xq`, 1.22% VSS in the strip, 0.59% VDDA | signoff `ir`, `top_eco_6` |
+| power, `mlse_top`, TT workload | reported | 372.8 mW (partitions at their own runs' figures) | signoff `power`, `top_eco_6` |
+| sign-off | SIGNOFF PASS at both levels | `mlse_dim` PASS, 28 checks (again in `rebuild_1`, the same figures); `mlse_top` FAIL: 26 checks pass, `slack` and `clocks` failed (the detector inputs' shift hold, and a stale pending row), `electrical` open (`top_eco_5`: OPEN, 26 pass, `routing`, `clocks` and `electrical` open) | `dim_route_6`; `top_eco_6` |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own from an SDC
 without `set_driving_cell`, netlist, SPEF) and its sign-off (SIGNOFF PASS), the own checks with their bad-input
 tests (excerpts in `runs/checks_1.rst`, `runs/top_route_3.rst` and `runs/top_eco_1.rst`), the top's clock tree,
-global route with no overflow, its GDS, DRC in the deck's sample, LVS, IR drop, clock slew, setup and hold in
-every mode at every corner, and a whole sign-off run at both levels. What is
-open at the top: one router marker, one slew pin and port skew 0.6 ps over its limit, all in
-`signoff/pending`; and the weak points below.
+global route with no overflow, its detailed route with no marker, its GDS, DRC in the deck's sample, LVS, IR
+drop, clock slew, port skew, setup in every mode at every corner, and a whole sign-off run at both levels. What
+is open at the top: one slew pin (341.6 ps at SS) and hold in shift at FF on 3 detector inputs (0.88 ps in all),
+both in `signoff/pending`; and the weak points below.
 
 Known weak points:
 
@@ -163,8 +167,8 @@ Known weak points:
   and 12 ps of setup to spare; 4 inputs have no cell that meets both, and stand at most 0.9 ps short of hold
   in shift before the new route (they met it after, `top_eco_5`). The slew repair now runs before the hold
   sessions: run after them (`top_eco_4`), its buffers beside two detector pin registers made their hops into the
-  spine faster, and those two missed hold by 3.5 ps. Setup and hold are met with little to spare (+1.9 and
-  +0.4 ps), so the next route of the whole top may take some back.
+  spine faster, and those two missed hold by 3.5 ps. Setup and hold are met with little to spare or not at all
+  (+1.9 and +0.4 ps in `top_eco_5`; +0.48 and -0.45 ps in `top_eco_6`): each route of the whole top moves them.
 - The detector tap's delay buffers are set on placement estimates, which read the pin registers' lead about
   30 ps larger at FF than the routed top does, so the tree stage takes its last buffer out after its own hold
   repair. On `top_route_8` the detector inputs kept 26.9 ps of setup at SS and missed functional hold at FF by at
@@ -189,11 +193,12 @@ Known weak points:
 - In the functional mode `scan_en` is held by case analysis, and its tree is timed only in shift.
 - Two mutants survive at the top: the AXI write-address capture condition and the bank's `done_valid` reset.
 - The ECO's skew session moves port registers by the arrival of the new leaf's nearest sinks, before the
-  route, and leaves a synchronizer's stages on their leaf so that they stay clocked together. The core reset
-  synchronizer's first stage, `u_clkgen.u_core_reset.u_sync.d_reg`, stood 46.7 ps from the mean on the
-  routing stage's wires and 47.5 ps after the ECO's route (`top_eco_6`, a probe on the final database); moving
-  both of a synchronizer's stages together is not done. Registers within 43 ps are not moved, and a route of
-  the whole top moves the mean by about a picosecond.
+  route, and leaves a synchronizer's stages on their leaf so that they stay clocked together; moving both of a
+  synchronizer's stages together is not done. Its port registers are those that a timed path joins to a port,
+  which takes in the reset synchronizers behind the `set_max_delay` of the reset inputs; sign-off, which gives
+  those inputs no port budget, does not hold them to the mean (the core reset synchronizer's first stage stood
+  47.5 ps from it after the ECO's route of `top_eco_6`, and `clocks` passed). Registers within 43 ps are not
+  moved, and a route of the whole top moves the mean by about a picosecond.
 - The patch stage's router sees every net that it does not route as special wiring. On the flow scripts'
   example design and on the partition the router's checker, run after the wires went back into the database,
   found spacing, end-of-line and corner spacing markers against held nets that the router had not reported;
