@@ -140,3 +140,8 @@ of the detector inputs' shift hold; the port skew row is taken out.
 Other figures of the run: IR drop 1.08% VDD at ``u_dim_xq``, 1.22% VSS at a detector clock leaf buffer in the
 strip and 0.59% VDDA; power 372.8 mW at TT; clock slew 54.1 ps; DRC on 175 of the die's 875 windows; 964,528 um
 of wire. ``runs/signoff.csv`` holds the run's recorded figures.
+
+With the rows of ``signoff/pending`` as they now stand, ``signoff run signoff/mlse_top.toml --only
+slack,clocks,electrical --out build/signoff/top_recheck -j 8`` read ``OPEN slack`` (the detector inputs' shift
+hold, on its row) and ``OPEN electrical`` (the slew pin) after 396 s; its ``clocks`` check had not ended when this
+record was written, so the top's verdict with the rows as they stand is not yet read.
