@@ -67,7 +67,7 @@
       "+test=saturate",
       "+test=collide +seed=2",
       "+test=freeze +seed=3",
-      "+test=pllcfg +seed=4",
+      "+test=pllcfg +then=reset_pair +seed=4",
       "+test=core_reset +seed=5",
       "+test=axi_reset +seed=6",
       "+test=reset_min +reset=core +seed=7",

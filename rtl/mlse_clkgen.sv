@@ -31,7 +31,10 @@ module mlse_clkgen (
   logic       axi_divider;
   logic       ref_core_reset;
   logic       ref_axi_reset;
+  logic [7:0] both_history;
   logic       ctrl_reset;
+  logic       pll_reset;
+  logic [6:0] pll_reset_history;
   logic       load_request;
   logic       load_ack;
   logic       ack_synced;
@@ -79,17 +82,31 @@ module mlse_clkgen (
   // AXI RESET SEQUENCE
   // rst_axi asserts a cycle after the synchronized reset and falls eight cycles after it. The divider is held
   // from four cycles after the assertion to three after the release, so the AXI logic takes two clk_axi edges
-  // in reset before its clock stops and two after it restarts. rst_pll_axi falls with rst_axi, because clk_axi
-  // may have been stopped all the while that both resets were seen.
+  // in reset before its clock stops and two after it restarts.
   assign axi_reset_next = axi_reset || (|axi_reset_history);
 
   always_ff @(posedge clk_core) begin
     axi_reset_history <= {axi_reset_history[5:0], axi_reset};
     rst_axi           <= axi_reset_next;
     divider_reset     <= axi_reset_history[1] && axi_reset_history[2];
-    if (core_reset && axi_reset) begin
+  end
+
+  // PLL WORD COPY RESET
+  // The PLL control's reset decision sets this synchronizer's capture at once, so a core clock that the
+  // reset has stopped still sees it when it starts again. rst_pll_axi is held for eight cycles after it and
+  // until the AXI reset has ended, so that clk_axi, stopped or not, takes it and the lock-lost synchronizer
+  // has passed the control's cleared toggle before lost_seen is free.
+  mlse_reset_sync u_pll_reset (
+    .clk   (clk_core),
+    .rst_n (!ctrl_reset),
+    .rst   (pll_reset)
+  );
+
+  always_ff @(posedge clk_core) begin
+    pll_reset_history <= {pll_reset_history[5:0], pll_reset};
+    if (pll_reset) begin
       rst_pll_axi <= 1'b1;
-    end else if (!axi_reset_next) begin
+    end else if (!axi_reset_next && !(|pll_reset_history)) begin
       rst_pll_axi <= 1'b0;
     end
   end
@@ -126,7 +143,15 @@ module mlse_clkgen (
     .rst   (ref_axi_reset)
   );
 
-  assign ctrl_reset = ref_core_reset && ref_axi_reset;
+  // BOTH RESETS
+  // Both resets are taken together once their synchronizers have both been asserted for eight reference
+  // cycles. A reset stays asserted up to four edges after its pin rises, so two resets one after the other
+  // never overlap that long, and 16 cycles together always do. This one decision resets the PLL control
+  // here and, through u_pll_reset, the AXI copy of its word and the lock-lost state.
+  always_ff @(posedge ref_clk) begin
+    both_history <= {both_history[6:0], ref_core_reset && ref_axi_reset};
+    ctrl_reset   <= &both_history;
+  end
 
   mlse_pll_ctrl u_pll_ctrl (
     .clk              (ref_clk),

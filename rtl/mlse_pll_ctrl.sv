@@ -1,7 +1,7 @@
 // Reference-clock control of the PLL: configuration loads, the lock filter and the root clock enable.
 module mlse_pll_ctrl (
   input  logic        clk,               // ref_clk
-  input  logic        reset,             // both resets, synchronized on clk
+  input  logic        reset,             // both resets, decided on clk
   input  logic        test_mode,
   input  logic        load_request,      // clk_axi domain, high until the acknowledge returns
   input  logic [15:0] load_word,         // stable while load_request is high

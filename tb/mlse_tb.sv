@@ -251,6 +251,31 @@ module mlse_tb;
     axi_rises++;
   end
 
+  // LONGEST CORE CLOCK GAP
+  bit      gap_watch = 1'b0;
+  realtime gap_rise = 0.0;
+  realtime gap_longest = 0.0;
+
+  always @(posedge clk_core_out) begin
+    if (gap_watch && $realtime - gap_rise > gap_longest) begin
+      gap_longest = $realtime - gap_rise;
+    end
+    gap_rise = $realtime;
+  end
+
+  task automatic gap_start();
+    gap_longest = 0.0;
+    gap_watch = 1'b1;
+  endtask
+
+  // A clock that is still stopped at the end counts as well.
+  task automatic gap_stop();
+    gap_watch = 1'b0;
+    if ($realtime - gap_rise > gap_longest) begin
+      gap_longest = $realtime - gap_rise;
+    end
+  endtask
+
   // clk_axi rises with clk_core
   always @(negedge clk_core_out) begin
     if (axi_rises > 0 && axi_rise > core_rise) begin
@@ -714,16 +739,20 @@ module mlse_tb;
     end
   endtask
 
-  task automatic check_core_period(input int multiplier);
+  task automatic measure_core_period(output realtime period);
     realtime start;
-    realtime period;
-    realtime expected;
     @(posedge clk_core_out);
     start = $realtime;
     repeat (16) begin
       @(posedge clk_core_out);
     end
     period = ($realtime - start) / 16.0;
+  endtask
+
+  task automatic check_core_period(input int multiplier);
+    realtime period;
+    realtime expected;
+    measure_core_period(period);
     expected = ref_period / real'(multiplier);
     if (period < 0.99 * expected || period > 1.01 * expected) begin
       report_error($sformatf("core period %0.4f ns, expected %0.4f ns for multiplier %0d", period, expected,
@@ -967,6 +996,156 @@ module mlse_tb;
     // write 1 to clear
     reg_write(ADDR_STATUS, 32'h0000_0008);
     reg_expect(ADDR_STATUS, 32'hF, 32'h3);
+  endtask
+
+  // RESET PAIRS
+  // Each case reports one line that names every check it failed.
+  function automatic void report_findings(input string label, input string findings [$]);
+    string text;
+    if (findings.size() == 0) begin
+      return;
+    end
+    text = label;
+    foreach (findings[k]) begin
+      text = {text, (k == 0) ? ": " : "; ", findings[k]};
+    end
+    report_error(text);
+  endfunction
+
+  task automatic check_period(input int multiplier, inout string findings [$]);
+    realtime period;
+    realtime expected;
+    measure_core_period(period);
+    expected = ref_period / real'(multiplier);
+    if (period < 0.99 * expected || period > 1.01 * expected) begin
+      findings.push_back($sformatf("core period %0.4f ns, expected %0.4f ns for x%0d", period, expected, multiplier));
+    end
+  endtask
+
+  task automatic check_pll_cfg(input logic [15:0] word, inout string findings [$]);
+    logic [31:0] value;
+    reg_read(ADDR_PLL_CFG, value);
+    if (value[15:0] != word) begin
+      findings.push_back($sformatf("PLL_CFG reads 0x%04h, expected 0x%04h", value[15:0], word));
+    end
+  endtask
+
+  task automatic check_status(input logic [3:0] expected, inout string findings [$]);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status[3] && !expected[3]) begin
+      findings.push_back($sformatf("STATUS.lock_lost set (STATUS 0x%01h)", status[3:0]));
+    end else if (!status[3] && expected[3]) begin
+      findings.push_back($sformatf("STATUS.lock_lost clear (STATUS 0x%01h)", status[3:0]));
+    end
+    if (status[2:0] != expected[2:0]) begin
+      findings.push_back($sformatf("STATUS reads 0x%01h, expected 0x%01h", status[3:0], expected));
+    end
+  endtask
+
+  task automatic drive_reset(input bit core, input logic value);
+    if (core) begin
+      rst_core_n = value;
+    end else begin
+      rst_axi_n = value;
+    end
+  endtask
+
+  task automatic clear_lock_lost(input string label);
+    string findings [$];
+    reg_write(ADDR_STATUS, 32'h0000_0008);
+    check_status(4'h3, findings);
+    report_findings({label, ", write of 1 to STATUS.lock_lost"}, findings);
+  endtask
+
+  // Ten stopped reference periods outside a load. The PLL relocks on the word
+  // in force and STATUS.lock_lost stays set.
+  task automatic lose_lock(input string label, input logic [15:0] word);
+    string findings [$];
+    int    stops_before;
+    int    waited;
+    stops_before = core_stops;
+    @(negedge ref_clk);
+    ref_stopped = 1'b1;
+    #(10.0 * ref_period);
+    ref_stopped = 1'b0;
+    waited = 0;
+    while (core_stops == stops_before && waited < 2000) begin
+      @(negedge ref_clk);
+      waited++;
+    end
+    if (core_stops == stops_before) begin
+      findings.push_back("the core clock kept running");
+    end
+    axi_cycles(4);
+    wait_pll_idle();
+    check_status(4'hB, findings);
+    check_pll_cfg(word, findings);
+    check_period(int'(word[5:0]), findings);
+    report_findings({label, ", loss of lock"}, findings);
+  endtask
+
+  // The second pin falls `gap` reference cycles after the first rises, so the
+  // two are never low together. With no gap both edges fall in one time step.
+  // Every edge lies `phase` after a ref_clk rising edge.
+  task automatic reset_pair(input string label, input bit core_first, input int gap, input realtime phase,
+                            input logic [15:0] word);
+    string findings [$];
+    @(posedge ref_clk);
+    #(phase);
+    gap_start();
+    drive_reset(core_first, 1'b0);
+    #(real'(RESET_MIN_REF_CYCLES) * ref_period);
+    drive_reset(core_first, 1'b1);
+    if (gap > 0) begin
+      #(real'(gap) * ref_period);
+    end
+    drive_reset(!core_first, 1'b0);
+    #(real'(RESET_MIN_REF_CYCLES) * ref_period);
+    drive_reset(!core_first, 1'b1);
+    axi_cycles(8);
+    wait_core_ready();
+    gap_stop();
+
+    // a reload stops the clocks for about 60 reference cycles
+    if (gap_longest > 3.0 * ref_period / real'(word[5:0])) begin
+      findings.push_back($sformatf("clk_core_out stopped for %0.1f ns (%0.1f reference cycles)%s", gap_longest,
+                                   gap_longest / ref_period,
+                                   (gap_longest > 20.0 * ref_period) ? ", a PLL reload" : ""));
+    end
+    check_period(int'(word[5:0]), findings);
+    check_pll_cfg(word, findings);
+    check_status(4'h3, findings);
+    report_findings(label, findings);
+  endtask
+
+  // Both pins low together for exactly 16 reference cycles, the second falling
+  // `offset` cycles after the first and rising `offset` cycles after it.
+  task automatic reset_both(input string label, input bit core_first, input int offset);
+    string findings [$];
+    gap_start();
+    drive_reset(core_first, 1'b0);
+    if (offset > 0) begin
+      #(real'(offset) * ref_period);
+    end
+    drive_reset(!core_first, 1'b0);
+    #(real'(RESET_MIN_REF_CYCLES) * ref_period);
+    drive_reset(core_first, 1'b1);
+    if (offset > 0) begin
+      #(real'(offset) * ref_period);
+    end
+    drive_reset(!core_first, 1'b1);
+    axi_cycles(8);
+    wait_core_ready();
+    wait_pll_idle();
+    gap_stop();
+    if (gap_longest <= 3.0 * core_nominal) begin
+      findings.push_back($sformatf("no clock stop for a relock (longest clk_core_out gap %0.2f ns)", gap_longest));
+    end
+    check_period(int'(PLL_CFG_RESET[5:0]), findings);
+    check_pll_cfg(PLL_CFG_RESET, findings);
+    check_status(4'h3, findings);
+    report_findings(label, findings);
   endtask
 
   // TESTS
@@ -1542,6 +1721,56 @@ module mlse_tb;
     check_counters();
   endtask
 
+  task automatic run_reset_pair();
+    localparam logic [15:0] WORD = 16'h0006;
+    string   label;
+    string   order;
+    realtime phase;
+    power_up();
+
+    // The clock monitor takes x5 as the fastest clock, and this run uses x6.
+    core_min_period = 0.99 * ref_period / 6.0;
+
+    // one domain after the other, the edges in each quarter of the reference period
+    for (int first = 0; first < 2; first++) begin
+      order = (first == 0) ? "core reset, then AXI reset" : "AXI reset, then core reset";
+      for (int gap = 0; gap <= 2; gap++) begin
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          label = $sformatf("%s, gap %0d, quarter %0d", order, gap, quarter);
+          phase = (real'(quarter) + 0.3) * ref_period / 4.0;
+          clear_lock_lost(label);
+          pll_load(WORD);
+          reset_pair(label, first == 0, gap, phase, WORD);
+        end
+      end
+    end
+
+    // the same after a loss of lock that was cleared
+    for (int first = 0; first < 2; first++) begin
+      order = (first == 0) ? "core reset, then AXI reset" : "AXI reset, then core reset";
+      for (int gap = 0; gap <= 2; gap++) begin
+        for (int quarter = 0; quarter < 4; quarter += 2) begin
+          label = $sformatf("%s, gap %0d, quarter %0d, lock_lost cleared", order, gap, quarter);
+          phase = (real'(quarter) + 0.3) * ref_period / 4.0;
+          clear_lock_lost(label);
+          pll_load(WORD);
+          lose_lock(label, WORD);
+          clear_lock_lost(label);
+          reset_pair(label, first == 0, gap, phase, WORD);
+        end
+      end
+    end
+
+    // both together, after a loss of lock left set
+    for (int offset = 0; offset <= 2; offset += 2) begin
+      label = $sformatf("both resets, the AXI reset %0d reference cycles after the core reset", offset);
+      clear_lock_lost(label);
+      pll_load(WORD);
+      lose_lock(label, WORD);
+      reset_both(label, 1'b1, offset);
+    end
+  endtask
+
   // TEST MODE
   // In test mode clk_core_out is scan_clk and clk_axi_out is the same clock.
   task automatic check_scan_clocks();
@@ -1653,14 +1882,9 @@ module mlse_tb;
   endtask
 
   // RUN
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("reset=%s", reset_kind));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    $display("NOTE test %s, seed %0d, reference period %0.5f ns", test_name, seed, period_ns < 2.0 ? 5.0 * period_ns :
-             period_ns);
-    case (test_name)
+  // +then names a second test that runs after the first in the same simulation.
+  task automatic run_test(input string name);
+    case (name)
       "workload": run_workload();
       "random": run_random();
       "saturate": run_saturate();
@@ -1670,9 +1894,25 @@ module mlse_tb;
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "reset_min": run_reset_min();
+      "reset_pair": run_reset_pair();
       "testmode": run_testmode();
-      default: report_error($sformatf("unknown test %s", test_name));
+      default: report_error($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    string next_name;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("reset=%s", reset_kind));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("NOTE test %s, seed %0d, reference period %0.5f ns", test_name, seed, period_ns < 2.0 ? 5.0 * period_ns :
+             period_ns);
+    run_test(test_name);
+    if ($value$plusargs("then=%s", next_name)) begin
+      $display("NOTE then test %s", next_name);
+      run_test(next_name);
+    end
     core_cycles(20);
     $display("FIGURE cycles %0d", score.tick);
     if (errors + score.errors + axi.errors == 0) begin

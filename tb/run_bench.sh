@@ -12,8 +12,9 @@ mkdir -p $out
 runs="$*"
 if [ -z "$runs" ]; then
   runs="test=workload test=random,seed=1 test=saturate test=collide,seed=2 test=freeze,seed=3
-        test=pllcfg,seed=4 test=core_reset,seed=5 test=axi_reset,seed=6 test=reset_min,reset=core,seed=7
-        test=reset_min,reset=axi,seed=8 test=reset_min,reset=both,seed=9 test=testmode,seed=10"
+        test=pllcfg,then=reset_pair,seed=4 test=core_reset,seed=5 test=axi_reset,seed=6
+        test=reset_min,reset=core,seed=7 test=reset_min,reset=axi,seed=8 test=reset_min,reset=both,seed=9
+        test=testmode,seed=10"
 fi
 
 files="$rtl/mlse_pkg.sv $(ls $rtl/*.sv | grep -v mlse_pkg.sv) views/mlse_pll.sv views/fakeregfile_128x64.sv
