@@ -133,16 +133,18 @@ openroad_route = $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS)
 TOP_DROUTE_THREADS ?= 14
 openroad_top_droute = $(OPENROAD) -exit -no_init -threads $(TOP_DROUTE_THREADS)
 
-# The partition's clock tree, routing and ECO ran on four threads for its current database, and they
-# repeat exactly only at the same count.
-DIM_ROUTE_THREADS ?= 4
+# The partition's clock tree, routing and ECO run on 12 threads, which leaves three cores for other work
+# beside them; they repeat exactly only at a fixed count.
+DIM_ROUTE_THREADS ?= 12
 openroad_dim_route = $(OPENROAD) -exit -no_init -threads $(DIM_ROUTE_THREADS)
 
+# Hold on the scan enable's paths, timed only in shift, is repaired in a session of its own.
 build/dim/stamps/cts.sum: build/dim/place.odb FORCE
-	$(call stamp,flow/openroad/cts.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/place.odb)
+	$(call stamp,flow/openroad/cts.tcl flow/openroad/cts_shift.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc constraints/mlse_dim_shift.sdc build/dim/place.odb)
 
 build/dim/cts.odb: build/dim/stamps/cts.sum
 	$(call run,dim,cts,$(openroad_dim_route) flow/openroad/cts.tcl)
+	$(call run,dim,cts_shift,$(openroad_dim_route) flow/openroad/cts_shift.tcl)
 
 build/dim/stamps/route.sum: build/dim/cts.odb FORCE
 	$(call stamp,flow/openroad/route.tcl $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/cts.odb)
@@ -253,7 +255,7 @@ build/top/route.odb: build/top/stamps/droute.sum
 
 # The ECO on the routed database runs as sessions with one corner loaded each: extraction, the moves of
 # port registers to another leaf and the repair of slew and capacitance at SS, the detector inputs' slack with each input buffer in three, hold at FF in
-# each mode, setup at SS; and then a new detailed route (flow/openroad/eco_top.tcl). Its
+# each mode and on the scan enable's paths in shift at SS, setup at SS; and then a new detailed route (flow/openroad/eco_top.tcl). Its
 # detailed route routes the whole top again; on top_route_8 it converged as the routing stage's did
 # (runs/top_eco_1.rst), so the finish stage reads the ECO's database.
 build/top/stamps/eco.sum: build/top/route.odb FORCE
@@ -268,22 +270,9 @@ build/top/eco.odb: build/top/stamps/eco.sum
 	$(call run,top,eco_det_func_ss,ECO_STEP=det_func_ss $(openroad_top_droute) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_hold_func,ECO_STEP=hold_func $(openroad_top_droute) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_hold_shift,ECO_STEP=hold_shift $(openroad_top_droute) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_hold_shift_ss,ECO_STEP=hold_shift_ss $(openroad_top_droute) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_setup,ECO_STEP=setup $(openroad_top_droute) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_route,ECO_STEP=route $(openroad_top_droute) flow/openroad/eco_top.tcl)
-
-# The patch on the ECO's database (flow/openroad/patch_top.tcl) mends the last misses of its route without
-# routing the whole top again: stronger drivers for the pins above the slew target, a port register moved to
-# a nearby leaf of its tree, and the nets that the markers name, with their neighbours, routed again with
-# every other net held. It runs as one-corner sessions, the edit again without the cells whose hold at FF
-# falls short, and then rounds of route and splice (flow/openroad/patch_top.sh). It is a trial stage: on the
-# partition's routed database its first round left 14 markers of the router's checker against held nets that
-# its router had not reported (runs/patch_trial_1.rst), so the finish stage still reads the ECO's database.
-build/top/stamps/patch.sum: build/top/eco.odb FORCE
-	$(call stamp,flow/openroad/patch_top.tcl flow/openroad/patch_wires.tcl flow/openroad/port_skew.tcl flow/openroad/patch_top.sh $(top_openroad) $(top_block_views) constraints/mlse_top.sdc constraints/mlse_top_shift.sdc signoff/mlse_top.toml build/top/eco.odb build/top/reports/eco_drc.rpt)
-
-build/top/patch.odb: build/top/stamps/patch.sum
-	$(call run,top,patch_extract,PATCH_STEP=extract $(openroad_route) flow/openroad/patch_top.tcl)
-	$(call run,top,patch,flow/openroad/patch_top.sh $(openroad_route) flow/openroad/patch_top.tcl)
 
 build/top/stamps/finish.sum: build/top/eco.odb build/dim/final.odb FORCE
 	$(call stamp,flow/openroad/finish_top.tcl flow/openroad/supply_top.tcl flow/klayout/def2gds.py $(top_openroad) $(top_block_views) build/dim/final.gds build/top/eco.odb)
@@ -303,13 +292,12 @@ build/top/reports/final_summary.rpt: build/top/stamps/report_final.sum
 signoff/mlse_top.power.toml: build/top/pdn.odb flow/bump_sources.py
 	DATABASE=build/top/pdn.odb OUTPUT=$@ $(OPENROAD) -python -exit flow/bump_sources.py
 
-.PHONY: top-cts top-groute top-route top-eco top-patch top-finish top-bumps
+.PHONY: top-cts top-groute top-route top-eco top-finish top-bumps
 top-bumps: signoff/mlse_top.power.toml
 top-cts: build/top/cts.odb
 top-groute: build/top/route_global.odb
 top-route: build/top/route.odb
 top-eco: build/top/eco.odb
-top-patch: build/top/patch.odb
 top-finish: build/top/final.odb build/top/reports/final_summary.rpt
 	@cat build/top/reports/final_summary.rpt
 

@@ -4,8 +4,7 @@ set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # MODE
-# scan_en is held low in the functional mode; the shift mode holds it high and times the scan-enable
-# tree at the scan clock.
+# scan_en is held low in the functional mode; its tree is timed in shift, at the scan clock.
 set_case_analysis 0 [get_ports scan_en]
 
 # DERATES

@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 28 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
 # MODE
-# Shift holds the scan enable high, so every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and takes the port budget below, so its tree is timed at the scan clock. The
+# functional paths are timed with it, at the same clock.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

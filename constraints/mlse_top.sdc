@@ -23,8 +23,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # clk_axi.
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en is held low in the functional mode, as test_mode is; the shift mode holds it high and times
-# the scan-enable tree at the scan clock.
+# scan_en is held low in the functional mode, as test_mode is; its tree is timed in shift, at the scan
+# clock.
 set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
@@ -42,30 +42,30 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # DETECTOR
-# The detector's side takes 612 ps of the period each way, counted from the mean clk_core arrival at
-# the south pin registers.
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set_input_delay {*}$core_outside -max 612 [get_ports det_*]
-set_input_delay {*}$core_outside -min 0 [get_ports det_*]
-set_output_delay {*}$core_outside -max 612 [get_ports upd_*]
-set_output_delay {*}$core_outside -min 0 [get_ports upd_*]
+# The detector runs on clk_core_out, so its side takes 612 ps of the period each way from that pin.
+set detector_budget 612
+set_input_delay -clock clk_core_out -max $detector_budget [get_ports det_*]
+set_input_delay -clock clk_core_out -min 0 [get_ports det_*]
+set_output_delay -clock clk_core_out -max $detector_budget [get_ports upd_*]
+set_output_delay -clock clk_core_out -min 0 [get_ports upd_*]
 
 # AXI
-set axi_outside [at_mean_arrival clk_axi]
+# The AXI master runs on clk_axi_out, and its side takes 750 ps each way from that pin.
+set axi_budget 750
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
-set_input_delay {*}$axi_outside -max 750 $axi_inputs
-set_input_delay {*}$axi_outside -min 0 $axi_inputs
-set_output_delay {*}$axi_outside -max 750 $axi_outputs
-set_output_delay {*}$axi_outside -min 0 $axi_outputs
+set_input_delay -clock clk_axi_out -max $axi_budget $axi_inputs
+set_input_delay -clock clk_axi_out -min 0 $axi_inputs
+set_output_delay -clock clk_axi_out -max $axi_budget $axi_outputs
+set_output_delay -clock clk_axi_out -min 0 $axi_outputs
 
 # SCAN PORTS
-# The partitions leave 424 ps outside for scan_en, and the tree from the north pin down to them takes
-# about 200 ps, so the tester's side gets the remaining 200 ps. The chain ends are registers and take
-# the partitions' 424 ps.
-set_input_delay {*}$core_outside -max 200 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
+# The scan inputs take the tester's 200 ps in the functional mode too, and the chain ends, which are
+# registers, the partitions' 424 ps.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set_input_delay {*}$core_outside -max 200 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 424 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 

@@ -14,10 +14,10 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift holds test_mode and the scan enable high. The bypass mux selects the test clock, the root gate
-# and the AXI clock gate are open, and every scan flop takes SI.
+# Shift holds test_mode high, so the bypass mux selects the test clock and the root gate and the AXI
+# clock gate are open. scan_en is left free and takes the port budget below, so its tree is timed at the
+# scan clock, and the functional paths with it.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -38,7 +38,7 @@ set_load 4 [all_outputs]
 # as the partitions' shift budgets do.
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival clk_scan]
-set data_inputs [get_ports {det_* s_axi_* scan_in*} -filter "direction == input"]
+set data_inputs [get_ports {det_* s_axi_* scan_in* scan_en} -filter "direction == input"]
 set data_outputs [get_ports {upd_* s_axi_* scan_out*} -filter "direction == output"]
 set_input_delay {*}$scan_outside -max 1800 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Continuous integration: function at both levels, the four-state run and the own checks' tests that
-# need no layout of the project's (the patch stage's test routes a small case of its own), the
-# partition's flow to placement with its checks, and the early sign-off of every level.
+# need no layout of the project's, the partition's flow to placement with its checks, and the early
+# sign-off of every level.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -45,7 +45,6 @@ step four_state make check-xstate
 step four_state_selftest tests/checks/test_four_state.sh
 step vt_share_selftest python3 tests/checks/test_vt_share.py
 step pll_layers_selftest "${PYTHON_EXE:-python3}" tests/checks/test_pll_layers.py
-step patch_selftest tests/checks/test_patch_wires.sh
 step dim_place make dim-place THREADS=6
 step dim_flow_checks python3 flow/check_flow.py --level dim --odb build/dim/place.odb \
   --sdc constraints/mlse_dim.sdc

@@ -58,16 +58,9 @@ reason = "detector pin registers clocked ahead of the core registers' mean for t
 name = ["u_south_*.pin_upd_*_reg"]
 reason = "update pin registers clocked after the core registers' mean for the update outputs' hold window; the hop from the spine stages takes the difference"
 
-# Ports that the specification leaves to the project. scan_en comes from the tester through the top's
-# own buffer tree, so it gets a fifth of the period outside; the scan inputs get the same in the functional
-# mode, where they are still timed against clk_core, and the scan outputs the 45% of the core's outputs.
-[[timing.port]]
-name = "scan_en"
-modes = ["func"]
-input_ns = [0.0, 0.2]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
+# Ports that the specification leaves to the project. In the functional mode the scan inputs get a fifth of
+# the period outside and the scan outputs the 45% of the core's outputs. scan_en is held low there and is
+# timed in shift alone.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -88,7 +81,7 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# In shift mode every port is timed against clk_scan at 4 ns with 45% outside.
+# In shift every port, scan_en among them, is timed against clk_scan at 4 ns with 45% outside.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -106,7 +99,7 @@ reason = "the slave answers OKAY (0) or SLVERR (2) to writes and OKAY to every r
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "AWPROT, ARPROT and WSTRB are ignored and the registers are word-aligned, as the interface's AXI4-Lite section states"
+reason = "the slave ignores AWPROT, ARPROT, WSTRB and address bits [1:0], as the interface's AXI4-Lite section states"
 
 # CROSSINGS
 [[crossing]]
@@ -123,6 +116,11 @@ reason = "the core reset pin, asserted asynchronously and released through a syn
 scheme = "reset"
 from = ["rst_axi_n"]
 reason = "the AXI reset pin, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkgen.ctrl_reset_reg"]
+reason = "the PLL control's reset, decided on clk_ref once both resets have been asserted together, which resets the AXI copy of the PLL word through a synchronizer of its own on the core clock, asserted asynchronously and released synchronously"
 
 [[crossing]]
 scheme = "qualified"

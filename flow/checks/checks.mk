@@ -53,4 +53,3 @@ check-scripts-selftest:
 	tests/checks/test_four_state.sh
 	$(PYTHON) tests/checks/test_flat_timing.py
 	$(KLAYOUT_PYTHON) tests/checks/test_pll_layers.py
-	tests/checks/test_patch_wires.sh

@@ -14,10 +14,10 @@ proc require {path} {
 
 # LIBERTY
 # One corner a session. The partitions are read as netlists, never as their Liberty views.
-# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, and in shift every
-# gate's test enable is held, so nothing behind a gate would be timed, and the port budgets' reference
-# register, picked by its clock arrival when the SDC is read, would be one of the few ahead of the gates
-# (118 ps at FF, against 360 ps at the detector pin registers). In shift the sequential views are read
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, and in shift
+# test_mode holds the root gate's and the AXI gate's, so nothing behind them would be timed, and the
+# port budgets' reference register, picked by its clock arrival when the SDC is read, would be one of the
+# few ahead of the gates (118 ps at FF, against 360 ps at the detector pin registers). In shift the sequential views are read
 # from copies made here, with the gates' enable condition taken off their clock arc, so that a held-open
 # gate passes the clock as it does in silicon.
 set kit_corner [string toupper $corner]

@@ -123,19 +123,20 @@ foreach sink $forwarded {
 puts "taken off the tree: [llength $partition_pins] partition pins, [$axi_gate getName], [llength $forwarded] forwarded clocks"
 
 # DETECTOR PIN REGISTERS
-# The detector inputs are timed from the mean clock arrival of all the core registers, and on that
-# path the 5% derate falls on the whole tree, launch and capture, with no common path to credit: about
+# The detector inputs are timed from clk_core_out, which the tree brings to the mean clock arrival of
+# all the core registers, and on that path the 5% derate falls on the whole tree, launch and capture,
+# with no common path to credit: about
 # 57 ps at SS and 33 ps at FF. Balanced with the rest (top_cts_1), their registers needed about 56 ps
 # of hold delay at FF, which cost 2.5 times as much at SS and took setup to -76 ps. Their registers
 # therefore get a tree of their own below a tap buffer, which is hung on the trunk below so that they
-# are clocked ahead of the budgets' reference register by det_clock_lead. The hold that the inputs
+# are clocked ahead of the register nearest the mean by det_clock_lead. The hold that the inputs
 # need at FF falls by about the lead less the derate on it; at 30 ps the pin registers' spread left
 # the worst at -1 ps (SDFHx1 holds 7.8 ps), so the lead is 45 ps. The hop from the pin registers to the
 # spine stages, whose wires are long and whose setup slack is ample, takes it instead. The lead is
 # more than the port skew window of 47 ps allows at SS, so signoff/mlse_top.toml lists these
 # registers under [[timing.offset]].
 set det_register_pattern {u_south_*.det_*_reg}
-set det_clock_lead {ss 80 ff 45}        ;# ps, a corner, from the budgets' reference register
+set det_clock_lead {ss 80 ff 45}        ;# ps, a corner, from the register nearest the mean
 set det_registers {}
 set x_sum 0.0
 set y_sum 0.0
@@ -379,8 +380,8 @@ set trunk_delays [balance trunk $trunk_loads [location [$tree_root findITerm Y]]
 
 # DETECTOR TAP
 # The tap leaves the leaf where the builder hung it and takes the root gate's output, ahead of the
-# tree's root buffer, with delay buffers of its own beside it until its registers lead the budgets'
-# reference register by det_clock_lead.
+# tree's root buffer, with delay buffers of its own beside it until its registers lead the register
+# nearest the mean by det_clock_lead.
 set det_input [$det_tap findITerm A]
 $det_input disconnect
 $det_input connect $root_net
@@ -516,10 +517,12 @@ set axi_result [axi_offsets]
 puts "partition registers from the top's: $partition_result ps, AXI registers from the core's: $axi_result ps"
 
 # CONSTRAINTS AFTER THE TREE
-# The port budgets count from the mean register arrival, which exists only now, so the SDC is read
-# again with the tree marked as built.
+# The scan budgets count from the mean register arrival, which exists only now, so the SDC is read again
+# with the tree marked as built. Two corners are loaded, so the detector and AXI budgets count from the
+# mean too.
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
+budgets_from_mean
 set_propagated_clock [all_clocks]
 
 # TIMING REPAIR

@@ -10,19 +10,20 @@
 #   hold_func     FF alone, functional constraints: the detector inputs get the input buffers that the three
 #                 tables choose, and the other hold misses are repaired
 #   hold_shift    FF alone, shift constraints: hold is repaired
+#   hold_shift_ss SS alone, shift constraints: hold on the scan enable's paths is repaired
 #   setup         SS alone, functional constraints: setup is repaired
 #   route         SS and FF, functional constraints: the top is routed again in detail
 #
-# Hold and setup are repaired with one corner loaded, since with two the clock latencies mix them: the
-# AXI clock's, and the reference registers' of the port budgets.
+# Hold and setup are repaired with one corner loaded, since with two the clock latencies mix them: those
+# of the AXI clock, the forwarded clocks and the scan budgets' reference register.
 set step $::env(ECO_STEP)
 set corners [dict get {extract ss skew ss design ss det_func_ff ff det_shift_ff ff det_func_ss ss hold_func ff
-  hold_shift ff setup ss route {ss ff}} $step]
-set shift_session [expr {$step in {det_shift_ff hold_shift}}]
+  hold_shift ff hold_shift_ss ss setup ss route {ss ff}} $step]
+set shift_session [expr {$step in {det_shift_ff hold_shift hold_shift_ss}}]
 
 # LIBERTY
-# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, and in shift every
-# gate's test enable is held, so nothing behind a gate would be timed. The shift session reads the
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, and in shift
+# test_mode holds the root gate's and the AXI gate's, so nothing behind them would be timed. The shift session reads the
 # platform's sequential views with the gates' enable condition taken off their clock arc, in copies
 # made here, so that a held-open gate passes the clock as it does in silicon.
 if {$shift_session} {
@@ -37,7 +38,7 @@ if {$shift_session} {
   set gate_condition {when : "(ENA) + (!ENA * SE)";}
   foreach flavour $vt_flavours {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      foreach lib [glob $libraries/asap7sc7p5t_${group}_${flavour}_FF_nldm_2\[12\]*.lib*] {
+      foreach lib [glob $libraries/asap7sc7p5t_${group}_${flavour}_[string toupper $corners]_nldm_2\[12\]*.lib*] {
         if {$group eq "SEQ"} {
           set text [exec zcat -f $lib]
           set taken [regsub -all -line "^\\s*[string map {( \\( ) \\) * \\* + \\+} $gate_condition]\\s*$" $text {} text]
@@ -57,14 +58,15 @@ if {$shift_session} {
   read_liberty $libraries/$macro_master.lib
   set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
   foreach view [concat [list $partition_libs] $black_box_libs] {
-    read_liberty [format $view ff]
+    read_liberty [format $view $corners]
   }
 } else {
   source flow/openroad/load_top.tcl
 }
 
 set input [dict get {extract route skew route design route det_func_ff eco_design det_shift_ff eco_design
-  det_func_ss eco_design hold_func eco_design hold_shift eco_hold_func setup eco_hold_shift route eco_setup} $step]
+  det_func_ss eco_design hold_func eco_design hold_shift eco_hold_func hold_shift_ss eco_hold_shift
+  setup eco_hold_shift_ss route eco_setup} $step]
 read_db $build/$input.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -243,7 +245,7 @@ if {$step eq "extract"} {
 
 # PARASITICS AND CONSTRAINTS
 # Placement estimates are set up before the SPEF is read, so that nets made or changed here get an
-# estimate while every other net keeps its extracted values. The port budgets' reference register is
+# estimate while every other net keeps its extracted values. The scan budgets' reference register is
 # picked by its clock arrival when the SDC is read, so the parasitics come first.
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -371,10 +373,15 @@ proc inst_masters {block} {
 # left one hop from a detector pin register into the spine at -1.8 ps at FF (sign-off), and those hops
 # have over 600 ps of setup at SS, so the margin is 5 ps.
 set hold_margin 5                       ;# ps
-if {$step in {hold_func hold_shift}} {
+if {$step in {hold_func hold_shift hold_shift_ss}} {
   # The detector inputs get no delay cells: the hold session chose their buffers when it read the
   # database, and the misses that no buffer mends stay listed.
   set_false_path -hold -from [get_ports det_*]
+  # At SS only the scan enable's paths are repaired, which no other session times at that corner.
+  if {$step eq "hold_shift_ss"} {
+    set_false_path -hold -from [all_registers]
+    set_false_path -hold -from [get_ports {s_axi_* scan_in*} -filter "direction == input"]
+  }
   set old_insts [inst_masters $block]
   set before [expr {[sta::worst_slack_cmd min] * 1e12}]
   foreach {layer adjustment} {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05} {
@@ -394,8 +401,8 @@ if {$step in {hold_func hold_shift}} {
   set after [expr {[sta::worst_slack_cmd min] * 1e12}]
   set added [expr {[llength [$block getInsts]] - [dict size $old_insts]}]
   set file [open $reports/eco_$step.rpt w]
-  puts $file [format "%s: FF hold WNS before %.2f ps, after %.2f ps (estimated new nets, detector inputs\
- left out), cells added %d" $step $before $after $added]
+  puts $file [format "%s: %s hold WNS before %.2f ps, after %.2f ps (estimated new nets, detector inputs\
+ left out), cells added %d" $step [string toupper $corners] $before $after $added]
   if {$det_report ne ""} {
     puts $file $det_report
   }

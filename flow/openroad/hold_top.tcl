@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # CONSTRAINTS
-# The port budgets' reference register is picked by its clock arrival when the SDC is read, so the
+# The scan budgets' reference register is picked by its clock arrival when the SDC is read, so the
 # parasitics come first. Read before them, the SDC picked a register 38 ps off the mean at SS.
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
@@ -23,14 +23,14 @@ foreach pattern $repair_dont_use {
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 # HOLD REPAIR
-# One corner is loaded, so the AXI clock's latency and the detector inputs' reference register are
-# that corner's own. Only paths to and from the AXI clock and from the detector inputs are repaired
-# here, since this session cannot see setup at the other corner. The AXI paths have over 200 ps of
+# One corner is loaded, so the latencies of the AXI clock and the forwarded clocks are that corner's
+# own. Only paths to and from the AXI clocks and from the detector inputs are repaired here, since this
+# session cannot see setup at the other corner. The AXI paths have over 200 ps of
 # setup slack at SS and get a margin for the routed parasitics, since the routing stage leaves them
 # out. The detector inputs get no margin and only the smallest delay cell: every delay cell there costs
 # about 2.5 times its FF delay at SS, and their pin registers' lead leaves most of them hold at FF
 # without one. Given HB4xp67, repair put 113 ps (SS) in front of 50 of them for 3 ps of hold at FF.
-set_false_path -hold -from [all_registers -clock {clk_core clk_ref}] -to [get_clocks {clk_core clk_ref}]
+set_false_path -hold -from [all_registers -clock {clk_core clk_ref}] -to [get_clocks {clk_core clk_ref clk_core_out}]
 puts [format "%s hold WNS before %.2f ps" $corner [expr {[sta::worst_slack_cmd min] * 1e12}]]
 set_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 0 -verbose

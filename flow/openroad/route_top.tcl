@@ -19,6 +19,7 @@ estimate_parasitics -placement
 # its clock arrival at that moment.
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
+budgets_from_mean
 
 foreach pattern $repair_dont_use {
   set_dont_use [get_lib_cells $pattern]
