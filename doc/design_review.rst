@@ -33,9 +33,11 @@ First review
      - The PLL's ``cfg`` register had no reset and was loaded only by AXI, which runs on a clock derived from the
        PLL: a word that never locks cannot be recovered, and ``cfg`` is X in a four-state run.
      - serious
-     - The PLL control resets to the x5 word only while both resets are asserted, through its own synchronizers;
-       a reset never starts a load; a reset of one domain alone leaves the PLL alone.
-     - ``reset_min``, ``core_reset``, ``axi_reset``; the four-state reset simulation
+     - The PLL control resets to the x5 word once both resets have been asserted together for eight reference
+       cycles, through its own synchronizers, and the same decision resets ``PLL_CFG`` and the lock-lost state; a
+       reset never starts a load; a reset of one domain alone leaves the PLL alone, also when the other follows it.
+     - ``reset_min``, ``core_reset``, ``axi_reset``, ``reset_pair`` (one reset after the other at gaps of 0 to 2
+       reference cycles, and both together); the four-state reset simulation
    * - R3
      - After a ``cfg`` write the PLL re-acquires, and its output clocks the core, the macros and the forwarded
        clocks ungated. ``lock`` synchronized on ``clk_axi`` can never read 0.
@@ -149,12 +151,12 @@ Second review
        is clocked from ``clk_core_out``, for which the plan set no phase limit; 100 ps early fails hold on up to
        2,564 inputs, 100 ps late shrinks the setup window to about 200 ps.
      - serious
-     - The forwarded clocks are taken from the same tree level as their port registers and balanced with them;
-       their offset is limited and measured at every corner with extracted parasitics, and the remainder is
-       counted in the port budgets.
-     - ``clk_core_out`` hangs on the detector pin registers' tree with delay buffers that bring it to the mean:
-       -8.6 ps at SS and -3.4 ps at FF after the tree (``top_cts_2``); the final report of the top measures
-       both forwarded clocks at each corner on the routed top
+     - The forwarded clocks are taken from the same tree level as their port registers and balanced with them.
+       Each is a generated clock on its port, and the detector and AXI budgets count from these pins, so the
+       offset is timed at every corner with extracted parasitics.
+     - ``clk_core_out`` hangs on the detector pin registers' tree with delay buffers that bring it to the mean
+       (``top_cts_2``: -8.6 ps at SS and -3.4 ps at FF after the tree); signoff ``slack`` times the detector and
+       AXI ports against ``clk_core_out`` and ``clk_axi_out``
    * - S4
      - After a reload the old lock flag, still high, passes a lock filter of 8 cycles if the PLL takes 16 to drop
        it, and ``clock_run`` rises while the PLL slews.

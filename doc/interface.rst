@@ -59,8 +59,8 @@ Pattern index. For lane ``n`` the index is the five decisions ``n-4`` to ``n``, 
     index[9:0] = {dec(n-4), dec(n-3), dec(n-2), dec(n-1), dec(n)}
 
 For lanes 0 to 3 the decisions ``n-4`` to ``-1`` are lanes 60 to 63 of the previous valid beat of the same
-dimension. After a core reset the previous decisions are zero. Beats that arrive during the init sweep are
-ignored and do not change the previous decisions.
+dimension. After a core reset the previous decisions are zero. Beats that are ignored after a core reset do not
+change the previous decisions.
 
 Candidates and allocation
 -------------------------
@@ -76,7 +76,7 @@ made as follows, with ``B = NUM_BANKS``:
    groups grants the one with the smallest ``(g - r) mod 8``. Groups that are refused get no bank.
 4. Lane pick. A group with bank ``b`` takes the first lane of bank ``b`` in the order ``p_g``, ``p_g + 1`` ...
    (mod 8, as lane offsets within the group), and then sets ``p_g`` to that lane's offset plus one, mod 8.
-5. After each valid beat outside the sweep, ``r`` advances by one, mod 8.
+5. After each valid beat taken, ``r`` advances by one, mod 8.
 
 Allocation and the lane pointers run the same way on a frozen beat and on a beat whose candidate a table access
 displaces: a group that got a bank in step 2 or 3 moves its pointer even if its candidate is then frozen or
@@ -137,8 +137,8 @@ Counters
 --------
 
 Each dimension has four 32-bit counters, which wrap and are cleared by a core reset. The frozen counter moves
-by eight, so its low three bits always read zero. For every valid beat outside
-the sweep, accepted + dropped + frozen grows by exactly eight.
+by eight, so its low three bits always read zero. For every valid beat taken, accepted + dropped + frozen grows
+by exactly eight.
 
 ==========  ======================================================================
 counter     counts
@@ -162,8 +162,9 @@ Init sweep
 After a core reset every dimension clears its table. The sweep writes all 64 bits zero to row ``r`` of all eight
 macros in its cycle ``r``, for ``r`` from 0 to 127, and sends the eight records of row ``r`` (index ``8r + m`` on
 lane ``m``, level 0) together. The sweep starts within 16 core cycles after the partition leaves reset and takes
-128 cycles. Beats during the sweep are ignored and not counted. ``STATUS.core_ready`` rises after the last sweep
-record has been sent.
+128 cycles. The first beat taken is the one sampled at the ``det_`` pins 3 edges before the edge that drives the
+last sweep record at the ``upd_`` pins, and earlier beats are ignored and not counted. ``STATUS.core_ready`` rises
+at most 6 core cycles after the edge that drives the last sweep record at the ``upd_`` pins, and not before it.
 
 Table access
 ------------
@@ -190,16 +191,18 @@ The access is refused with SLVERR, and nothing reaches the table, while the core
 runs (``STATUS.core_ready`` low). An access in flight when a core reset arrives completes with SLVERR, and the
 table's content after the reset is the sweep's. An AXI reset during an access abandons its response: an access
 that has already reached the partition still completes there, and the AXI side leaves reset with no access
-pending. A refused write of ``TBL_CTRL`` still updates the register. A second write of ``TBL_CTRL`` is not accepted (AWREADY or WREADY
-stays low) until the first has its response.
+pending. After a table read that ends with SLVERR or is abandoned by a reset, ``TBL_RDATA`` holds its old value or
+the entry read. A refused write of ``TBL_CTRL`` still updates the register. A second write of ``TBL_CTRL`` is not
+accepted (AWREADY or WREADY stays low) until the first has its response.
 
 AXI4-Lite slave
 ---------------
 
-The slave runs on ``clk_axi``, 12-bit addresses and 32-bit data. ``AWPROT``, ``ARPROT`` and ``WSTRB`` are ignored:
-every write writes the whole register. It takes one write and one read at a time. Address and data of a write
-may come in either order. A read and a write in flight together are independent, and their order is free unless
-this table says otherwise. Unmapped addresses read zero and ignore writes, with OKAY.
+The slave runs on ``clk_axi``, 12-bit addresses and 32-bit data. ``AWPROT``, ``ARPROT`` and ``WSTRB`` are ignored,
+and every write writes the whole register. Address bits [1:0] are ignored. It takes one write and one read at a
+time. Address and data of a write may come in either order. A read and a write in flight together are
+independent, and their order is free unless this table says otherwise. Unmapped addresses read zero and ignore
+writes, with OKAY.
 
 ======  ================  ====  ==========================================================================
 offset  register          type  content
@@ -220,9 +223,10 @@ offset  register          type  content
 ======  ================  ====  ==========================================================================
 
 Dimensions are numbered 0 ``xi``, 1 ``xq``, 2 ``yi`` and 3 ``yq``. ``STATUS`` is at offset 0x008; a write of 1 to
-bit 3 clears ``lock_lost`` (the only writable bit there). ``CTRL``, ``TBL_CTRL`` and the write data are cleared by an
-AXI reset; ``TBL_RDATA`` keeps its value. Writes to read-only registers are ignored with OKAY. Counters read while
-they count give a value that is at most 8 core cycles old.
+bit 3 clears ``lock_lost`` (the only writable bit there). Bits outside the fields read zero, and writes to them
+have no effect. ``CTRL``, ``TBL_CTRL`` and the write data are cleared by an AXI reset; ``TBL_RDATA`` keeps its
+value. Writes to read-only registers are ignored with OKAY. Counters read while they count give a value that is at
+most 8 core cycles old.
 
 PLL configuration
 -----------------
@@ -241,9 +245,13 @@ starts a load:
 
 ``STATUS.busy`` is set from the write until the acknowledge. A second write of ``PLL_CFG`` while busy is held
 (AWREADY low) until the acknowledge, and then starts its own load; back-to-back writes at any spacing load each
-word in turn, and the PLL ends on the last. ``STATUS.lock`` is the PLL's lock flag synchronized on ``ref_clk``.
-``STATUS.lock_lost`` is set when ``lock`` falls while no load is in progress, and stays set until cleared.
-Loads are blocked while ``test_mode`` is high: the write is answered and the word is kept, but no load starts.
+word in turn, and the PLL ends on the last. A word on which the PLL does not lock stops every clock until both
+resets are asserted together. Loads are blocked while ``test_mode`` is high. The write is then answered and
+acknowledged without a load, and the word is kept.
+
+``STATUS.lock`` is the PLL's lock flag synchronized on ``ref_clk``. ``STATUS.lock_lost`` is set when ``lock`` falls
+while no load is in progress, and stays set until cleared. The control then also lowers ``clock_run``, so every
+clock stops until steps 3 to 5 have passed again. No register is reset.
 
 Resets
 ------
@@ -257,8 +265,9 @@ reset               effect
 ==================  =====================================================================================
 ``rst_core_n``      the partitions, spine stages, pin registers and counters; the sweep runs after it
 ``rst_axi_n``       the AXI slave and ``CTRL``; ``clk_axi`` stops while its divider is held
-both together       also the PLL control: ``PLL_CFG`` and the PLL's word return to 0x0005, and the core
-                    clock stays stopped until the PLL has locked on it (steps 3 to 5 above)
+both together       also the PLL control: ``PLL_CFG`` and the PLL's word return to 0x0005, the core clock
+                    stays stopped until the PLL has locked on it (steps 3 to 5 above), and
+                    ``STATUS.lock_lost`` is cleared
 ==================  =====================================================================================
 
 A reset of one domain alone never reloads the PLL and never changes ``PLL_CFG``, ``STATUS.lock_lost`` or the
@@ -267,16 +276,19 @@ through an AXI reset.
 
 No port accepts a transfer while the logic behind it is in reset. From at most four ``clk_axi`` cycles after
 ``rst_axi_n`` falls (the synchronous assertion) until the AXI logic has left reset, AWREADY, WREADY and ARREADY
-are low and BVALID and RVALID are low. While the core is
-in reset or sweeping, beats are ignored and table accesses are refused. During a core reset the ``upd_`` outputs
-are low.
+are low and BVALID and RVALID are low. While the core is in reset or sweeping, table accesses are refused and
+beats are ignored up to the first beat taken (see Init sweep). The ``upd_`` outputs are low from the fourth core
+clock edge after ``rst_core_n`` falls until the core logic leaves reset. Where the clock is stopped when a reset
+falls, as at power-up, these cycles count from its first edge. Until then the outputs are undefined, and the
+detector and the AXI master must ignore them.
 
 Minimum lengths. A reset must be held low for at least 16 cycles of ``ref_clk`` (75.3 ns). That covers the
 capture, the two synchronizing stages, the spine stage and the partition's pipeline of the core domain, the AXI
-divider and its two extra cycles, and the reference-domain synchronizers of the PLL control. Both resets are
-taken together only where they are both low for at least 16 reference cycles at the same time. The first AXI
-access after ``rst_axi_n`` rises may be issued 8 ``clk_axi`` cycles later; the first beat after ``rst_core_n`` rises
-is taken once ``STATUS.core_ready`` is set.
+divider and its two extra cycles, and the reference-domain synchronizers of the PLL control. Resets that are
+never low at the same time are each taken alone, and resets that are both low for at least 16 reference cycles
+at the same time are taken together. An overlap of less than 16 reference cycles may be taken either way, and
+``PLL_CFG`` equals the PLL's word afterwards. The first AXI access after ``rst_axi_n`` rises may be issued
+8 ``clk_axi`` cycles later, and the first table access after ``rst_core_n`` rises once ``STATUS.core_ready`` is set.
 
 Clocks
 ------
@@ -347,7 +359,8 @@ Partition ports
 port                    dir  width  meaning
 ======================  ===  =====  ==========================================================================
 ``clk``                 in   1      core clock
-``rst_n``               in   1      synchronous reset, active low
+``rst_n``               in   1      synchronous reset, active low, which resets the partition when low at a
+                                    single edge
 ``scan_en``             in   1      scan shift enable, also the clock gates' test enable
 ``scan_in``             in   8      chain inputs
 ``scan_out``            out  8      chain outputs
@@ -366,13 +379,18 @@ port                    dir  width  meaning
 ``tbl_done``            out  1      one-cycle completion, driven by edge t + 5 for a request sampled at edge t
 ``tbl_rdata``           out  64     read data, valid with ``tbl_done``
 ``stat_ready``          out  1      the sweep has finished since the last reset
-``stat_accepted``       out  32     counter
-``stat_dropped``        out  32     counter
-``stat_frozen``         out  32     counter
-``stat_parity``         out  32     counter
+``stat_accepted``       out  32     counter, includes a beat sampled at edge ``n`` from edge ``n + 5``
+``stat_dropped``        out  32     counter, timed as ``stat_accepted``
+``stat_frozen``         out  32     counter, timed as ``stat_accepted``
+``stat_parity``         out  32     counter, includes a mismatch two edges after the record or ``tbl_done``
+                                    of the operation that used the word
 ======================  ===  =====  ==========================================================================
 
-The top sends ``tbl_valid`` only while ``stat_ready`` is high; the partition ignores it otherwise. ``tbl_done``
-follows every ``tbl_valid`` that it takes, also for writes. A request sampled at edge ``t`` takes its bank's P4
+A beat sampled at edge ``n`` is frozen if ``cfg_freeze`` is high at edge ``n + 1``, and its updates use
+``cfg_level_shift`` and ``cfg_noise_shift`` as sampled at edge ``n + 4``.
+
+The top sends ``tbl_valid`` only while ``stat_ready`` is high; the partition ignores it otherwise. A beat or table
+request sampled at the edge at which ``stat_ready`` rises is taken. ``tbl_done`` follows every ``tbl_valid`` that it
+takes, also for writes. A request sampled at edge ``t`` takes its bank's P4
 register at edge ``t + 1``, in place of the candidate of the beat sampled at the ``det_`` pins at edge ``t - 2``,
 which is then dropped. Its record, for a write, leaves with ``tbl_done``.

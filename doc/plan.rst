@@ -45,7 +45,7 @@ P4     n+3         crossbar into the bank (table access has priority); the macro
 P5     n+4         read word (218 ps after the edge, typical), or the word written at the same edge
 P6     n+5         level and noise errors from the read word, shifted; base word chosen by forwarding
 P7     n+6         saturating adds, hit count, parity; registered and written to the macro
-P8     n+7         records, table read data and counter increments at the output registers
+P8     n+7         records and table read data at the output registers
 =====  ==========  ==========================================================================================
 
 The one-cycle accumulate closes through P6 and P7. The base word is chosen at the P6 edge, where both newer
@@ -116,9 +116,9 @@ Setup uncertainty is 28 ps on ``clk_core`` (it covers the PLL's 15 ps period jit
 Hold uncertainty is 8 ps.
 
 The forwarded clocks ``clk_core_out`` and ``clk_axi_out`` are taken from the tree at the level of the port
-registers, so that the detector and the AXI master are clocked in phase with them. Their offset from the mean
-port-register arrival must be measured at every corner once the tree is built, and it is charged to the port
-budgets.
+registers, so that the detector and the AXI master are clocked in phase with them. Each is a generated clock on
+its port, and the detector and AXI budgets count from these pins, so their offset from the port registers is timed
+at every corner.
 
 Relock
 ~~~~~~
@@ -142,23 +142,27 @@ The AXI reset is synchronized on the undivided core clock. The AXI logic sees it
 holds the divider, and its own reset is stretched by two ``clk_axi`` cycles after the divider restarts, so that
 every AXI register sees a reset edge on both sides of the stop. The core reset reaches the partitions through the spine stage as ``rst_n``.
 
-The PLL control is reset only while both resets are asserted, through synchronizers of its own on ``ref_clk``.
-The AXI copy of the PLL word is reset by the same condition, synchronized on the core clock.
+Both resets are decided once, on ``ref_clk``. The PLL control is reset once both reset synchronizers of the
+reference domain have been asserted together for eight reference cycles. A reset stays asserted up to four
+reference edges after its pin rises, so two resets one after the other never overlap that long, and 16 cycles
+together always do. The same decision, captured asynchronously and synchronized on the core clock, resets the AXI
+copy of the PLL word (``PLL_CFG``) and the lock-lost state. That reset is held until the AXI reset has ended (at
+least eight core cycles), so ``PLL_CFG`` always equals the PLL's word.
 
 Minimum reset length. The longest chain that a reset must clear is the core domain: two capture stages, two
 synchronizing stages and the spine stage (5 core cycles, 4.7 ns). The AXI domain needs two capture and two
 synchronizing stages on the core clock and two ``clk_axi`` cycles of stretch (6 core cycles). The PLL control needs
-two capture stages and two synchronizing stages on ``ref_clk`` (4 reference cycles, 18.8 ns). We specify 16
-reference cycles (75.3 ns), four times the longest, so that one figure covers every reset alone and both
-together.
+two capture stages and two synchronizing stages on ``ref_clk`` and then eight reference cycles with both resets
+asserted (12 reference cycles, 56.5 ns). We specify 16 reference cycles (75.3 ns), four more than the longest, so
+that one figure covers every reset alone and both together.
 
 Port budgets
 ------------
 
-Top. Detector inputs and update outputs have 612 ps outside the block, relative to the mean ``clk_core`` arrival at
-our port registers, which leaves 941 - 612 - 28 = 301 ps inside for the pin-to-register or register-to-pin path.
-Each of them is therefore a register right at the pin (the south pin registers). AXI ports have 750 ps each way
-against ``clk_axi``, leaving 1882 - 750 - 55 = 1077 ps inside.
+Top. Detector inputs and update outputs have 612 ps outside the block, relative to the edge of ``clk_core_out`` at
+its pin, which leaves 941 - 612 - 28 = 301 ps inside for the pin-to-register or register-to-pin path, less the
+forwarded clock's offset from the port registers. Each of them is therefore a register right at the pin (the south
+pin registers). AXI ports have 750 ps each way against ``clk_axi_out``, leaving 1882 - 750 - 55 = 1077 ps inside.
 
 Partition. The partition's inputs are driven by spine-stage registers of the top and its outputs are captured by
 spine-stage registers, no more than about 100 um of wire away. We give the outside 45% of the period each way
@@ -296,7 +300,9 @@ chains, and the top eight of its own; at the top, chain ``k`` runs through the t
 each partition in turn. Chains are stitched by location after placement and never end on a synchronizer's first
 stage. ASAP7's scan flip-flop has only an inverted output, so the chains invert. Clock gates are ICGs with their
 test enable on ``scan_en``; the root gate is forced open by ``test_mode``. The ``shift`` mode holds ``test_mode = 1``
-and ``scan_en = 1`` by case analysis and clocks every scanned register from ``clk_scan`` at 4 ns.
+by case analysis and clocks every scanned register from ``clk_scan`` at 4 ns. It leaves ``scan_en`` free with the
+shift budget of every other input, so the scan-enable tree is timed at the scan clock at both levels, and the
+functional paths are timed there too.
 
 In shift every port is timed from the mean ``clk_scan`` arrival. The AXI registers, on the AXI gate's branch, stand
 later than that mean than they stand after their own clock's mean in the functional mode, so their inputs need
