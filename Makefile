@@ -254,8 +254,9 @@ build/top/route.odb: build/top/stamps/droute.sum
 	$(call run,top,droute,$(openroad_top_droute) flow/openroad/droute_top.tcl)
 
 # The ECO on the routed database runs as sessions with one corner loaded each: extraction, the moves of
-# port registers to another leaf and the repair of slew and capacitance at SS, the detector inputs' slack with each input buffer in three, hold at FF in
-# each mode and on the scan enable's paths in shift at SS, setup at SS; and then a new detailed route (flow/openroad/eco_top.tcl). Its
+# port registers to another leaf and the repair of slew and capacitance at SS, the scan enable's tree built
+# again by timing in shift, the detector inputs' slack with each input buffer in three, hold at FF in each
+# mode and on the scan enable's paths in shift at SS, setup at SS; and then a new detailed route (flow/openroad/eco_top.tcl). Its
 # detailed route routes the whole top again; on top_route_8 it converged as the routing stage's did
 # (runs/top_eco_1.rst), so the finish stage reads the ECO's database.
 build/top/stamps/eco.sum: build/top/route.odb FORCE
@@ -265,6 +266,7 @@ build/top/eco.odb: build/top/stamps/eco.sum
 	$(call run,top,eco_extract,ECO_STEP=extract $(openroad_top_droute) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_skew,ECO_STEP=skew $(openroad_top_droute) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_design,ECO_STEP=design $(openroad_top_droute) flow/openroad/eco_top.tcl)
+	$(call run,top,eco_scan,ECO_STEP=scan $(openroad_top_droute) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_det_func_ff,ECO_STEP=det_func_ff $(openroad_top_droute) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_det_shift_ff,ECO_STEP=det_shift_ff $(openroad_top_droute) flow/openroad/eco_top.tcl)
 	$(call run,top,eco_det_func_ss,ECO_STEP=det_func_ss $(openroad_top_droute) flow/openroad/eco_top.tcl)

@@ -4,6 +4,7 @@
 #   skew          SS alone, functional constraints: port registers far from the mean clock arrival are
 #                 given another leaf, written as a list of moves
 #   design        SS alone: the moves are made, and slew and capacitance are repaired
+#   scan          SS alone, shift constraints: the scan enable's tree is built again by timing
 #   det_func_ff   FF alone, functional constraints: each detector input's hold slack with each input buffer
 #   det_shift_ff  FF alone, shift constraints: the same in shift
 #   det_func_ss   SS alone, functional constraints: each detector input's setup slack with each input buffer
@@ -18,8 +19,8 @@
 # of the AXI clock, the forwarded clocks and the scan budgets' reference register.
 set step $::env(ECO_STEP)
 set corners [dict get {extract ss skew ss design ss det_func_ff ff det_shift_ff ff det_func_ss ss hold_func ff
-  hold_shift ff hold_shift_ss ss setup ss route {ss ff}} $step]
-set shift_session [expr {$step in {det_shift_ff hold_shift hold_shift_ss}}]
+  hold_shift ff hold_shift_ss ss setup ss route {ss ff} scan ss} $step]
+set shift_session [expr {$step in {scan det_shift_ff hold_shift hold_shift_ss}}]
 
 # LIBERTY
 # OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, and in shift
@@ -64,9 +65,9 @@ if {$shift_session} {
   source flow/openroad/load_top.tcl
 }
 
-set input [dict get {extract route skew route design route det_func_ff eco_design det_shift_ff eco_design
-  det_func_ss eco_design hold_func eco_design hold_shift eco_hold_func hold_shift_ss eco_hold_shift
-  setup eco_hold_shift_ss route eco_setup} $step]
+set input [dict get {extract route skew route design route scan eco_design det_func_ff eco_scan
+  det_shift_ff eco_scan det_func_ss eco_scan hold_func eco_scan hold_shift eco_hold_func
+  hold_shift_ss eco_hold_shift setup eco_hold_shift_ss route eco_setup} $step]
 read_db $build/$input.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -229,6 +230,56 @@ if {$step eq "design"} {
   puts $skew_report
 }
 
+# SCAN ENABLE TREE
+# The tree stage builds the scan enable's tree by gain, under the functional constraints that hold scan_en
+# low, and on the tree of this run it was a chain of 198 buffers that reached the last scan flops 5.1 ns
+# after the pin at SS (placement estimates), beyond the 4 ns shift period. The scan session hangs every load
+# of that tree on its input buffer, with the other buffers taken off, and builds the tree again under the
+# shift constraints. The loads move when the database is read, before any parasitics (EST-0104), and onto a
+# net of their own, which the SPEF does not name.
+if {$step eq "scan"} {
+  set scan_port_net [[$block findBTerm $scan_enable_port] getNet]
+  set scan_input [lindex [$scan_port_net getITerms] 0]
+  if {[llength [$scan_port_net getITerms]] != 1 || ![regexp {^BUF} [[[$scan_input getInst] getMaster] getName]]} {
+    error "$scan_enable_port drives [llength [$scan_port_net getITerms]] pins, not one input buffer"
+  }
+  set scan_buffer [$scan_input getInst]
+  set scan_tree {}
+  set scan_loads {}
+  set queue [list [[$scan_buffer findITerm Y] getNet]]
+  set tree_nets $queue
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend scan_tree $inst
+        lappend queue [[$inst findITerm Y] getNet]
+        lappend tree_nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend scan_loads $iterm
+      }
+    }
+  }
+  foreach inst $scan_tree {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $tree_nets {
+    odb::dbNet_destroy $net
+  }
+  set scan_net [odb::dbNet_create $block scan_enable_loads]
+  [$scan_buffer findITerm Y] connect $scan_net
+  foreach iterm $scan_loads {
+    $iterm connect $scan_net
+  }
+  set scan_report "scan enable tree taken off: [llength $scan_tree] buffers, [llength $scan_loads] loads"
+  puts $scan_report
+}
+
 # EXTRACTION
 # Extraction drops the router's patches, so the routed database is extracted in a session of its own
 # that writes no database. The routed database's pins are kept for the last session.
@@ -369,6 +420,40 @@ proc inst_masters {block} {
 }
 
 # HOLD
+# The partitions' scan_en pins have no arc in the partitions' views, so they get a bound here for the
+# rebuffering alone: the tree's share of a flat path through a partition, whose own tree takes about 1.95 ns
+# at SS (dim_route_7), is 4.0 - 1.8 - 0.028 - 1.95 ns and the setup time, about 0.15 ns, which no tree
+# across the top meets. The bound lets the rebuffering serve those pins first.
+if {$step eq "scan"} {
+  set old_insts [inst_masters $block]
+  set_max_delay -ignore_clock_latency -from [get_ports $scan_enable_port] -to [get_pins u_dim_*/$scan_enable_port] 1950
+  foreach {layer adjustment} {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental -congestion_iterations $congestion_iterations
+  rsz::fully_rebuffer [get_pins [$scan_buffer getName]/Y]
+  legalize_new $block $old_insts
+  global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/eco_scan_congestion.rpt
+  estimate_parasitics -placement
+  read_spef $spef
+  set file [open $reports/eco_scan.rpt w]
+  puts $file $scan_report
+  puts $file "scan enable tree built again: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] buffers"
+  foreach {label ends} [list "the top's registers" [all_registers -data_pins] "the partitions' pins" \
+                           [get_pins u_dim_*/$scan_enable_port]] {
+    set worst [lindex [find_timing_paths -from [get_ports $scan_enable_port] -to $ends -path_delay max \
+                         -group_path_count 1] 0]
+    puts $file [format "worst shift setup at SS from %s to %s: %.1f ps (estimated new nets)" $scan_enable_port \
+      $label [get_property $worst slack]]
+  }
+  close $file
+  report_checks -from [get_ports $scan_enable_port] -to [all_registers -data_pins] -path_delay max -format end \
+    -group_path_count 5 > $reports/eco_scan_paths.rpt
+  write_db $build/eco_scan.odb
+  exit
+}
+
 # Hold is repaired with a margin for the new wires. Routed again, top_eco_3's repair at a margin of 2 ps
 # left one hop from a detector pin register into the spine at -1.8 ps at FF (sign-off), and those hops
 # have over 600 ps of setup at SS, so the margin is 5 ps.
