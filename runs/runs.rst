@@ -41,6 +41,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_eco_5`` (u)      routed     +1.9      0         +0.4 (FF)   n/a       1      346.0 x 247.1 um    see (u)
 ``top_route_9`` (v)    detailed   +21.5     0         +6.0 (FF)   0         2      346.0 x 247.1 um    see (v)
 ``top_eco_6`` (w)      routed     +0.5      0         +1.9 (FF)   n/a       0      346.0 x 247.1 um    see (w)
+``dim_route_7`` (x)    routed     +4.0      0         +5.9 (FF)   0         0      116.9 x 105.6 um    5e0bb9a
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -151,3 +152,7 @@ those of the commit that adds ``top_eco_6.rst``.
 Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_place_3.rst``, ``dim_cts_route_1.rst``, ``dim_route_2.rst`` (also ``dim_route_3`` and ``dim_route_4``), ``top_cts_1.rst``, ``top_cts_2.rst``, ``top_route_1.rst``, ``top_route_3.rst``, ``top_route_5.rst``, ``top_route_6.rst``, ``top_route_7.rst``, ``top_eco_1.rst``, ``top_route_8.rst``, ``dim_route_5.rst``, ``dim_route_6.rst``, ``checks_1.rst``,
 ``bank_count.rst``, ``mutants_1.rst``, ``patch_trial_1.rst`` (the patch stage's trials and the rebuild ``rebuild_1``),
 ``top_eco_6.rst`` (the rebuilt top's routing stages and ECO).
+
+(x) The partition laid out again on a new machine with ``scan_en`` timed in shift and its hold repaired after
+the tree (``flow/openroad/cts_shift.tcl``), 12 threads for the tree, routing and ECO. Timing from its whole
+sign-off run, which failed ``clocks`` on port skew (48.85 ps) and clock slew (66.0 ps) (``top_eco_7.rst``).
