@@ -42,6 +42,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_route_9`` (v)    detailed   +21.5     0         +6.0 (FF)   0         2      346.0 x 247.1 um    see (v)
 ``top_eco_6`` (w)      routed     +0.5      0         +1.9 (FF)   n/a       0      346.0 x 247.1 um    see (w)
 ``dim_route_7`` (x)    routed     +4.0      0         +5.9 (FF)   0         0      116.9 x 105.6 um    5e0bb9a
+``top_route_10`` (y)   detailed   +25.2     0         +2.2 (FF)   0         83     346.0 x 247.1 um    106d713
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -156,3 +157,8 @@ Records: ``dim_place_1.rst``, ``top_place_1.rst``, ``top_place_2.rst``, ``top_pl
 (x) The partition laid out again on a new machine with ``scan_en`` timed in shift and its hold repaired after
 the tree (``flow/openroad/cts_shift.tcl``), 12 threads for the tree, routing and ECO. Timing from its whole
 sign-off run, which failed ``clocks`` on port skew (48.85 ps) and clock slew (66.0 ps) (``top_eco_7.rst``).
+
+(y) The top laid out again with the RTL of eeffbf9, the forwarded clocks as the detector and AXI budgets'
+reference and ``scan_en`` timed in shift, on ``dim_route_7``. Timing is that of the global route after repair;
+the markers are the detailed route's after pass 16. Its ECO (``top_eco_7``) was routing when this table was
+written (``top_eco_7.rst``).

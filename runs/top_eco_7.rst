@@ -99,4 +99,49 @@ gain in the tree stage: 1.95 ns at SS from the pin.
 ``top_route_10``, ``top_eco_7``: the top
 ----------------------------------------
 
-Under way when this record was written.
+The top was built from an empty build folder on the new partition (``make top-finish``): synthesis 13 s,
+floorplan 9 s, power grid 122 s, placement 1,108 s, tree 474 s with its one-corner hold sessions of 36 and 27 s,
+routing stage 2,813 s (eight threads), detailed route 7,026 s (14 threads).
+
+==========================================================  ===============  ================
+figure                                                      ``top_route_9``  ``top_route_10``
+==========================================================  ===============  ================
+tree stage, setup WNS at SS / hold WNS at FF (estimates)    n/a              -7.0 / -49.8 ps
+overflowed g-cells after 30 global routing passes           0                0
+setup WNS at SS after repair (global-route parasitics)      +21.45 ps        +25.16 ps
+hold WNS at FF after repair (global-route parasitics)       +5.97 ps         +2.19 ps
+violations after detailed passes 0 to 4                     27,315, 11,186,  22,600, 11,664,
+                                                            10,613, 2,531,   11,463, 4,000,
+                                                            1,205            2,262
+violations after passes 12 to 16                            42, 42, 7, 2, 2  221, 135, 82,
+                                                                             86, 83
+==========================================================  ===============  ================
+
+The two-corner sessions counted the detector and AXI budgets from the mean register arrival, as before. The
+routing stage's route ended with 83 markers after pass 16; the ECO routes the whole top again.
+
+The ECO's sessions before its route (one corner each, extracted wires with estimates on new nets)::
+
+    skew:    clk_core at SS: mean register arrival 546.9 ps over 8270 registers; 1 port register to move
+    design:  slew violations 75 before, 3 after (estimated new nets), cells added 250
+    scan:    scan enable tree taken off: 197 buffers, 8475 loads; built again: 258 buffers
+             worst shift setup at SS from scan_en to the top's registers: 598.5 ps
+             worst shift setup at SS from scan_en to the partitions' pins: -1338.0 ps (bound of 1.95 ns)
+    hold_func: FF hold WNS before -30.88 ps, after -10.85 ps, cells added 51; detector input buffers
+             HB1xp67 786, HB2xp67 442; inputs left below 0 ps of hold at FF: 2
+    hold_shift: FF hold WNS before -50.78 ps, after 5.09 ps, cells added 18
+    hold_shift_ss: SS hold WNS 83.60 ps before and after, cells added 0
+    setup:   SS setup WNS before -33.65 ps on 5 endpoints, after -13.28 ps on 2, 40 cells resized
+
+The functional hold misses left are hops from the Y-Q and Y-I detector pin registers into the spine
+(``u_spine_det_yq.q[414]_reg/D`` -10.85 ps, ``q[509]`` -8.17 ps); the setup misses are two update outputs against
+``clk_core_out`` (``upd_yq_record[33]`` -13.28 ps, ``upd_yq_record[171]`` -5.68 ps). Shift setup from
+``scan_en`` to the top's own scan flops, -2,644 ps on the tree stage's chain at placement, reads +598.5 ps on
+the tree built again.
+
+The ECO's detailed route of the whole top (14 threads) had 24,075 violations after pass 0 and was still running
+when this record was written, so the top has no final report, finish stage or sign-off run on this layout: no
+figure of ``top_eco_7`` after its route, and none of the flat timing or the own checks that read the final top,
+was taken. A probe of the partition's tree stage rebuilt its scan enable tree by timing in shift: 990 ps from the
+pin at SS against 1.95 ns for the chain, which with the top's 1.64 ns to the partitions' pins would still miss a
+flat path (1.8 + 1.64 + 0.99 ns against about 3.9 ns).

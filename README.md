@@ -35,9 +35,16 @@ registers (limit 47.06 ps) and clock slew 66.0 ps at TT on 2 flop clock pins (li
 both by less than a picosecond and 6.7 ps. Setup and hold are met in both modes at every corner, `scan_en`
 included (shift setup +67.9 ps at SS, hold +59.6 ps at FF on its paths).
 
-The top's new layout with this RTL, these constraints and the new partition (`top_route_10`, `top_eco_7`) is
-under way. Its ECO builds the scan enable's tree again by timing in shift (commit 106d713). Until its sign-off the
-top has no figure of the current design; the rows of `signoff/pending` for the top are those of `top_eco_6`.
+The top was laid out again with this RTL, these constraints and the new partition (`top_route_10`, `top_eco_7`,
+`runs/top_eco_7.rst`). Global routing ended with no overflow, and the routing stage's detailed route with 83
+markers after pass 16. The ECO builds the scan enable's tree again by timing in shift (commit 106d713): the
+tree stage's chain reached the strip's scan flops 7.1 ns after the shift edge at SS, and the new tree leaves
+them +598.5 ps of shift setup (estimates). Its one-corner sessions before the route leave, on extracted wires
+with estimates on new nets, functional hold at FF at -10.85 ps on hops from the Y-Q detector pin registers into
+the spine, two update outputs at -13.28 ps of setup at SS against `clk_core_out`, and the partitions' `scan_en`
+pins 1.64 ns behind the top's pin, which with the partition's own tree misses a flat path at SS. The ECO's
+detailed route of the whole top was still running when this state was recorded, so the top has no final
+report, sign-off run, flat timing or own check on this layout, and `signoff/pending` holds no row for it.
 
 The patch stage for the misses left by a route of the whole top (`flow/openroad/patch_top.tcl`,
 `flow/openroad/patch_wires.tcl`, `flow/openroad/patch_top.sh`, `runs/patch_trial_1.rst`) is not used by this
@@ -70,13 +77,19 @@ that sense.
 | line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | signoff `coverage`, `dim_route_7`; in CI |
 | mutants caught, `mlse_dim` | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff `mutants`, `dim_route_7` |
 | mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | CI, dc6e3cf |
-| `mlse_top`, this RTL and these constraints | SIGNOFF PASS | not yet laid out to the end (`top_route_10` under way) | |
+| top global route | no overflow | none after 30 passes | `top_route_10`, 106d713 |
+| setup at SS and hold at FF, `mlse_top` at global route | no violation | +25.16 ps and +2.19 ps (global-route parasitics, two corners, detector and AXI budgets from the mean) | `top_route_10` |
+| setup at SS, `mlse_top`, before the ECO's route | no violation | -13.28 ps on 2 update outputs against `clk_core_out` (estimates) | ECO `setup` session, `top_eco_7` |
+| hold at FF, `mlse_top`, before the ECO's route | no violation | -10.85 ps on hops into the spine; 2 detector inputs below 0 (estimates) | ECO `hold_func` session, `top_eco_7` |
+| `scan_en` in shift, `mlse_top` | no violation | setup +598.5 ps at SS to the top's scan flops; the partitions' pins 1.64 ns behind the pin (estimates) | ECO `scan` session, `top_eco_7` |
+| `mlse_top` detailed route, sign-off, flat timing | SIGNOFF PASS, no violation | not measured: the ECO's route was running | `top_eco_7` |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own, netlist, SPEF),
-and the own checks with their bad-input tests. What is open: the partition's port skew and clock slew (in `signoff/pending`), the top's new layout and
-its sign-off, and the weak points below.
+and the own checks with their bad-input tests. What is open: the partition's port skew and clock slew (in `signoff/pending`), the end of the top's ECO
+route, its finish stage, sign-off, flat timing and own checks, the misses that its sessions leave, and the weak
+points below.
 
 Known weak points:
 
