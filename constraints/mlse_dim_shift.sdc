@@ -32,3 +32,7 @@ set_input_delay {*}$outside -max 1800 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 1800 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# scan_en crosses the top's tree before it reaches this partition: the top takes 1.8 ns outside its own
+# pin and 0.9 ns for its tree to the partitions' pins, which leaves this partition's tree about 1.1 ns.
+set_input_delay {*}$outside -max 2700 [get_ports scan_en]

@@ -168,6 +168,8 @@ Partition. The partition's inputs are driven by spine-stage registers of the top
 spine-stage registers, no more than about 100 um of wire away. We give the outside 45% of the period each way
 (424 ps: about 60 ps of clock-to-output, up to 200 ps of buffered wire across the spine and 160 ps of skew and
 margin), which leaves 941 - 424 - 28 = 489 ps inside, for a pin register or an output register.
+In shift every port has 1.8 ns of the 4 ns scan period outside each way, except the partition's ``scan_en``,
+which has 2.7 ns (see DFT).
 
 Floorplan
 ---------
@@ -300,9 +302,12 @@ chains, and the top eight of its own; at the top, chain ``k`` runs through the t
 each partition in turn. Chains are stitched by location after placement and never end on a synchronizer's first
 stage. ASAP7's scan flip-flop has only an inverted output, so the chains invert. Clock gates are ICGs with their
 test enable on ``scan_en``; the root gate is forced open by ``test_mode``. The ``shift`` mode holds ``test_mode = 1``
-by case analysis and clocks every scanned register from ``clk_scan`` at 4 ns. It leaves ``scan_en`` free with the
-shift budget of every other input, so the scan-enable tree is timed at the scan clock at both levels, and the
-functional paths are timed there too.
+by case analysis and clocks every scanned register from ``clk_scan`` at 4 ns. It leaves ``scan_en`` free, so the
+scan-enable tree is timed at the scan clock at both levels, and the functional paths are timed there too. The
+top's ``scan_en`` has the shift budget of every other input (1.8 ns outside); the top's tree to the partitions'
+``scan_en`` pins takes 0.9 ns of the rest, so the partition's ``scan_en`` has 2.7 ns outside and its own tree about
+1.1 ns. Both trees are built again by timing in shift after the clock tree, the partition's in its tree stage and
+the top's in its ECO.
 
 In shift every port is timed from the mean ``clk_scan`` arrival. The AXI registers, on the AXI gate's branch, stand
 later than that mean than they stand after their own clock's mean in the functional mode, so their inputs need

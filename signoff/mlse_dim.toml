@@ -40,6 +40,15 @@ output_ns = [0.0, 0.424]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# scan_en reaches the partition through the top's tree, which takes 0.9 ns of the shift period beyond the
+# top's own 1.8 ns outside (the plan's "Port budgets").
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
