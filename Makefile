@@ -153,12 +153,14 @@ build/dim/route.odb: build/dim/stamps/route.sum
 	$(call run,dim,route,$(openroad_dim_route) flow/openroad/route.tcl)
 
 # The ECO repairs the last misses of the extracted routes. Extraction runs in a session of its own,
-# since it drops the router's patches.
+# since it drops the router's patches, and so does the search for port registers to move to another leaf,
+# with SS alone loaded.
 build/dim/stamps/eco.sum: build/dim/route.odb FORCE
-	$(call stamp,flow/openroad/eco.tcl flow/openroad/eco_repeat.sh $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/route.odb)
+	$(call stamp,flow/openroad/eco.tcl flow/openroad/eco_repeat.sh flow/openroad/port_skew.tcl signoff/mlse_dim.toml $(call openroad_common,dim) constraints/mlse_dim.sdc build/dim/route.odb)
 
 build/dim/eco.odb: build/dim/stamps/eco.sum
 	$(call run,dim,eco_extract,ECO_STEP=extract $(openroad_dim_route) flow/openroad/eco.tcl)
+	$(call run,dim,eco_skew,ECO_STEP=skew $(openroad_dim_route) flow/openroad/eco.tcl)
 	$(call run,dim,eco,ECO_STEP=repair flow/openroad/eco_repeat.sh $(openroad_dim_route) flow/openroad/eco.tcl)
 
 build/dim/stamps/finish.sum: build/dim/eco.odb FORCE

@@ -42,9 +42,12 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMas
 # With the pin registers held to the strip, sixteen passes left 2,708 violations there (top_route_2).
 # With the strip relieved, passes 0 to 7 took 46 minutes on eight threads and left 1,976 markers, still
 # falling (top_route_5). Later passes took the same route to 784 after pass 10 and 282 after pass 16, and
-# pass 17 threw it back to 1,540 (top_route_6). The router keeps the last pass, not the best, so it stops
-# after pass 16.
-set detailed_route_passes 16
+# pass 17 threw it back to 1,540 (top_route_6). The router keeps the last pass, not the best.
+# These wires serve only the ECO's extraction: the ECO takes every wire off and routes the whole top again
+# in sixteen passes (flow/openroad/eco_top.tcl). Passes 0 to 4 left 2,262 violations of 22,600 after pass 0
+# in top_route_10 with every net wired, and the sixteen passes took 7,026 s at 14 threads, so that the
+# top did not fit one working session; this route stops after pass 4.
+set detailed_route_passes 4
 detailed_route -output_drc $reports/droute_drc.rpt -output_maze $build/logs/droute_maze.log \
   -drc_report_iter_step 10 -droute_end_iter $detailed_route_passes -verbose 1
 

@@ -1,4 +1,5 @@
-set corners {ss ff}
+# The skew session loads SS alone, since with both corners loaded a register's clock arrival mixes them.
+set corners [expr {$::env(ECO_STEP) eq "skew" ? {ss} : {ss ff}}]
 source flow/openroad/load.tcl
 read_db $build/route.odb
 
@@ -14,6 +15,29 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
+# PORT SKEW
+# Sign-off of dim_route_7 found 10 of the 1,435 port registers up to 48.85 ps from the mean clk_core arrival
+# at SS, against 47.06 ps (5% of the period); dim_route_6 had met it at 46.6 ps on a tree built alike. Each
+# port register beyond 43 ps gets a leaf of the same clock source nearby that brings it within 39 ps
+# (flow/openroad/port_skew.tcl), as at the top. The skew session finds the moves on the extracted database;
+# the repair session makes them once the incremental global route has started, as it splits clock leaves:
+# made when the database was read, they stopped the repair's incremental routing (GRT-0703).
+set skew_config signoff/mlse_dim.toml
+set skew_clock clk_core
+set skew_share 0.05
+set skew_target 43.0                    ;# ps from the mean
+set leaf_reach 15.0                     ;# um from the register's clock pin to the leaf's nearest sink
+set leaf_fanout_most 40
+# A move must leave the register's inputs 10 ps of setup at SS. On dim_route_8 a bar of -5 ps, which the
+# repair below would have taken back to +5 ps, also moved two parity flags (setup 37.6 and 32.5 ps against
+# moves of -37.8 and -35.7 ps), and the setup repair then stopped on an incremental route that found no
+# segment at a pin (GRT-0703).
+set skew_slack_least 10.0               ;# ps of setup at SS beyond the move, at the register's inputs
+set skew_moves {}
+if {$::env(ECO_STEP) eq "repair"} {
+  source $build/eco_skew_moves.tcl
+}
+
 # Nets that the ECO makes or changes get placement estimates, and every other net keeps its extracted
 # values, since the estimates are set up before the SPEF is read. Without them the repair saw no
 # parasitics at all on the changed nets.
@@ -22,10 +46,23 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build/route.spef
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $build/route.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
+
+# The skew session writes the moves for the repair session, and no database.
+if {$::env(ECO_STEP) eq "skew"} {
+  source flow/openroad/port_skew.tcl
+  set file [open $reports/eco_skew.rpt w]
+  set moves [move_port_registers $block $file {}]
+  puts $file "port registers to move to another leaf: [llength $moves]"
+  close $file
+  set file [open $build/eco_skew_moves.tcl w]
+  puts $file [list set skew_moves $moves]
+  close $file
+  exit
+}
 
 proc slacks {} {
   global corners
@@ -70,6 +107,7 @@ dict for {corner figures} $before {
 }
 set slew_before [slew_violations $reports/eco_electrical_before.rpt]
 puts $file "before slew and capacitance violations $slew_before"
+puts $file "port registers moved to another leaf: [llength $skew_moves]"
 
 # REPAIR
 # Only the last few misses of the extracted database are repaired here. A miss deeper than the floor
@@ -92,6 +130,8 @@ dict for {corner figures} $before {
 }
 
 incr misses $slew_before
+# A moved register's paths are timed again, and hold is repaired with the rest.
+incr misses [llength $skew_moves]
 
 # CLOCK LEAVES
 # The tree builder clusters a leaf's sinks within 20 um, yet two leaf nets of the banks' P7 clocks kept
@@ -101,8 +141,9 @@ incr misses $slew_before
 # whose clock pin's slew exceeds clock_pin_slew_limit at SS get a buffer of their own at their centre, fed
 # from the same leaf net. Those pins are wire-bound and read about 6% more at SS than at TT (101 ps for
 # 95.6), while every other flop clock pin read at most 67 ps at SS. None of those flops is a port register,
-# and paths into them had at least 28 ps of hold at FF (sign-off, dim_route_4).
-set clock_pin_slew_limit 75.0           ;# ps, at SS
+# and paths into them had at least 28 ps of hold at FF (sign-off, dim_route_4). A bar of 75 ps left two pins
+# of dim_route_7 at 66.0 ps at TT (about 70 at SS), so the bar is 62 ps, 60 ps at TT and a little margin.
+set clock_pin_slew_limit 62.0           ;# ps, at SS
 set clock_leaf_master BUFx4_ASAP7_75t_L
 proc slow_clock_sinks {limit} {
   set found {}
@@ -144,6 +185,26 @@ if {$misses > 0} {
   # Extracted wires put up to 480 ps of slew on a few long nets that repair at global route had
   # left alone, against the 320 ps limit.
   global_route -start_incremental
+  foreach move $skew_moves {
+    lassign $move inst_name old_leaf new_leaf
+    set inst [$block findInst $inst_name]
+    set old_net [$block findNet $old_leaf]
+    set new_net [$block findNet $new_leaf]
+    if {$inst eq "NULL" || $old_net eq "NULL" || $new_net eq "NULL"} {
+      error "the move of $inst_name from $old_leaf to $new_leaf names what is not in the database"
+    }
+    set moved 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq $old_net} {
+        $iterm disconnect
+        $iterm connect $new_net
+        incr moved
+      }
+    }
+    if {$moved != 1} {
+      error "$inst_name has $moved pins on $old_leaf, not one clock pin"
+    }
+  }
   set split 0
   foreach leaf $far_leaves {
     lassign $leaf net far
@@ -171,7 +232,7 @@ if {$misses > 0} {
   }
   global_connect
   # The new leaf nets get estimates, and every other net its extracted values again.
-  if {$split > 0} {
+  if {$split > 0 || [llength $skew_moves] > 0} {
     estimate_parasitics -placement
     foreach corner $corners {
       read_spef -corner $corner $build/route.spef

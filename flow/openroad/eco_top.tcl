@@ -197,6 +197,7 @@ if {$step eq "hold_func"} {
 # the extracted database; the design session makes them when it reads the database, before any parasitics
 # are set up, since the estimator refuses an incremental route after a pin changed net under it (EST-0104,
 # when the moves were made in the design session itself).
+set skew_config signoff/mlse_top.toml
 set skew_clock clk_core
 set skew_share 0.05
 set skew_target 43.0                    ;# ps from the mean
@@ -276,6 +277,27 @@ if {$step eq "scan"} {
   foreach iterm $scan_loads {
     $iterm connect $scan_net
   }
+  # The partitions' pins get a driver of their own beside the input buffer, so that their tree is built
+  # apart from the flops' and serves them first.
+  set partition_net [odb::dbNet_create $block scan_enable_partitions]
+  set partition_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$tag] \
+    scan_enable_partition_buffer]
+  $partition_buffer setLocation {*}[$scan_buffer getLocation]
+  $partition_buffer setPlacementStatus PLACED
+  [$partition_buffer findITerm A] connect $scan_net
+  [$partition_buffer findITerm Y] connect $partition_net
+  set partition_pins 0
+  foreach iterm $scan_loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $iterm disconnect
+      $iterm connect $partition_net
+      incr partition_pins
+    }
+  }
+  if {$partition_pins != 4} {
+    error "the scan enable reaches $partition_pins partition pins, not 4"
+  }
+  global_connect
   set scan_report "scan enable tree taken off: [llength $scan_tree] buffers, [llength $scan_loads] loads"
   puts $scan_report
 }
@@ -420,17 +442,22 @@ proc inst_masters {block} {
 }
 
 # HOLD
-# The partitions' scan_en pins have no arc in the partitions' views, so they get a bound here for the
-# rebuffering alone: the tree's share of a flat path through a partition, whose own tree takes about 1.95 ns
-# at SS (dim_route_7), is 4.0 - 1.8 - 0.028 - 1.95 ns and the setup time, about 0.15 ns, which no tree
-# across the top meets. The bound lets the rebuffering serve those pins first.
+# The partitions' scan_en pins have no arc in the partitions' views, so they get a bound here: the top's
+# tree takes 0.9 ns of the shift period to them after the top's 1.8 ns outside, and each partition's own tree
+# the rest, from the 2.7 ns outside that its shift constraints give it (the plan's "DFT").
+set partition_tree_share 900            ;# ps from the top's pin to the partitions' pins
 if {$step eq "scan"} {
   set old_insts [inst_masters $block]
-  set_max_delay -ignore_clock_latency -from [get_ports $scan_enable_port] -to [get_pins u_dim_*/$scan_enable_port] 1950
+  dict unset old_insts scan_enable_partition_buffer
+  set port_arrival [expr {[mean_clock_arrival clk_scan] + 1800}]
+  set partition_bound [expr {$port_arrival + $partition_tree_share}]
+  set_max_delay -ignore_clock_latency -from [get_ports $scan_enable_port] -to [get_pins u_dim_*/$scan_enable_port] \
+    $partition_bound
   foreach {layer adjustment} {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental -congestion_iterations $congestion_iterations
+  rsz::fully_rebuffer [get_pins scan_enable_partition_buffer/Y]
   rsz::fully_rebuffer [get_pins [$scan_buffer getName]/Y]
   legalize_new $block $old_insts
   global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
@@ -440,6 +467,8 @@ if {$step eq "scan"} {
   set file [open $reports/eco_scan.rpt w]
   puts $file $scan_report
   puts $file "scan enable tree built again: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] buffers"
+  puts $file [format "bound to the partitions' pins: %.1f ps, the pin's arrival %.1f ps and %d ps for the tree" \
+    $partition_bound $port_arrival $partition_tree_share]
   foreach {label ends} [list "the top's registers" [all_registers -data_pins] "the partitions' pins" \
                            [get_pins u_dim_*/$scan_enable_port]] {
     set worst [lindex [find_timing_paths -from [get_ports $scan_enable_port] -to $ends -path_delay max \
@@ -800,8 +829,10 @@ flush $file
 # Every wire is taken off and the whole top is routed again from its guides: the routing stage's for the
 # nets that kept their pins, the incremental global routes' for the rest. A detailed route that keeps the
 # other nets' wires, in a fresh session, routed every net with guides again over its old wires (1.15 m of
-# wire against 0.93 m, 177,736 violations after pass 0, top_eco_1). The passes are those of the routing
-# stage (flow/openroad/droute_top.tcl).
+# wire against 0.93 m, 177,736 violations after pass 0, top_eco_1). The router keeps the last pass, not the
+# best; sixteen passes left 282 markers in top_route_6 and pass 17 threw them back to 1,540, so it stops after
+# pass 16. The routing stage's detailed route stops after pass 4, since its wires serve only the extraction
+# (flow/openroad/droute_top.tcl).
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -1,11 +1,12 @@
 # Port registers and their clock arrivals, for the port skew that sign-off holds: each register on a port
 # path, clocked midway between early and late, within 5% of the period (47.1 ps) of the mean arrival over
-# every register of the clock. Shared by the ECO (flow/openroad/eco_top.tcl), which moves such registers
-# before its route, and the patch (flow/openroad/patch_top.tcl), which moves them after it.
+# every register of the clock. Shared by the ECOs of the top (flow/openroad/eco_top.tcl) and of the partition
+# (flow/openroad/eco.tcl), which move such registers before their route.
 #
-# The caller sets: skew_clock, skew_share (of the period), skew_target (ps from the mean beyond which a
-# register moves), leaf_reach (um from its clock pin to the new leaf's nearest sink), leaf_fanout_most
-# (sinks a leaf may have already) and skew_slack_least (ps of setup at SS left at the register's inputs).
+# The caller sets: skew_config (the level's sign-off configuration), skew_clock, skew_share (of the period),
+# skew_target (ps from the mean beyond which a register moves), leaf_reach (um from its clock pin to the new
+# leaf's nearest sink), leaf_fanout_most (sinks a leaf may have already) and skew_slack_least (ps of setup at
+# SS left at the register's inputs).
 
 # Each register's clock arrival at its active edge, midway between early and late, in ps: {pin ps}.
 proc clock_latencies {clock} {
@@ -16,22 +17,27 @@ proc clock_latencies {clock} {
   return $found
 }
 
-# The registers that sign-off lists as clocked apart from the mean, from its configuration.
+# The registers that sign-off lists as clocked apart from the mean, from its configuration; a configuration
+# with no such entry lists none.
 proc offset_patterns {} {
-  set file [open signoff/mlse_top.toml]
+  global skew_config
+  set file [open $skew_config]
   set text [read $file]
   close $file
   set patterns {}
+  if {[string first {[[timing.offset]]} $text] < 0} {
+    return {}
+  }
   foreach block [lrange [split [string map {"\[\[timing.offset\]\]" \x01} $text] \x01] 1 end] {
     if {![regexp {(?n)^name = \[([^\]]*)\]} $block -> names]} {
-      error "a timing.offset entry of signoff/mlse_top.toml has no name list"
+      error "a timing.offset entry of $skew_config has no name list"
     }
     foreach name [split $names ,] {
       lappend patterns [string trim $name " \""]
     }
   }
   if {[llength $patterns] == 0} {
-    error "no timing.offset entry read from signoff/mlse_top.toml"
+    error "no timing.offset entry read from $skew_config"
   }
   return $patterns
 }
@@ -166,8 +172,8 @@ proc worst_pin_slack {inst_name side direction} {
 }
 
 # Each port register beyond skew_target from the mean, and not listed as clocked apart, moves its clock
-# pin to the leaf of the same clock source within leaf_reach whose nearest sinks arrive nearest the mean,
-# where that brings it 4 ps inside the target and its inputs keep skew_slack_least of setup. Registers
+# pin to a leaf of the same clock source within leaf_reach whose nearest sinks bring it 4 ps inside the
+# target: of those whose change of arrival leaves its inputs skew_slack_least of setup, the nearest the mean. Registers
 # named in exclude and the synchronizers' stages stay. Each finding goes to the open file report; returns {instance old_leaf new_leaf}
 # for each move.
 proc move_port_registers {block report exclude} {
@@ -220,8 +226,11 @@ proc move_port_registers {block report exclude} {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_off [expr {abs($off)}]
+    # Each leaf of the same source within reach that would bring the register 4 ps inside the target, with
+    # the arrival of its sinks nearby; the nearest to the mean whose change of arrival leaves the register's
+    # inputs skew_slack_least of setup at SS is taken, so that a register short of setup for the leaf nearest
+    # the mean may still take one nearer its own arrival.
+    set candidates {}
     dict for {leaf sinks} $leaves {
       set net [$block findNet $leaf]
       if {$net eq $own || [llength $sinks] >= $leaf_fanout_most} {
@@ -239,11 +248,11 @@ proc move_port_registers {block report exclude} {
       # The arrival of the leaf's sinks within reach, nearest first.
       set near {}
       foreach sink $sinks {
-        lassign $sink latency sink_box
+        lassign $sink sink_latency sink_box
         set distance [expr {(abs(([$sink_box xMin] + [$sink_box xMax]) / 2 - $x)
                               + abs(([$sink_box yMin] + [$sink_box yMax]) / 2 - $y)) / double($dbu)}]
         if {$distance <= $leaf_reach} {
-          lappend near [list $distance $latency]
+          lappend near [list $distance $sink_latency]
         }
       }
       if {[llength $near] == 0} {
@@ -251,27 +260,40 @@ proc move_port_registers {block report exclude} {
       }
       set near [lrange [lsort -real -index 0 $near] 0 2]
       set estimate [expr {[tcl::mathop::+ {*}[lmap entry $near {lindex $entry 1}]] / [llength $near]}]
-      if {abs($estimate - $mean) < $best_off} {
-        set best $net
-        set best_off [expr {abs($estimate - $mean)}]
-        set best_estimate $estimate
+      if {abs($estimate - $mean) <= $skew_target - 4.0} {
+        lappend candidates [list [expr {abs($estimate - $mean)}] $estimate $net]
       }
     }
-    if {$best eq "" || $best_off > $skew_target - 4.0} {
+    if {[llength $candidates] == 0} {
       puts $report [format "  %s at %.1f ps from the mean: no leaf within %.0f um brings it under %.1f ps, left" \
         $inst_name $off $leaf_reach [expr {$skew_target - 4.0}]]
       continue
     }
     # The move takes setup from the register's inputs at SS by the change of arrival.
-    set shift [expr {$best_estimate - $latency}]
     set setup [worst_pin_slack $inst_name max input]
-    if {$setup + min(0.0, $shift) < $skew_slack_least} {
-      puts $report [format "  %s at %.1f ps from the mean: %.1f ps of setup at its inputs, too little for a move of\
- %.1f ps, left" $inst_name $off $setup $shift]
+    set best ""
+    set least_shift ""
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate candidate_off estimate net
+      set shift [expr {$estimate - $latency}]
+      if {$least_shift eq "" || abs($shift) < abs($least_shift)} {
+        set least_shift $shift
+      }
+      if {$setup + min(0.0, $shift) >= $skew_slack_least} {
+        set best $net
+        set best_estimate $estimate
+        break
+      }
+    }
+    if {$best eq ""} {
+      puts $report [format "  %s at %.1f ps from the mean: %.1f ps of setup at its inputs, too little for the\
+ smallest move of %.1f ps among %d leaves, left" $inst_name $off $setup $least_shift [llength $candidates]]
       continue
     }
     $iterm disconnect
     $iterm connect $best
+    # The leaf counts the moved sink, so that it takes at most leaf_fanout_most.
+    dict lappend leaves [$best getName] [list $best_estimate $box]
     lappend moves [list $inst_name [$own getName] [$best getName]]
     puts $report [format "  %s at %.1f ps from the mean: clock pin from %s to %s, whose sinks nearby arrive %.1f ps\
  from the mean (setup %.1f ps at its inputs)" $inst_name $off [$own getName] [$best getName] \

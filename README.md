@@ -168,7 +168,7 @@ running beside it (commit dc6e3cf).
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check |
 | `make handoff` | the hand-off set in `build/handoff`; it stops while the top's flat timing fails, as it does now |
 | `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO, fill, GDS and final reports |
-| `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then its detailed route, bounded to passes 0 to 16 |
+| `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then a detailed route of passes 0 to 4, whose wires serve the ECO's extraction |
 | `make top-eco` | the top's ECO stage on its routed database (`eco.odb`): port register moves, slew repair, the scan enable's tree built again in shift, the detector inputs' buffers from three timing tables, hold at FF in each mode and on the scan enable at SS, setup at SS, a new detailed route of the whole top (`runs/top_eco_1.rst`) |
 | `make dim-abstract` | the partition's LEF and one Liberty view a corner, from the routed partition |
 | `make dim-place`, `make top-place` | synthesis, floorplan, power grid and placement in `build/dim`, `build/top` |
