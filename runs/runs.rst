@@ -43,6 +43,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_eco_6`` (w)      routed     +0.5      0         +1.9 (FF)   n/a       0      346.0 x 247.1 um    see (w)
 ``dim_route_7`` (x)    routed     +4.0      0         +5.9 (FF)   0         0      116.9 x 105.6 um    5e0bb9a
 ``top_route_10`` (y)   detailed   +25.2     0         +2.2 (FF)   0         83     346.0 x 247.1 um    106d713
+``dim_route_8`` (z)    routed     -7.5      -9.1      +3.9 (FF)   0         0      116.9 x 105.6 um    f5d384f
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -162,3 +163,8 @@ sign-off run, which failed ``clocks`` on port skew (48.85 ps) and clock slew (66
 reference and ``scan_en`` timed in shift, on ``dim_route_7``. Timing is that of the global route after repair;
 the markers are the detailed route's after pass 16. Its ECO (``top_eco_7``) was routing when this table was
 written (``top_eco_7.rst``).
+
+(z) The partition laid out again on a new machine with 2.7 ns outside on its ``scan_en`` in shift, port
+registers moved to earlier leaves in the ECO and clock leaves split from 62 ps at SS. Timing from its whole
+sign-off run, which failed ``slack`` on two setup endpoints; port skew 41.05 ps and clock slew 59.75 ps pass
+(``dim_route_8.rst``).

@@ -6,18 +6,18 @@ mlse_dim,bench_random_updates_per_beat,7.11
 mlse_dim,bench_updates_per_cycle,8
 mlse_dim,bench_workload_end_ns,4782
 mlse_dim,bench_workload_start_ns,2898
-mlse_dim,cell_area_um2,5323.27
+mlse_dim,cell_area_um2,5328.64
 mlse_dim,core_area_um2,11866.3
 mlse_dim,die_area_um2,12342.2
 mlse_dim,excepted_endpoints,0
 mlse_dim,exceptions,1
-mlse_dim,hold_slack_ns,0.005906
+mlse_dim,hold_slack_ns,0.003868
 mlse_dim,period_ns,0.941176
-mlse_dim,power_mw,84.0511
-mlse_dim,setup_slack_ns,0.003971
+mlse_dim,power_mw,84.081
+mlse_dim,setup_slack_ns,-0.00747
 mlse_dim,synth_cells,32166
 mlse_dim,timed_endpoints,29102
-mlse_dim,wire_length_um,316913
+mlse_dim,wire_length_um,319485
 mlse_top,bench_cycles,4873
 mlse_top,bench_random_accepted,42540
 mlse_top,bench_random_dropped,5324

@@ -9,7 +9,7 @@ partitions. Each partition holds eight 128 x 64 register-file macros; the design
 
 <img src="runs/dim_final.png" alt="mlse_dim routed" width="480">
 
-The routed partition (run `dim_route_7`): the eight macros in facing pairs along the north and south edges, the
+The routed partition (run `dim_route_8`): the eight macros in facing pairs along the north and south edges, the
 pins on the east edge.
 
 ## Status
@@ -27,13 +27,14 @@ coverage at both levels, and the four-state run. The detector and AXI ports are 
 `clk_core_out` and `clk_axi_out`, each a generated clock on its port, and `scan_en` is timed in shift at both
 levels with the shift budget (commit 5e0bb9a).
 
-The partition was laid out again with these constraints (`dim_route_7`, `runs/top_eco_7.rst`). Its tree stage
-now repairs the scan enable's hold in shift, and its routing stage and ECO end with no marker. Its whole sign-off
-run reads SIGNOFF FAIL with 27 checks passed and `clocks` failed: port skew 48.85 ps at SS on 10 of 1,435 port
-registers (limit 47.06 ps) and clock slew 66.0 ps at TT on 2 flop clock pins (limit 60 ps). Both misses are in
-`signoff/pending`, and a run of `clocks` alone reads OPEN. The partition's previous layout, `dim_route_6`, met
-both by less than a picosecond and 6.7 ps. Setup and hold are met in both modes at every corner, `scan_en`
-included (shift setup +67.9 ps at SS, hold +59.6 ps at FF on its paths).
+The partition was laid out again with these constraints and 2.7 ns outside on its `scan_en` in shift
+(`dim_route_8`, `runs/dim_route_8.rst`). Its tree stage builds the scan enable's tree again by timing in shift,
+and its ECO moves port registers far from the mean clock arrival to earlier leaves and splits clock leaves over
+62 ps at SS; its routing stage and ECO end with no marker. Its whole sign-off run reads SIGNOFF FAIL with 27
+checks passed and `slack` failed: setup at SS -7.47 ps on 2 of 11,410 endpoints, which the ECO's route of the
+changed nets took below zero after its repair to +5 ps. The miss is in `signoff/pending`. Port skew (41.05 ps,
+limit 47.06) and clock slew (59.75 ps at TT, limit 60) pass, hold is met at every corner (+3.87 ps at FF), and
+`scan_en` meets shift setup at SS by 168.4 ps.
 
 The top was laid out again with this RTL, these constraints and the new partition (`top_route_10`, `top_eco_7`,
 `runs/top_eco_7.rst`). Global routing ended with no overflow, and the routing stage's detailed route with 83
@@ -60,22 +61,22 @@ that sense.
 | random traffic, updates per valid beat | reported | 7.11 (42,540 accepted, 5,324 dropped) | bench `random`, 26c349b |
 | detector pins to update pins | at most 13 cycles | 12, checked on every record | bench, every run |
 | one reset after the other | no PLL load, `PLL_CFG` and `lock_lost` kept | met at gaps of 0, 1 and 2 reference cycles, both orders | bench `reset_pair`, eeffbf9 |
-| setup at SS, 5% OCV, 941.18 ps, `mlse_dim`, extracted | no violation | +3.97 ps | signoff `slack`, `dim_route_7` |
-| hold at FF, `mlse_dim`, extracted | no violation | +5.91 ps | signoff `slack`, `dim_route_7` |
-| `scan_en` in shift, `mlse_dim`, extracted | no violation | setup +67.9 ps at SS, hold +59.6 ps at FF | shift session on the final database, `dim_route_7` |
-| port skew at port registers, `mlse_dim` | at most 47.06 ps | 48.85 ps at SS on 10 registers (open) | signoff `clocks`, `dim_route_7` |
-| clock slew, `mlse_dim` | at most 60 ps | 66.0 ps at TT on 2 pins (open) | signoff `clocks`, `dim_route_7` |
-| data slew, `mlse_dim` | at most 320 ps | met | signoff `electrical`, `dim_route_7` |
-| static IR drop, `mlse_dim` | at most 0.5% | 0.28% (1.98 mV) at 84.1 mW | signoff `ir`, `dim_route_7` |
-| routing, `mlse_dim` | no marker, M6 and below | 0 markers, 316,913 um of wire | signoff `routing`, `dim_route_7` |
-| DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_7` |
-| cells per partition as placed | about 26,000 (limit 52,000) | 37,861 with taps and tree | signoff `size`, `dim_route_7` |
+| setup at SS, 5% OCV, 941.18 ps, `mlse_dim`, extracted | no violation | -7.47 ps on 2 endpoints (open) | signoff `slack`, `dim_route_8` |
+| hold at FF, `mlse_dim`, extracted | no violation | +3.87 ps | signoff `slack`, `dim_route_8` |
+| `scan_en` in shift, `mlse_dim`, extracted, 2.7 ns outside | no violation | setup +168.4 ps at SS | signoff `slack`, `dim_route_8` |
+| port skew at port registers, `mlse_dim` | at most 47.06 ps | 41.05 ps at SS | signoff `clocks`, `dim_route_8` |
+| clock slew, `mlse_dim` | at most 60 ps | 59.75 ps at TT | signoff `clocks`, `dim_route_8` |
+| data slew, `mlse_dim` | at most 320 ps | 285.9 ps at SS | signoff `electrical`, `dim_route_8` |
+| static IR drop, `mlse_dim` | at most 0.5% | 0.28% (1.93 mV) at 84.1 mW (estimate) | signoff `ir`, `dim_route_8` |
+| routing, `mlse_dim` | no marker, M6 and below | 0 markers, 319,490 um of wire | signoff `routing`, `dim_route_8` |
+| DRC and LVS, `mlse_dim` | clean | clean | signoff `drc`, `lvs`, `dim_route_8` |
+| cells per partition as placed | about 26,000 (limit 52,000) | 37,912 with taps and tree; 29,423 without buffers and ties | final report and signoff `size`, `dim_route_8` |
 | partition start utilization | 53% | 52.9% | `dim_place_1`, e5385ef |
-| SLVT share | at most 35% | 15.4% in `mlse_dim` | `dim_route_7` final report |
-| scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_7` |
+| SLVT share | at most 35% | 15.3% in `mlse_dim` | `dim_route_8` final report |
+| scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_8` |
 | four-state run, `mlse_top` RTL | no control output unknown after reset | passes | `make check-xstate`, eeffbf9 |
-| line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | signoff `coverage`, `dim_route_7`; in CI |
-| mutants caught, `mlse_dim` | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff `mutants`, `dim_route_7` |
+| line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | signoff `coverage`, `dim_route_8`; in CI |
+| mutants caught, `mlse_dim` | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff `mutants`, `dim_route_8` |
 | mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | CI, dc6e3cf |
 | top global route | no overflow | none after 30 passes | `top_route_10`, 106d713 |
 | setup at SS and hold at FF, `mlse_top` at global route | no violation | +25.16 ps and +2.19 ps (global-route parasitics, two corners, detector and AXI budgets from the mean) | `top_route_10` |
@@ -87,23 +88,26 @@ that sense.
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own, netlist, SPEF),
-and the own checks with their bad-input tests. What is open: the partition's port skew and clock slew (in `signoff/pending`), the end of the top's ECO
+and the own checks with their bad-input tests. What is open: the partition's two setup endpoints (in `signoff/pending`), the end of the top's ECO
 route, its finish stage, sign-off, flat timing and own checks, the misses that its sessions leave, and the weak
 points below.
 
 Known weak points:
 
-- The scan enable's trees are built by gain under the functional constraints, which hold `scan_en` low. In the
-  partition the tree is a chain of 14 buffers, 1.95 ns at SS, which meets the partition's own shift budget; at
-  the top the tree stage's chain of 198 buffers reached the last scan flops 7.1 ns after the shift edge at SS,
-  so the top's ECO builds that tree again by timing in shift. A flat path from the top's pin through a partition
-  needs the two trees within about 2.1 ns at SS, which the partition's chain alone nearly takes.
+- The tree stages build the scan enable's trees by gain under the functional constraints, which hold `scan_en`
+  low, and both are built again by timing in shift: the partition's in its tree stage's shift session, the top's
+  in its ECO, where the four partitions' pins hang on a buffer of their own, bounded to 0.9 ns after the top's
+  1.8 ns outside. The partition's shift budget gives its tree the rest, from 2.7 ns outside; whether the two
+  meet a flat path through a partition is shown only by the flat timing of the top.
 - The partitions' Liberty views are written from the functional constraints, so they have no arc at `scan_en`.
   The top's sign-off times the scan enable up to the partitions' pins only; the flat timing times it through.
 - The partition's clock tree is balanced over all flops, and its port registers' skew and its clock pins' slew
-  sit within a few picoseconds of their limits, so a small change upstream of the route moves them across
-  (`dim_route_6` met both, `dim_route_7` misses both). No stage moves a partition port register to an earlier
-  leaf, and the ECO splits a clock leaf only above 75 ps at SS.
+  sit near their limits, so a small change upstream of the route moves them across (`dim_route_7` missed both,
+  `dim_route_8` meets slew by 0.25 ps). The ECO moves a port register over 43 ps from the mean to an earlier leaf
+  only where its inputs keep 10 ps of setup; on `dim_route_8` two parity flags stayed on their late leaf at 56.5
+  and 55.4 ps, and sign-off's measure still passed (41.05 ps).
+- The partition's ECO repairs setup to +5 ps on the extracted routes and then routes the changed nets; that route
+  took two paths of `dim_route_8` to -7.47 and -1.64 ps, and no second round runs.
 - In the top's two-corner sessions (tree stage, routing stage) a generated clock's latency mixes the corners, so
   there the detector and AXI budgets count from the mean register arrival, to which the tree brings
   `clk_core_out`; only the one-corner sessions, the final reports and sign-off time them from the forwarded clocks.
