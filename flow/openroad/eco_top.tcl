@@ -57,6 +57,7 @@ if {$shift_session} {
     }
   }
   read_liberty $libraries/$macro_master.lib
+  set tag [string map {VT {}} [lindex $vt_flavours 0]]
   set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
   foreach view [concat [list $partition_libs] $black_box_libs] {
     read_liberty [format $view $corners]
@@ -277,14 +278,16 @@ if {$step eq "scan"} {
   foreach iterm $scan_loads {
     $iterm connect $scan_net
   }
-  # The partitions' pins get a driver of their own beside the input buffer, so that their tree is built
-  # apart from the flops' and serves them first.
+  # The partitions' pins get a driver of their own beside the input buffer, fed from the port, so that they
+  # do not hang at the ends of the flops' tree. Placed on the input buffer itself, it stopped the rebuffering on an incremental
+  # route that found no segment at a pin (GRT-0703).
   set partition_net [odb::dbNet_create $block scan_enable_partitions]
   set partition_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$tag] \
     scan_enable_partition_buffer]
-  $partition_buffer setLocation {*}[$scan_buffer getLocation]
+  lassign [$scan_buffer getLocation] scan_x scan_y
+  $partition_buffer setLocation [expr {$scan_x + [[$scan_buffer getMaster] getWidth]}] $scan_y
   $partition_buffer setPlacementStatus PLACED
-  [$partition_buffer findITerm A] connect $scan_net
+  [$partition_buffer findITerm A] connect $scan_port_net
   [$partition_buffer findITerm Y] connect $partition_net
   set partition_pins 0
   foreach iterm $scan_loads {
@@ -442,9 +445,11 @@ proc inst_masters {block} {
 }
 
 # HOLD
-# The partitions' scan_en pins have no arc in the partitions' views, so they get a bound here: the top's
-# tree takes 0.9 ns of the shift period to them after the top's 1.8 ns outside, and each partition's own tree
-# the rest, from the 2.7 ns outside that its shift constraints give it (the plan's "DFT").
+# The top's tree takes 0.9 ns of the shift period to the partitions' scan_en pins after the top's 1.8 ns
+# outside, and each partition's own tree the rest, from the 2.7 ns outside that its shift constraints give it
+# (the plan's "DFT"). Those pins have no arc in the partitions' views, so they are no endpoint for the
+# rebuffering (RSZ-2005: no solution, tried on their buffer); their net is buffered for slew, capacitance and
+# length by the design repair, and the bound below serves the report.
 set partition_tree_share 900            ;# ps from the top's pin to the partitions' pins
 if {$step eq "scan"} {
   set old_insts [inst_masters $block]
@@ -457,8 +462,8 @@ if {$step eq "scan"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental -congestion_iterations $congestion_iterations
-  rsz::fully_rebuffer [get_pins scan_enable_partition_buffer/Y]
   rsz::fully_rebuffer [get_pins [$scan_buffer getName]/Y]
+  repair_design -slew_margin 10 -cap_margin 10
   legalize_new $block $old_insts
   global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $reports/eco_scan_congestion.rpt
@@ -473,6 +478,9 @@ if {$step eq "scan"} {
                            [get_pins u_dim_*/$scan_enable_port]] {
     set worst [lindex [find_timing_paths -from [get_ports $scan_enable_port] -to $ends -path_delay max \
                          -group_path_count 1] 0]
+    if {$worst eq ""} {
+      error "no timed path from $scan_enable_port to $label"
+    }
     puts $file [format "worst shift setup at SS from %s to %s: %.1f ps (estimated new nets)" $scan_enable_port \
       $label [get_property $worst slack]]
   }
