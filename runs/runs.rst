@@ -44,6 +44,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``dim_route_7`` (x)    routed     +4.0      0         +5.9 (FF)   0         0      116.9 x 105.6 um    5e0bb9a
 ``top_route_10`` (y)   detailed   +25.2     0         +2.2 (FF)   0         83     346.0 x 247.1 um    106d713
 ``dim_route_8`` (z)    routed     -7.5      -9.1      +3.9 (FF)   0         0      116.9 x 105.6 um    f5d384f
+``top_route_11`` (aa)  detailed   +25.0     0         +4.6 (FF)   0         2384   346.0 x 247.1 um    f5d384f
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -168,3 +169,8 @@ written (``top_eco_7.rst``).
 registers moved to earlier leaves in the ECO and clock leaves split from 62 ps at SS. Timing from its whole
 sign-off run, which failed ``slack`` on two setup endpoints; port skew 41.05 ps and clock slew 59.75 ps pass
 (``dim_route_8.rst``).
+
+(aa) The top laid out again on ``dim_route_8``, its routing stage's detailed route stopped after pass 4, whose
+wires serve only the ECO's extraction. Timing is that of the global route after repair; the markers are the
+detailed route's after pass 4. Its ECO (``top_eco_8``) was routing when this table was written
+(``top_eco_8.rst``).

@@ -36,16 +36,16 @@ changed nets took below zero after its repair to +5 ps. The miss is in `signoff/
 limit 47.06) and clock slew (59.75 ps at TT, limit 60) pass, hold is met at every corner (+3.87 ps at FF), and
 `scan_en` meets shift setup at SS by 168.4 ps.
 
-The top was laid out again with this RTL, these constraints and the new partition (`top_route_10`, `top_eco_7`,
-`runs/top_eco_7.rst`). Global routing ended with no overflow, and the routing stage's detailed route with 83
-markers after pass 16. The ECO builds the scan enable's tree again by timing in shift (commit 106d713): the
-tree stage's chain reached the strip's scan flops 7.1 ns after the shift edge at SS, and the new tree leaves
-them +598.5 ps of shift setup (estimates). Its one-corner sessions before the route leave, on extracted wires
-with estimates on new nets, functional hold at FF at -10.85 ps on hops from the Y-Q detector pin registers into
-the spine, two update outputs at -13.28 ps of setup at SS against `clk_core_out`, and the partitions' `scan_en`
-pins 1.64 ns behind the top's pin, which with the partition's own tree misses a flat path at SS. The ECO's
-detailed route of the whole top was still running when this state was recorded, so the top has no final
-report, sign-off run, flat timing or own check on this layout, and `signoff/pending` holds no row for it.
+The top was laid out again with this RTL, these constraints and this partition (`top_route_11`, `top_eco_8`,
+`runs/top_eco_8.rst`). Global routing ended with no overflow. The routing stage's detailed route now stops after
+pass 4 (2,384 markers), since its wires serve only the ECO's extraction and the ECO routes the whole top again.
+The ECO's scan session hangs the partitions' `scan_en` pins on a buffer of their own and builds the rest of the
+scan enable's tree again by timing in shift: +518.7 ps inside the partitions' 0.9 ns share and +314.4 ps of shift
+setup at the top's scan flops (estimates). Its one-corner sessions before the route leave functional hold at FF
+at -11.18 ps on nine hops from the Y-Q detector pin registers into the spine and 12 detector inputs below 0 ps,
+and meet setup at SS (+7.06 ps), all on extracted wires with estimates on new nets. The ECO's detailed route of
+the whole top was running when this state was recorded, so the top has no final report, sign-off run, flat timing
+or own check on this layout, and `signoff/pending` holds no row for it.
 
 The patch stage for the misses left by a route of the whole top (`flow/openroad/patch_top.tcl`,
 `flow/openroad/patch_wires.tcl`, `flow/openroad/patch_top.sh`, `runs/patch_trial_1.rst`) is not used by this
@@ -78,12 +78,12 @@ that sense.
 | line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | signoff `coverage`, `dim_route_8`; in CI |
 | mutants caught, `mlse_dim` | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff `mutants`, `dim_route_8` |
 | mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | CI, dc6e3cf |
-| top global route | no overflow | none after 30 passes | `top_route_10`, 106d713 |
-| setup at SS and hold at FF, `mlse_top` at global route | no violation | +25.16 ps and +2.19 ps (global-route parasitics, two corners, detector and AXI budgets from the mean) | `top_route_10` |
-| setup at SS, `mlse_top`, before the ECO's route | no violation | -13.28 ps on 2 update outputs against `clk_core_out` (estimates) | ECO `setup` session, `top_eco_7` |
-| hold at FF, `mlse_top`, before the ECO's route | no violation | -10.85 ps on hops into the spine; 2 detector inputs below 0 (estimates) | ECO `hold_func` session, `top_eco_7` |
-| `scan_en` in shift, `mlse_top` | no violation | setup +598.5 ps at SS to the top's scan flops; the partitions' pins 1.64 ns behind the pin (estimates) | ECO `scan` session, `top_eco_7` |
-| `mlse_top` detailed route, sign-off, flat timing | SIGNOFF PASS, no violation | not measured: the ECO's route was running | `top_eco_7` |
+| top global route | no overflow | none after 30 passes | `top_route_11`, f5d384f |
+| setup at SS and hold at FF, `mlse_top` at global route | no violation | +25.01 ps and +4.60 ps (global-route parasitics, two corners, detector and AXI budgets from the mean) | `top_route_11` |
+| setup at SS, `mlse_top`, before the ECO's route | no violation | +7.06 ps (estimates) | ECO `setup` session, `top_eco_8` |
+| hold at FF, `mlse_top`, before the ECO's route | no violation | -11.18 ps on 9 hops into the spine; 12 detector inputs below 0 (estimates) | ECO `hold_func` session, `top_eco_8` |
+| `scan_en` in shift, `mlse_top` | no violation | setup +314.4 ps at SS to the top's scan flops; the partitions' pins +518.7 ps inside 1.8 + 0.9 ns (estimates) | ECO `scan` session, `top_eco_8` |
+| `mlse_top` detailed route, sign-off, flat timing | SIGNOFF PASS, no violation | not measured: the ECO's route was running | `top_eco_8` |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
@@ -116,6 +116,10 @@ Known weak points:
   FF, is what leaves them hold without delay cells, and the registers are listed under `[[timing.offset]]`.
   Their input buffers are chosen from one-corner tables on the routing stage's wires, and each route of the whole
   top moves their slack by a few picoseconds.
+- The ECO's sessions read the SPEF again after their changes, with estimates set first, so a net that keeps its
+  name through a change takes the SPEF's old values: on `top_eco_8` a hop into the spine that the hold repair left
+  at +5.04 ps read -11.18 ps so, and -6.13 ps on estimates alone. Figures between the ECO's sessions are estimates;
+  only the extraction after its route counts.
 - The top's ECO stage routes the whole top again from its guides, since routing only the changed nets in a fresh
   session routed every net again over its old wires (`top_eco_1`). The router keeps its last pass rather than
   its best, and stops after pass 16.
