@@ -56,3 +56,9 @@ The first scan session stopped on the cell suffix, which the shift session did n
 partitions' buffer placed on the input buffer, stopped on an incremental route that found no segment at a pin
 (GRT-0703), and a rebuffering from that buffer found no solution (RSZ-2005), since the partitions' pins have no
 arc in their views. The third, committed in 4f7fef8, is the one above.
+
+The ECO's first detailed route of the whole top took 70 minutes at 14 threads, from 29,536 violations after
+pass 0 to 70 after pass 16, and then stopped on its check: the partitions' scan enable net had no wire. The scan
+session made that net before its incremental global route started, and no repair changed it after, so it had
+no guide. The route session now makes each net without a guide again inside an incremental global route, which
+gives it one (tried on the database of the setup session: 16 guides), and the route ran again.

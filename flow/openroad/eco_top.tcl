@@ -85,6 +85,57 @@ foreach net [$block getNets] {
   }
 }
 
+# GUIDES
+# A net that a session makes before its incremental global route starts, and that no repair changes after,
+# gets no guide, and the detailed route leaves it without wire: the partitions' scan enable net in the first
+# route of top_eco_8. Before the route, each such net is made again inside an incremental global route,
+# which routes it.
+if {$step eq "route"} {
+  proc unguided_nets {block} {
+    set found {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+          && [llength [$net getGuides]] == 0} {
+        lappend found $net
+      }
+    }
+    return $found
+  }
+  set unguided [unguided_nets $block]
+  if {[llength $unguided] > 0} {
+    source $platform/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -start_incremental -congestion_iterations 30
+    # Taking a pin off and back did not give the net a guide; a net made inside the incremental route, as
+    # the repairs make theirs, gets one, so each such net's pins go to a new net of the same name.
+    foreach net $unguided {
+      set name [$net getName]
+      set type [$net getSigType]
+      set iterms [$net getITerms]
+      set bterms [$net getBTerms]
+      $net rename ${name}_unguided
+      set new [odb::dbNet_create $block $name]
+      $new setSigType $type
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $new
+      }
+      foreach bterm $bterms {
+        $bterm disconnect
+        $bterm connect $new
+      }
+      odb::dbNet_destroy $net
+    }
+    global_route -end_incremental -congestion_iterations 30 -allow_congestion
+    set still [unguided_nets $block]
+    if {[llength $still] > 0} {
+      error "[llength $still] nets have no guide after the incremental global route, the first\
+ [[lindex $still 0] getName]"
+    }
+    puts "nets given guides before the route: [llength $unguided]"
+  }
+}
+
 # Each net's instance pins, with their cell, place and orientation; a net whose entry changes is routed again.
 proc pin_map {block} {
   set pins {}
