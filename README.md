@@ -37,15 +37,15 @@ limit 47.06) and clock slew (59.75 ps at TT, limit 60) pass, hold is met at ever
 `scan_en` meets shift setup at SS by 168.4 ps.
 
 The top was laid out again with this RTL, these constraints and this partition (`top_route_11`, `top_eco_8`,
-`runs/top_eco_8.rst`). Global routing ended with no overflow. The routing stage's detailed route now stops after
-pass 4 (2,384 markers), since its wires serve only the ECO's extraction and the ECO routes the whole top again.
-The ECO's scan session hangs the partitions' `scan_en` pins on a buffer of their own and builds the rest of the
-scan enable's tree again by timing in shift: +518.7 ps inside the partitions' 0.9 ns share and +314.4 ps of shift
-setup at the top's scan flops (estimates). Its one-corner sessions before the route leave functional hold at FF
-at -11.18 ps on nine hops from the Y-Q detector pin registers into the spine and 12 detector inputs below 0 ps,
-and meet setup at SS (+7.06 ps), all on extracted wires with estimates on new nets. The ECO's detailed route of
-the whole top was running when this state was recorded, so the top has no final report, sign-off run, flat timing
-or own check on this layout, and `signoff/pending` holds no row for it.
+`runs/top_eco_8.rst`). Global routing ended with no overflow; the routing stage's detailed route stops after pass
+4, since its wires serve only the ECO's extraction, and the ECO routed the whole top again (5,683 s, 87 router
+markers after pass 16). The final reports, functional mode, read setup WNS +4.41 ps at SS and hold WNS +0.88 ps
+at FF. No whole sign-off run of the top was made on this layout: the session ended first. A run of `slack`,
+`clocks`, `electrical` and `routing` alone read SIGNOFF FAIL on all four: shift hold at FF -1.73 ps on 6
+detector inputs, data slew 327.1 ps at SS on 3 update pin registers' D pins (limit 320), the router's markers,
+and `clocks` (not yet read). The flat timing fails (setup -7.35 ps, hold down to -6.62 ps in shift at FF);
+`check-scan-top`, `check-vt`, `check-pll-layers`, `check-scripts-selftest` and the top's floorplan check pass.
+None of these misses has a row in `signoff/pending` yet.
 
 The patch stage for the misses left by a route of the whole top (`flow/openroad/patch_top.tcl`,
 `flow/openroad/patch_wires.tcl`, `flow/openroad/patch_top.sh`, `runs/patch_trial_1.rst`) is not used by this
@@ -83,7 +83,7 @@ that sense.
 | setup at SS, `mlse_top`, before the ECO's route | no violation | +7.06 ps (estimates) | ECO `setup` session, `top_eco_8` |
 | hold at FF, `mlse_top`, before the ECO's route | no violation | -11.18 ps on 9 hops into the spine; 12 detector inputs below 0 (estimates) | ECO `hold_func` session, `top_eco_8` |
 | `scan_en` in shift, `mlse_top` | no violation | setup +314.4 ps at SS to the top's scan flops; the partitions' pins +518.7 ps inside 1.8 + 0.9 ns (estimates) | ECO `scan` session, `top_eco_8` |
-| `mlse_top` detailed route, sign-off, flat timing | SIGNOFF PASS, no violation | not measured: the ECO's route was running | `top_eco_8` |
+| `mlse_top` detailed route, sign-off, flat timing | SIGNOFF PASS, no violation | not signed off: 87 markers; slack, clocks, electrical and routing fail; flat timing fails | `top_eco_8` |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
