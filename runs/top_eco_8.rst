@@ -62,3 +62,22 @@ pass 0 to 70 after pass 16, and then stopped on its check: the partitions' scan 
 session made that net before its incremental global route started, and no repair changed it after, so it had
 no guide. The route session now makes each net without a guide again inside an incremental global route, which
 gives it one (tried on the database of the setup session: 16 guides), and the route ran again.
+
+The ECO's second route took 5,683 s, from 30,024 violations after pass 0 to 87 after pass 16; finish 131 s,
+final reports 65 and 72 s. The final reports, functional mode: setup WNS at SS +4.41 ps (``clk_core_out``),
+hold WNS at FF +0.88 ps; ``clk_core_out`` 12.7 ps after the mean ``clk_core`` register arrival at SS.
+
+``signoff run signoff/mlse_top.toml --only slack,clocks,electrical,routing -j 8`` (no whole run was made on this
+layout: the session ended first)::
+
+    FAIL  electrical   slew/func/SS and slew/shift/SS: 3 pins over, worst u_south_yq.pin_upd_record[173]_reg/D
+                       0.3271 ns (at most 0.32)
+    FAIL  slack        hold/shift/FF: -0.001731 ns, det_yq_dec[126] to u_south_yq.det_dec[126]_reg/D; 6 of 28446
+                       endpoints miss
+    FAIL  routing      4 of 21 items passed: the router's markers, in the strip near x = 233 um
+    FAIL  clocks       port_skew/shift/SS/clk_scan: 0.45903 ns (at most 0.2), u_clkgen.run_synced_reg/CLK
+    SIGNOFF FAIL mlse_top (not signed off): 0 passed; failed: routing, slack, clocks, electrical
+
+``make check-flat`` fails: worst setup -7.35 ps, worst hold -6.62 ps (FF, shift). ``make check-scan-top``,
+``check-vt``, ``check-pll-layers``, ``check-scripts-selftest`` and ``top-check`` pass. None of these misses has a
+row in ``signoff/pending`` yet.

@@ -43,7 +43,7 @@ markers after pass 16). The final reports, functional mode, read setup WNS +4.41
 at FF. No whole sign-off run of the top was made on this layout: the session ended first. A run of `slack`,
 `clocks`, `electrical` and `routing` alone read SIGNOFF FAIL on all four: shift hold at FF -1.73 ps on 6
 detector inputs, data slew 327.1 ps at SS on 3 update pin registers' D pins (limit 320), the router's markers,
-and `clocks` (not yet read). The flat timing fails (setup -7.35 ps, hold down to -6.62 ps in shift at FF);
+and shift port skew 459 ps at SS on `u_clkgen.run_synced_reg` (limit 200 ps). The flat timing fails (setup -7.35 ps, hold down to -6.62 ps in shift at FF);
 `check-scan-top`, `check-vt`, `check-pll-layers`, `check-scripts-selftest` and the top's floorplan check pass.
 None of these misses has a row in `signoff/pending` yet.
 
