@@ -93,8 +93,16 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks c
 # is sampled two reference periods after the request, so this bound also keeps their skew far below that.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_axi] -to [get_clocks clk_ref] 1882.35
 
+# The reset of the AXI copy of the word (rst_pll_axi, on the core clock), whose end arms the PLL control for
+# requests, arrives within the same AXI period, so that the request that it cleared has passed its own
+# synchronizer a reference cycle before the control is armed.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ref] 1882.35
+
 # Synchronized crossings have no hold relation between the asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks {clk_core clk_axi}]
 
 # Synchronized crossings have no hold relation between the asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks clk_ref]
+
+# Synchronized crossings have no hold relation between the asynchronous clocks.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ref]

@@ -72,7 +72,7 @@
       "+test=axi_reset +seed=6",
       "+test=reset_min +reset=core +seed=7",
       "+test=reset_min +reset=axi +seed=8",
-      "+test=reset_min +reset=both +seed=9",
+      "+test=reset_min +reset=both +seed=9 +then=reset_overlap",
       "+test=testmode +seed=10"
     ]
   },

@@ -36,8 +36,14 @@ First review
      - The PLL control resets to the x5 word once both resets have been asserted together for eight reference
        cycles, through its own synchronizers, and the same decision resets ``PLL_CFG`` and the lock-lost state; a
        reset never starts a load; a reset of one domain alone leaves the PLL alone, also when the other follows it.
+       The AXI reset is held while the reference domain sees both resets, so the decision never reaches the AXI
+       side after its logic has left reset; the control takes requests only after the copy's reset, and closes
+       the root gate while the PLL is not locked, so a power-up state neither loads a word nor runs a clock.
      - ``reset_min``, ``core_reset``, ``axi_reset``, ``reset_pair`` (one reset after the other at gaps of 0 to 2
-       reference cycles, and both together); the four-state reset simulation
+       reference cycles, and both together), ``reset_overlap`` (the AXI reset first, overlaps of 0 to 18 reference
+       cycles, a ``PLL_CFG`` write at the 8th to 14th ``clk_axi`` edge after it, and the same in test mode in
+       ``testmode``); power-up from random initial values (``tb/run_bench.sh``, and sign-off's netlist runs); the
+       four-state reset simulation
    * - R3
      - After a ``cfg`` write the PLL re-acquires, and its output clocks the core, the macros and the forwarded
        clocks ungated. ``lock`` synchronized on ``clk_axi`` can never read 0.

@@ -276,11 +276,24 @@ through an AXI reset.
 
 No port accepts a transfer while the logic behind it is in reset. From at most four ``clk_axi`` cycles after
 ``rst_axi_n`` falls (the synchronous assertion) until the AXI logic has left reset, AWREADY, WREADY and ARREADY
-are low and BVALID and RVALID are low. While the core is in reset or sweeping, table accesses are refused and
+are low and BVALID and RVALID are low. Where ``rst_axi_n`` rises while ``rst_core_n`` is still low, the AXI logic
+stays in reset until the reference domain has seen the overlap end, up to about five reference cycles after
+``rst_axi_n`` rises, and, where the overlap was taken as both resets together, until ``PLL_CFG`` and
+``STATUS.lock_lost`` have been reset as well. No effect of a reset therefore reaches the AXI side after its logic
+has left reset: every write that the slave answers takes effect. While the core is in reset or sweeping, table accesses are refused and
 beats are ignored up to the first beat taken (see Init sweep). The ``upd_`` outputs are low from the fourth core
 clock edge after ``rst_core_n`` falls until the core logic leaves reset. Where the clock is stopped when a reset
 falls, as at power-up, these cycles count from its first edge. Until then the outputs are undefined, and the
 detector and the AXI master must ignore them.
+
+Power-up. The root clock gate and its synchronizer start in an unknown state, so ``clk_core_out`` and
+``clk_axi_out`` may carry pulses of the PLL's start-up output until the fifth rising edge of ``ref_clk``; the PLL
+model's start-up output is never faster than the target. From then every clock stays stopped until the PLL has
+locked on the reset word: whatever state it starts in, the PLL control closes the root gate within three
+reference edges while the PLL is not locked, and the PLL must not report lock within the 12 reference cycles
+that the control takes to its reset (the model takes 40 to lock). Nor can the AXI side's power-up state start a
+load, since the control takes no request until the copy of the word has been reset after its own reset. Both
+resets must be low together at power-up.
 
 Minimum lengths. A reset must be held low for at least 16 cycles of ``ref_clk`` (75.3 ns). That covers the
 capture, the two synchronizing stages, the spine stage and the partition's pipeline of the core domain, the AXI
@@ -288,7 +301,7 @@ divider and its two extra cycles, and the reference-domain synchronizers of the 
 never low at the same time are each taken alone, and resets that are both low for at least 16 reference cycles
 at the same time are taken together. An overlap of less than 16 reference cycles may be taken either way, and
 ``PLL_CFG`` equals the PLL's word afterwards. The first AXI access after ``rst_axi_n`` rises may be issued
-8 ``clk_axi`` cycles later, and the first table access after ``rst_core_n`` rises once ``STATUS.core_ready`` is set.
+8 ``clk_axi`` cycles later, and is taken once the AXI logic has left reset, and the first table access after ``rst_core_n`` rises once ``STATUS.core_ready`` is set.
 
 Clocks
 ------

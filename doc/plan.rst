@@ -146,8 +146,23 @@ Both resets are decided once, on ``ref_clk``. The PLL control is reset once both
 reference domain have been asserted together for eight reference cycles. A reset stays asserted up to four
 reference edges after its pin rises, so two resets one after the other never overlap that long, and 16 cycles
 together always do. The same decision, captured asynchronously and synchronized on the core clock, resets the AXI
-copy of the PLL word (``PLL_CFG``) and the lock-lost state. That reset is held until the AXI reset has ended (at
-least eight core cycles), so ``PLL_CFG`` always equals the PLL's word.
+copy of the PLL word (``PLL_CFG``) and the lock-lost state (``rst_pll_axi``).
+
+The decision can come up to five reference cycles after a pin rises, later than the AXI logic would leave reset
+through its own synchronizer (about twelve core cycles). So that no effect of it reaches the AXI side after its
+logic has left reset, the AXI reset, once asserted, is held while the reference domain sees both resets
+asserted (``both_seen``, high from the first cycle of an overlap to one cycle after the last on which the decision
+can come, synchronized on the core clock) and while the copy's reset is under way. ``rst_pll_axi`` falls with
+``rst_axi``, eight core cycles after the hold ends, so ``clk_axi``, stopped or not, takes it, and ``PLL_CFG``
+always equals the PLL's word. A core reset alone never asserts the hold, and an AXI reset alone with the core
+running is not lengthened.
+
+The PLL control takes requests only once the copy's reset has been seen to end after its own reset (``armed``, a
+reference cycle after the synchronized ``rst_pll_axi`` falls). At power-up the AXI side's clock stays stopped until
+the lock, and its first edges run from the state that it powered up in, which can raise a request before its
+reset acts. The root gate's enable, ``clock_run``, falls whenever the synchronized lock is low, so from the third
+reference edge after power-up the gate closes, whatever state the control starts in, and no clock runs until the
+PLL has locked on the reset word; the pulses before that are the PLL's start-up output (the interface's Resets).
 
 Minimum reset length. The longest chain that a reset must clear is the core domain: two capture stages, two
 synchronizing stages and the spine stage (5 core cycles, 4.7 ns). The AXI domain needs two capture and two
@@ -297,7 +312,8 @@ supplies. Nothing but M7 and above crosses the PLL, whose abstract blocks M1 to 
 Test
 ----
 
-Every register is scanned except the synchronizers' first stages and the ``clk_ref`` bank. Each partition has eight
+Every register is scanned except the synchronizers' first stages, the ``clk_ref`` bank and the root gate's enable
+synchronizer, which is clocked before the root gate, ahead of the core tree, and whose output test mode overrides. Each partition has eight
 chains, and the top eight of its own; at the top, chain ``k`` runs through the top's segment and then chain ``k`` of
 each partition in turn. Chains are stitched by location after placement and never end on a synchronizer's first
 stage. ASAP7's scan flip-flop has only an inverted output, so the chains invert. Clock gates are ICGs with their

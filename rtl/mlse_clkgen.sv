@@ -26,12 +26,15 @@ module mlse_clkgen (
   logic       core_reset;
   logic       axi_reset;
   logic [6:0] axi_reset_history;
+  logic       axi_reset_hold;
   logic       axi_reset_next;
   logic       divider_reset;
   logic       axi_divider;
   logic       ref_core_reset;
   logic       ref_axi_reset;
   logic [7:0] both_history;
+  logic       both_seen;
+  logic       both_synced;
   logic       ctrl_reset;
   logic       pll_reset;
   logic [6:0] pll_reset_history;
@@ -80,22 +83,35 @@ module mlse_clkgen (
   assign rst_core = core_reset;
 
   // AXI RESET SEQUENCE
-  // rst_axi asserts a cycle after the synchronized reset and falls eight cycles after it. The divider is held
-  // from four cycles after the assertion to three after the release, so the AXI logic takes two clk_axi edges
-  // in reset before its clock stops and two after it restarts.
-  assign axi_reset_next = axi_reset || (|axi_reset_history);
+  // rst_axi asserts a cycle after the synchronized reset and falls eight cycles after the reset's hold ends.
+  // The divider is held from four cycles after the assertion to three after the release, so the AXI logic
+  // takes two clk_axi edges in reset before its clock stops and two after it restarts.
+  //
+  // Once asserted, the AXI reset is held while the reference domain sees both resets (both_synced) and while
+  // the PLL word copy's reset is under way. A both-resets decision is taken only after eight reference
+  // cycles in which both_seen is high, and both_seen falls a reference cycle after the last edge on which
+  // the decision can come, so every effect of the decision reaches the AXI side while its logic is still in
+  // reset. The hold acts only while rst_axi is high, so a reset of the core alone never asserts it.
+  assign axi_reset_hold = axi_reset || (rst_axi && (both_synced || pll_reset || (|pll_reset_history)));
+  assign axi_reset_next = axi_reset_hold || (|axi_reset_history);
 
   always_ff @(posedge clk_core) begin
-    axi_reset_history <= {axi_reset_history[5:0], axi_reset};
+    axi_reset_history <= {axi_reset_history[5:0], axi_reset_hold};
     rst_axi           <= axi_reset_next;
     divider_reset     <= axi_reset_history[1] && axi_reset_history[2];
   end
 
+  mlse_sync u_both_sync (
+    .clk (clk_core),
+    .d   (both_seen),
+    .q   (both_synced)
+  );
+
   // PLL WORD COPY RESET
   // The PLL control's reset decision sets this synchronizer's capture at once, so a core clock that the
-  // reset has stopped still sees it when it starts again. rst_pll_axi is held for eight cycles after it and
-  // until the AXI reset has ended, so that clk_axi, stopped or not, takes it and the lock-lost synchronizer
-  // has passed the control's cleared toggle before lost_seen is free.
+  // reset has stopped still sees it when it starts again. rst_pll_axi falls with rst_axi, which the hold
+  // above keeps high for eight cycles after it, so that clk_axi, stopped or not, takes it and the lock-lost
+  // synchronizer has passed the control's cleared toggle before lost_seen is free.
   mlse_reset_sync u_pll_reset (
     .clk   (clk_core),
     .rst_n (!ctrl_reset),
@@ -147,9 +163,11 @@ module mlse_clkgen (
   // Both resets are taken together once their synchronizers have both been asserted for eight reference
   // cycles. A reset stays asserted up to four edges after its pin rises, so two resets one after the other
   // never overlap that long, and 16 cycles together always do. This one decision resets the PLL control
-  // here and, through u_pll_reset, the AXI copy of its word and the lock-lost state.
+  // here and, through u_pll_reset, the AXI copy of its word and the lock-lost state. both_seen is high from
+  // the first cycle of an overlap to one cycle after it ends, and holds the AXI reset meanwhile.
   always_ff @(posedge ref_clk) begin
     both_history <= {both_history[6:0], ref_core_reset && ref_axi_reset};
+    both_seen    <= (ref_core_reset && ref_axi_reset) || both_history[0];
     ctrl_reset   <= &both_history;
   end
 
@@ -158,6 +176,7 @@ module mlse_clkgen (
     .reset            (ctrl_reset),
     .test_mode        (test_mode),
     .load_request     (load_request),
+    .copy_reset       (rst_pll_axi),
     .load_word        (cfg_word),
     .lock             (pll_lock),
     .pll_cfg          (pll_cfg),

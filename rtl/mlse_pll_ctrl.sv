@@ -4,6 +4,7 @@ module mlse_pll_ctrl (
   input  logic        reset,             // both resets, decided on clk
   input  logic        test_mode,
   input  logic        load_request,      // clk_axi domain, high until the acknowledge returns
+  input  logic        copy_reset,        // clk_core domain: the reset of the AXI copy of the word (rst_pll_axi)
   input  logic [15:0] load_word,         // stable while load_request is high
   input  logic        lock,
   output logic [15:0] pll_cfg,
@@ -29,6 +30,9 @@ module mlse_pll_ctrl (
   logic [4:0]  count;
   logic        loading;
   logic        request_taken;
+  logic        copy_reset_synced;
+  logic        copy_reset_seen;
+  logic        armed;
   logic        request_synced;
   logic        request_new;
   logic        test_synced;
@@ -47,15 +51,24 @@ module mlse_pll_ctrl (
     .q   (request_synced)
   );
 
+  mlse_sync u_copy_reset_sync (
+    .clk (clk),
+    .d   (copy_reset),
+    .q   (copy_reset_synced)
+  );
+
   mlse_sync u_test_sync (
     .clk (clk),
     .d   (test_mode),
     .q   (test_synced)
   );
 
-  // A request counts once it has been seen low since the last one was taken. After a reset the AXI side
-  // clears its request only when its clock runs again, so a request left high from before is not taken.
-  assign request_new = request_synced && !request_taken;
+  // A request counts once it has been seen low since the last one was taken, and only once the AXI copy of
+  // the word has been reset since this control's reset. Until then the AXI side has not been reset: at
+  // power-up its clock stays stopped until the lock, and its first edges run from the state it powered up
+  // in, which can raise a request. Its reset clears the request before it ends, and armed rises a
+  // reference cycle after the end is seen, so that a request from before has passed the synchronizer.
+  assign request_new = request_synced && !request_taken && armed;
 
   // WORD CAPTURE
   always_ff @(posedge clk) begin
@@ -72,7 +85,9 @@ module mlse_pll_ctrl (
       clock_run        <= 1'b0;
       pll_cfg          <= CFG_RESET;
       loading          <= 1'b0;
-      request_taken    <= 1'b1;
+      request_taken    <= 1'b0;
+      copy_reset_seen  <= 1'b0;
+      armed            <= 1'b0;
       load_ack         <= 1'b0;
       lock_lost_toggle <= 1'b0;
     end else begin
@@ -80,6 +95,10 @@ module mlse_pll_ctrl (
         request_taken <= 1'b0;
         load_ack      <= 1'b0;
       end
+      if (copy_reset_synced) begin
+        copy_reset_seen <= 1'b1;
+      end
+      armed <= copy_reset_seen && !copy_reset_synced;
 
       case (state)
         BLANK: begin
@@ -132,6 +151,13 @@ module mlse_pll_ctrl (
           end
         end
       endcase
+
+      // The root gate is open only while the PLL is locked. From reset on this changes nothing, since
+      // clock_run rises only on a lock and falls when it is lost; at power-up it closes the gate within
+      // three reference edges, before the control's reset, whatever state the control starts in.
+      if (!lock_synced) begin
+        clock_run <= 1'b0;
+      end
     end
   end
 

@@ -325,6 +325,46 @@ module mlse_tb;
     end
   end
 
+  // POWER-UP CLOCKS
+  // The root gate and its synchronizer start in an unknown state, so clk_core_out may carry the PLL's start-up
+  // output until POWER_UP_REF_EDGES rising edges of ref_clk have passed. From then no edge may come until the
+  // PLL has locked on the reset word, so the edges after the window form one run at that word: no stop
+  // between them (the clock monitor judges their period).
+  localparam int POWER_UP_REF_EDGES = 5;
+
+  int      power_up_ref_edges = 0;
+  int      power_up_early = 0;
+  int      power_up_late = 0;
+  int      power_up_stops = 0;
+  realtime power_up_last_early = 0.0;
+  realtime power_up_last_late = 0.0;
+  realtime power_up_first_stop = 0.0;
+  bit      power_up_watch = 1'b1;
+
+  always @(posedge ref_clk) begin
+    if (power_up_ref_edges < POWER_UP_REF_EDGES) begin
+      power_up_ref_edges++;
+    end
+  end
+
+  always @(posedge clk_core_out) begin
+    if (power_up_watch) begin
+      if (power_up_ref_edges < POWER_UP_REF_EDGES) begin
+        power_up_early++;
+        power_up_last_early = $realtime;
+      end else begin
+        if (power_up_late > 0 && $realtime - power_up_last_late > 4.0 * core_nominal) begin
+          if (power_up_stops == 0) begin
+            power_up_first_stop = power_up_last_late;
+          end
+          power_up_stops++;
+        end
+        power_up_late++;
+        power_up_last_late = $realtime;
+      end
+    end
+  end
+
   // SMALL HELPERS
   task automatic core_cycles(input int count);
     repeat (count) begin
@@ -379,6 +419,13 @@ module mlse_tb;
     rst_axi_n = 1'b1;
     axi_cycles(8);
     wait_core_ready();
+    $display("NOTE power-up: %0d clk_core_out edges before ref_clk edge %0d, the last at %0.2f ns", power_up_early,
+             POWER_UP_REF_EDGES, power_up_last_early);
+    power_up_watch = 1'b0;
+    if (power_up_stops != 0) begin
+      report_error($sformatf("power-up: clk_core_out ran and stopped %0d times after ref_clk edge %0d, the first stop after %0.2f ns",
+                             power_up_stops, POWER_UP_REF_EDGES, power_up_first_stop));
+    end
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
     reg_expect(ADDR_CTRL, CTRL_MASK, CTRL_RESET);
     reg_expect(ADDR_PLL_CFG, 32'h0000_FFFF, 32'(PLL_CFG_RESET));
@@ -1148,6 +1195,81 @@ module mlse_tb;
     report_findings(label, findings);
   endtask
 
+  // The AXI pin falls first and rises first, low together with the core pin for `overlap` reference cycles,
+  // and each pin is low for at least 16. A PLL_CFG write of `word` is offered at about the `nth` clk_axi
+  // edge after rst_axi_n rises (never before the eighth). Whichever way the overlap is taken, the write that
+  // the slave answers must take effect: PLL_CFG holds the word afterwards, and outside test mode the PLL
+  // runs on it.
+  task automatic reset_overlap(input string label, input int overlap, input int nth, input logic [15:0] word,
+                               input bit scan);
+    string       findings [$];
+    int          axi_low;
+    int          core_low;
+    int          core_start;
+    int          id;
+    logic [1:0]  resp;
+    axi_low = (overlap < RESET_MIN_REF_CYCLES) ? RESET_MIN_REF_CYCLES : overlap + 1;
+    core_low = (overlap < RESET_MIN_REF_CYCLES) ? RESET_MIN_REF_CYCLES : overlap + 1;
+    core_start = axi_low - overlap;
+    @(posedge ref_clk);
+    #(0.3 * ref_period);
+    fork
+      begin
+        rst_axi_n = 1'b0;
+        #(real'(axi_low) * ref_period);
+        rst_axi_n = 1'b1;
+      end
+      begin
+        #(real'(core_start) * ref_period);
+        rst_core_n = 1'b0;
+        #(real'(core_low) * ref_period);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(1.0 * ref_period);
+        @(posedge rst_axi_n);
+        while (axi.since_reset < nth - 1) begin
+          @(negedge clk_core_out);
+        end
+        id = axi.submit(axi.COMMAND_WRITE, ADDR_PLL_CFG, {16'hA500, word});
+      end
+    join
+    axi.wait_done(id);
+    resp = axi.result_resp[id % axi.SLOTS];
+    if (axi.result_aborted[id % axi.SLOTS] || resp != OKAY) begin
+      findings.push_back($sformatf("the PLL_CFG write was answered %0d%s", resp,
+                                   axi.result_aborted[id % axi.SLOTS] ? ", aborted" : ""));
+    end
+    wait_core_ready();
+    wait_pll_idle();
+    check_pll_cfg(word, findings);
+    if (!scan) begin
+      check_period(int'(word[5:0]), findings);
+    end
+    report_findings(label, findings);
+  endtask
+
+  // An AXI reset that overlaps a core reset by 0 to 18 reference cycles, with a PLL_CFG write at the first
+  // access allowed after it and, where the overlap is near the both-resets decision, at later ones. The words
+  // alternate between x6 and x7, so a write lost to a reset of the PLL word shows as 0x0005.
+  task automatic run_reset_overlap();
+    logic [15:0] word;
+    int          count;
+    // The clock monitor takes x5 as the fastest clock, and this run uses x7.
+    core_min_period = 0.99 * ref_period / 7.0;
+    count = 0;
+    for (int overlap = 0; overlap <= 18; overlap++) begin
+      for (int nth = 8; nth <= ((overlap >= 5 && overlap <= 10) ? 14 : 8); nth += 2) begin
+        word = (count % 2 == 0) ? 16'h0006 : 16'h0007;
+        count++;
+        reset_overlap($sformatf("AXI reset first, overlap %0d reference cycles, PLL_CFG write at clk_axi edge %0d",
+                                overlap, nth), overlap, nth, word, 1'b0);
+      end
+    end
+    pll_load(PLL_CFG_RESET);
+    core_min_period = 0.99 * core_nominal;
+  endtask
+
   // TESTS
   task automatic run_workload();
     longint  first [4];
@@ -1856,6 +1978,15 @@ module mlse_tb;
     reg_expect(ADDR_STATUS, 32'hF, 32'h3);
     check_scan_clocks();
 
+    // both resets together for 16 reference cycles, the AXI pin released one cycle first, and a PLL_CFG write
+    // soon after: no load starts, and the word is kept
+    for (int nth = 8; nth <= 12; nth += 2) begin
+      reset_overlap($sformatf("test mode, both resets together, the AXI reset released first, PLL_CFG write at clk_axi edge %0d",
+                              nth), RESET_MIN_REF_CYCLES, nth, (nth == 12) ? 16'h0004 : 16'(nth / 2 + 2), 1'b1);
+    end
+    reg_expect(ADDR_STATUS, 32'hF, 32'h3);
+    check_scan_clocks();
+
     // back to the PLL, still at x5
     set_test_mode(1'b0);
     repeat (4) begin
@@ -1895,6 +2026,7 @@ module mlse_tb;
       "axi_reset": run_axi_reset();
       "reset_min": run_reset_min();
       "reset_pair": run_reset_pair();
+      "reset_overlap": run_reset_overlap();
       "testmode": run_testmode();
       default: report_error($sformatf("unknown test %s", name));
     endcase

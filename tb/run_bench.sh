@@ -10,11 +10,15 @@ rtl=${BENCH_RTL:-rtl}
 mkdir -p $out
 
 runs="$*"
+# The last four power up from random initial values (Verilator's own seeds), which sign-off gives only the
+# netlists; power_up() then checks that clk_core_out is quiet from the fifth reference edge to the lock.
 if [ -z "$runs" ]; then
   runs="test=workload test=random,seed=1 test=saturate test=collide,seed=2 test=freeze,seed=3
         test=pllcfg,then=reset_pair,seed=4 test=core_reset,seed=5 test=axi_reset,seed=6
-        test=reset_min,reset=core,seed=7 test=reset_min,reset=axi,seed=8 test=reset_min,reset=both,seed=9
-        test=testmode,seed=10"
+        test=reset_min,reset=core,seed=7 test=reset_min,reset=axi,seed=8
+        test=reset_min,reset=both,seed=9,then=reset_overlap test=testmode,seed=10
+        test=workload,verilator+rand+reset+2,verilator+seed+1 test=workload,verilator+rand+reset+2,verilator+seed+3
+        test=workload,verilator+rand+reset+2,verilator+seed+5 test=workload,verilator+rand+reset+2,verilator+seed+7"
 fi
 
 files="$rtl/mlse_pkg.sv $(ls $rtl/*.sv | grep -v mlse_pkg.sv) views/mlse_pll.sv views/fakeregfile_128x64.sv

@@ -108,7 +108,10 @@ module mlse_pll #(
 
   // OUTPUT PERIOD
   // The slow start does not depend on cfg, so that the first cycles after power-up, which pass a root gate
-  // that is not yet reset, are never faster than the target whatever word the PLL holds.
+  // that is not yet reset, are never faster than the target whatever word the PLL holds. It covers the first
+  // four reference cycles of output, from the second reference edge; the PLL control closes the root gate
+  // within three reference edges of power-up while lock is low, and the interface allows pulses until the
+  // fifth. It covers nothing after that: a root gate still open then would pass the power-up word's output.
   assign ratio = (^cfg_seen[5:0] === 1'bx) ? 0 : int'(cfg_seen[5:0]);
 
   always_comb begin

@@ -74,8 +74,11 @@ set north_east_pins {rst_core_n rst_axi_n test_mode scan_clk scan_en scan_in* sc
 set tap_distance 25                     ;# um
 
 # SCAN FLOPS
-# Synchronizer first stages and the reference-clock bank keep their plain flops.
-set scan_excluded_names {*.first_stage_reg}
+# Synchronizer first stages and the reference-clock bank keep their plain flops, and so does the root gate's
+# enable synchronizer, which is clocked before the root gate, some 460 ps (SS) ahead of the core tree's mean:
+# on a chain, the scan enable would reach it as a port register far outside the port skew window in shift
+# (sign-off of top_eco_8), and test mode holds the gate open, so its output is not used in shift.
+set scan_excluded_names {*.first_stage_reg u_clkgen.run_synced_reg}
 set scan_excluded_clock ref_clk
 
 # POWER GRID

@@ -657,9 +657,10 @@ if {$step eq "design"} {
   # most. Registers keep their cells, since a faster register would take hold slack from the paths that the
   # hold sessions mend. The partitions' input pins keep their views' own limits, which they meet. The
   # second target is top_eco_4's: its new route took two nets of 126 um, each driven by an AND2x2 from
-  # the spine, from under 85% to 355 ps, the worst with 91.6 ps of wire delay at SS.
+  # the spine, from under 85% to 355 ps, the worst with 91.6 ps of wire delay at SS; at 75% the route of
+  # top_eco_8 took three such nets of about 125 um from under 240 ps to up to 327 ps, so it is 65%.
   set slew_limit 320.0                    ;# ps, the cells' Liberty default_max_transition
-  set slew_targets {50.0 0.85 100.0 0.75} ;# um of half the perimeter of the net's pins' box, and the target
+  set slew_targets {50.0 0.85 100.0 0.65} ;# um of half the perimeter of the net's pins' box, and the target
 
   proc net_span {net} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
