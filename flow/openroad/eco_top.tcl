@@ -160,9 +160,14 @@ proc pin_map {block} {
 # at FF by up to 2.8 ps, above the strip's keep-out, and those 47 inputs then missed setup at SS by up to
 # 33.0 ps; in shift, 668 inputs missed hold at FF by up to 7.8 ps (sign-off of top_eco_3). Here each input
 # buffer takes, of the cells below that leave setup at SS, the one with the least delay that meets hold in
-# both modes at FF. The cells are no wider than the buffer, so each stays where it stands. Three sessions
-# time every input with each cell, one mode and corner each; the hold session reads their tables and swaps.
-set det_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+# both modes at FF. Three sessions time every input with each cell, one mode and corner each; the hold
+# session reads their tables and swaps. On the tables of top_eco_8, 54 inputs (42 of them det_yq_sample) kept
+# under 3 ps of hold in shift at FF with the HB2xp67, and over 100 ps of setup at SS; six of them missed hold
+# by up to 1.73 ps after the route (sign-off). The HB3xp67 and HB4xp67 give them more delay. They are one and
+# two sites wider than the buffer, so the hold session moves each widened buffer to the nearest free sites,
+# in the strip's bottom rows where it stands, with every other cell held; the narrower cells stay in place.
+set det_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set det_move_limit 8.0                  ;# um, the most that a widened buffer may move (5.3 um on the tables of top_eco_8)
 set det_hold_margin 3.0                 ;# ps, for the new route's wires
 set det_setup_margin 12.0               ;# ps, for the new route: top_eco_4's took 8.9 ps from one input
 
@@ -225,18 +230,49 @@ set det_report {}
 if {$step eq "hold_func"} {
   lassign [det_choice $block] choice short
   set swaps {}
+  set widened {}
   dict for {port entry} $choice {
     lassign $entry inst cell hold
+    set old_width [[$inst getMaster] getWidth]
     if {[[$inst getMaster] getName] ne $cell} {
       if {![$inst swapMaster [[ord::get_db] findMaster $cell]]} {
         error "the buffer [$inst getName] of $port cannot take $cell"
       }
       dict incr swaps $cell
+      if {[[$inst getMaster] getWidth] > $old_width} {
+        dict set widened [$inst getName] [$inst getLocation]
+      }
     }
   }
-  set det_report [format "detector input buffers swapped: %s; inputs left below 0 ps of hold at FF: %d%s" \
-    [expr {[dict size $swaps] ? $swaps : "none"}] [llength $short] \
-    [expr {[llength $short] ? ", the first [lrange $short 0 4]" : ""}]]
+  # The widened buffers alone are legalized, with no keep-out, so that they stay beside their pins.
+  set det_moved 0.0
+  if {[dict size $widened] > 0} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $widened [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    dict for {name location} $widened {
+      lassign $location old_x old_y
+      lassign [[$block findInst $name] getLocation] new_x new_y
+      set moved [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / double($dbu)}]
+      set det_moved [expr {max($det_moved, $moved)}]
+      puts [format "widened buffer %s moved %.3f um" $name $moved]
+      if {$moved > $det_move_limit} {
+        error "the widened buffer $name moved $moved um, over $det_move_limit um"
+      }
+    }
+  }
+  set det_report [format "detector input buffers swapped: %s; widened and moved: %d, at most %.2f um; inputs\
+ left below 0 ps of hold at FF: %d%s" [expr {[dict size $swaps] ? $swaps : "none"}] [dict size $widened] \
+    $det_moved [llength $short] [expr {[llength $short] ? ", the first [lrange $short 0 4]" : ""}]]
   puts $det_report
 }
 
