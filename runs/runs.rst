@@ -45,6 +45,8 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_route_10`` (y)   detailed   +25.2     0         +2.2 (FF)   0         83     346.0 x 247.1 um    106d713
 ``dim_route_8`` (z)    routed     -7.5      -9.1      +3.9 (FF)   0         0      116.9 x 105.6 um    f5d384f
 ``top_route_11`` (aa)  detailed   +25.0     0         +4.6 (FF)   0         2384   346.0 x 247.1 um    f5d384f
+``top_eco_8`` (ab)     routed     +4.4      0         -1.7 (FF)   n/a       87     346.0 x 247.1 um    8db53d3
+``top_route_12`` (ac)  global     +25.0     0         -2.0 (FF)   256       n/a    346.0 x 247.1 um    8e88aa2
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -174,3 +176,14 @@ sign-off run, which failed ``slack`` on two setup endpoints; port skew 41.05 ps 
 wires serve only the ECO's extraction. Timing is that of the global route after repair; the markers are the
 detailed route's after pass 4. Its ECO (``top_eco_8``) was routing when this table was written
 (``top_eco_8.rst``).
+
+(ab) The ECO of ``top_route_11``: its detailed route of the whole top (5,683 s) left 87 markers. The final
+reports read setup WNS +4.41 ps at SS and hold WNS +0.88 ps at FF in the functional mode; the hold figure in the
+row is sign-off's (``--only slack,clocks,electrical,routing``), in shift at FF on 6 detector inputs. The run also
+missed the slew limit on 3 pins and shift port skew at ``u_clkgen.run_synced_reg`` (``top_eco_8.rst``); each miss has a row in ``signoff/pending``.
+
+(ac) The top built again with the RTL of 888f4c5. Global routing overflowed on 256 g-cells, by one or two tracks,
+in the strip's corners by the south partitions; with the stage's limit raised to 300 it repaired setup to
++25.04 ps and hold at FF to -2.03 ps in its first round, and its ``repair_design`` after the lifted hold chains was still running
+when this was written (``top_route_12.rst``).
+

@@ -79,5 +79,7 @@ layout: the session ended first)::
     SIGNOFF FAIL mlse_top (not signed off): 0 passed; failed: routing, slack, clocks, electrical
 
 ``make check-flat`` fails: worst setup -7.35 ps, worst hold -6.62 ps (FF, shift). ``make check-scan-top``,
-``check-vt``, ``check-pll-layers``, ``check-scripts-selftest`` and ``top-check`` pass. None of these misses has a
-row in ``signoff/pending`` yet.
+``check-vt``, ``check-pll-layers``, ``check-scripts-selftest`` and ``top-check`` pass.
+
+Each miss then got a row in ``signoff/pending``, and the same four groups, run again on this layout with the
+constraints of 888f4c5 (``--only slack,clocks,electrical,routing -j 4``), read OPEN on each.

@@ -19,33 +19,41 @@ pins on the east edge.
 The routed top of the previous RTL and constraints (run `top_eco_6`, commit 2d4f0cf): the spine between the four
 partitions, the PLL at its north end, the pin registers in the strip along the south edge.
 
-Both resets are taken together only once their reference-domain synchronizers have both been asserted for eight
-reference cycles, and that one decision resets the PLL control, `PLL_CFG` and the lock-lost state (commit
-eeffbf9). The bench's `reset_pair` run, chained after `pllcfg`, fails on the earlier RTL (24 errors: reloads,
-x5 period, `PLL_CFG` 0x0005, `lock_lost` set) and passes now, as do the other runs, the mutants and the
-coverage at both levels, and the four-state run. The detector and AXI ports are timed from the forwarded clocks
-`clk_core_out` and `clk_axi_out`, each a generated clock on its port, and `scan_en` is timed in shift at both
-levels with the shift budget (commit 5e0bb9a).
+Both resets are taken together once their reference-domain synchronizers have both been asserted for eight
+reference cycles, and that one decision resets the PLL control, `PLL_CFG` and the lock-lost state. The AXI reset,
+once asserted, is held while the reference domain sees both resets and while that reset of the PLL word's copy
+is under way, so no effect of the decision reaches the AXI side after its logic has left reset; the PLL control
+takes requests only once the copy's reset has ended, and closes the root gate whenever the PLL is not locked, so
+that at power-up the clocks may pulse only until the fifth reference edge (commit 888f4c5; the interface's
+Resets). The bench's `reset_overlap` run (the AXI reset first, overlaps of 0 to 18 reference cycles, a `PLL_CFG`
+write at the 8th to 14th `clk_axi` edge after it) fails on the RTL of fdd86eb with 10 lost writes, the three
+test-mode cases in `testmode` with 3, and 5 of 40 power-ups from random initial values fail there; on 888f4c5
+every run passes, 40 of 40 random power-ups pass, and sign-off's lock, design, bench, coverage and mutants
+groups pass at both levels. The detector and AXI ports are timed from the forwarded clocks `clk_core_out` and
+`clk_axi_out`, and `scan_en` is timed in shift at both levels with the shift budget (commit 5e0bb9a).
 
-The partition was laid out again with these constraints and 2.7 ns outside on its `scan_en` in shift
-(`dim_route_8`, `runs/dim_route_8.rst`). Its tree stage builds the scan enable's tree again by timing in shift,
-and its ECO moves port registers far from the mean clock arrival to earlier leaves and splits clock leaves over
-62 ps at SS; its routing stage and ECO end with no marker. Its whole sign-off run reads SIGNOFF FAIL with 27
+The partition was laid out with these constraints and 2.7 ns outside on its `scan_en` in shift (`dim_route_8`,
+`runs/dim_route_8.rst`); the reset mend does not change it. Its whole sign-off run reads SIGNOFF FAIL with 27
 checks passed and `slack` failed: setup at SS -7.47 ps on 2 of 11,410 endpoints, which the ECO's route of the
 changed nets took below zero after its repair to +5 ps. The miss is in `signoff/pending`. Port skew (41.05 ps,
 limit 47.06) and clock slew (59.75 ps at TT, limit 60) pass, hold is met at every corner (+3.87 ps at FF), and
 `scan_en` meets shift setup at SS by 168.4 ps.
 
-The top was laid out again with this RTL, these constraints and this partition (`top_route_11`, `top_eco_8`,
-`runs/top_eco_8.rst`). Global routing ended with no overflow; the routing stage's detailed route stops after pass
-4, since its wires serve only the ECO's extraction, and the ECO routed the whole top again (5,683 s, 87 router
-markers after pass 16). The final reports, functional mode, read setup WNS +4.41 ps at SS and hold WNS +0.88 ps
-at FF. No whole sign-off run of the top was made on this layout: the session ended first. A run of `slack`,
-`clocks`, `electrical` and `routing` alone read SIGNOFF FAIL on all four: shift hold at FF -1.73 ps on 6
-detector inputs, data slew 327.1 ps at SS on 3 update pin registers' D pins (limit 320), the router's markers,
-and shift port skew 459 ps at SS on `u_clkgen.run_synced_reg` (limit 200 ps). The flat timing fails (setup -7.35 ps, hold down to -6.62 ps in shift at FF);
-`check-scan-top`, `check-vt`, `check-pll-layers`, `check-scripts-selftest` and the top's floorplan check pass.
-None of these misses has a row in `signoff/pending` yet.
+**The top of this RTL is not laid out and not signed off.** Its build (`top_route_12`, `runs/top_route_12.rst`)
+overflowed at global route on 256 g-cells, by one or two tracks, in the strip's corners by the two south
+partitions, where `top_route_11` had none; with the stage's limit raised it repaired setup to +25.04 ps, and its
+slew repair after the lifted hold chains, slowed by the incremental global route of each net in that congestion,
+had not ended when this was written. The latest routed top is `top_eco_8` (`runs/top_eco_8.rst`), of the
+RTL of eeffbf9, without the mend: its final reports read setup +4.41 ps at SS and hold +0.88 ps at FF in the
+functional mode, and it had no whole sign-off run. A run of `slack`, `clocks`, `electrical` and `routing` on it
+fails: hold in shift at FF -1.73 ps on 6 detector inputs, data slew 327.1 ps at SS on 3 update pin registers' D
+pins (limit 320), 87 router markers, and shift port skew 459 ps at SS on `u_clkgen.run_synced_reg` (limit 200 ps);
+its flat timing fails (setup -7.35 ps, hold down to -6.62 ps in shift at FF). Each of these has a row in
+`signoff/pending`, and the flow now carries a change aimed at each but the markers, none yet tried on a routed
+top: the detector inputs may take the HB3xp67 and HB4xp67 (on `top_eco_8`'s tables every input then meets the
+3 ps margin), the slew target for nets of 100 um and more is 65%, and the root gate's enable synchronizer keeps
+its plain flop. `check-scan-top`, `check-vt`, `check-pll-layers`, `check-scripts-selftest` and the top's
+floorplan check passed on `top_eco_8`.
 
 The patch stage for the misses left by a route of the whole top (`flow/openroad/patch_top.tcl`,
 `flow/openroad/patch_wires.tcl`, `flow/openroad/patch_top.sh`, `runs/patch_trial_1.rst`) is not used by this
@@ -61,6 +69,8 @@ that sense.
 | random traffic, updates per valid beat | reported | 7.11 (42,540 accepted, 5,324 dropped) | bench `random`, 26c349b |
 | detector pins to update pins | at most 13 cycles | 12, checked on every record | bench, every run |
 | one reset after the other | no PLL load, `PLL_CFG` and `lock_lost` kept | met at gaps of 0, 1 and 2 reference cycles, both orders | bench `reset_pair`, eeffbf9 |
+| AXI reset overlapping a core reset, a `PLL_CFG` write after it | the write takes effect | met at overlaps of 0 to 18 reference cycles, writes at the 8th to 14th `clk_axi` edge, and in test mode | bench `reset_overlap`, `testmode`, 888f4c5 |
+| power-up from random initial values | no clock from the fifth reference edge until the lock on the reset word | met on 40 of 40 seeds (RTL) | `tb/run_bench.sh` and a 40-seed sweep, 888f4c5 |
 | setup at SS, 5% OCV, 941.18 ps, `mlse_dim`, extracted | no violation | -7.47 ps on 2 endpoints (open) | signoff `slack`, `dim_route_8` |
 | hold at FF, `mlse_dim`, extracted | no violation | +3.87 ps | signoff `slack`, `dim_route_8` |
 | `scan_en` in shift, `mlse_dim`, extracted, 2.7 ns outside | no violation | setup +168.4 ps at SS | signoff `slack`, `dim_route_8` |
@@ -74,23 +84,30 @@ that sense.
 | partition start utilization | 53% | 52.9% | `dim_place_1`, e5385ef |
 | SLVT share | at most 35% | 15.3% in `mlse_dim` | `dim_route_8` final report |
 | scan chains, `mlse_dim` | eight, flushed | eight of 670 and 671 flops, flush passes | `make check-scan-dim`, `dim_route_8` |
-| four-state run, `mlse_top` RTL | no control output unknown after reset | passes | `make check-xstate`, eeffbf9 |
+| four-state run, `mlse_top` RTL | no control output unknown after reset | passes | `make check-xstate`, 888f4c5 |
 | line and branch coverage, `mlse_dim` | at least 90% | 99.0% and 98.9% | signoff `coverage`, `dim_route_8`; in CI |
 | mutants caught, `mlse_dim` | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff `mutants`, `dim_route_8` |
-| mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | CI, dc6e3cf |
-| top global route | no overflow | none after 30 passes | `top_route_11`, f5d384f |
+| mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff `mutants`, 888f4c5; in CI |
+| top global route, RTL of eeffbf9 | no overflow | none after 30 passes | `top_route_11`, f5d384f |
 | setup at SS and hold at FF, `mlse_top` at global route | no violation | +25.01 ps and +4.60 ps (global-route parasitics, two corners, detector and AXI budgets from the mean) | `top_route_11` |
 | setup at SS, `mlse_top`, before the ECO's route | no violation | +7.06 ps (estimates) | ECO `setup` session, `top_eco_8` |
 | hold at FF, `mlse_top`, before the ECO's route | no violation | -11.18 ps on 9 hops into the spine; 12 detector inputs below 0 (estimates) | ECO `hold_func` session, `top_eco_8` |
 | `scan_en` in shift, `mlse_top` | no violation | setup +314.4 ps at SS to the top's scan flops; the partitions' pins +518.7 ps inside 1.8 + 0.9 ns (estimates) | ECO `scan` session, `top_eco_8` |
-| `mlse_top` detailed route, sign-off, flat timing | SIGNOFF PASS, no violation | not signed off: 87 markers; slack, clocks, electrical and routing fail; flat timing fails | `top_eco_8` |
+| `mlse_top` global route | no overflow | 256 g-cells over by one or two tracks; layout of this RTL not finished | `top_route_12`, 8e88aa2 |
+| `mlse_top` hold in shift at FF | no violation | -1.73 ps on 6 detector inputs (open) | signoff `slack`, `top_eco_8` (RTL of eeffbf9) |
+| `mlse_top` data slew | at most 320 ps | 327.1 ps at SS on 3 pins (open) | signoff `electrical`, `top_eco_8` |
+| `mlse_top` port skew in shift | at most 200 ps | 459 ps at SS on `u_clkgen.run_synced_reg` (open) | signoff `clocks`, `top_eco_8` |
+| `mlse_top` routing | no marker | 87 markers, 18 shorts (open) | signoff `routing`, `top_eco_8` |
+| `mlse_top` flat timing | no violation | setup -7.35 ps, hold -6.62 ps in shift at FF (open) | `make check-flat`, `top_eco_8` |
+| `mlse_top` whole sign-off | SIGNOFF PASS | no whole run on any layout of the top | none |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own, netlist, SPEF),
-and the own checks with their bad-input tests. What is open: the partition's two setup endpoints (in `signoff/pending`), the end of the top's ECO
-route, its finish stage, sign-off, flat timing and own checks, the misses that its sessions leave, and the weak
-points below.
+and the own checks with their bad-input tests. What is open: the partition's two setup endpoints and the top's
+misses on `top_eco_8` (each in `signoff/pending`), a layout of the top with this RTL (global route overflowed in
+the strip's corners, `top_route_12`), its whole sign-off run, flat timing and own checks, and the weak points
+below.
 
 Known weak points:
 
@@ -137,6 +154,19 @@ Known weak points:
 - The top's cell count is above the 12,000 estimate, mostly scan flops with inverted outputs and their inverters.
 - `clk_axi` has a 25% duty cycle, since it is gated from `clk_core`.
 - Two mutants survive at the top: the AXI write-address capture condition and the bank's `done_valid` reset.
+- The strip below each south partition reaches the spine only under the partition's corner, on M2 to M6, so
+  every wire between the spine and a pin register under a partition crosses there. Global routing of
+  `top_route_11` met it with no overflow and that of `top_route_12`, placed from nearly the same netlist, with
+  256 overflowed g-cells; `top_eco_8`'s 87 markers lie there too. Repair at global route is then slow, since each
+  repaired net is routed again through the congestion. No placement change for it has been tried.
+- Where an AXI reset rises while the core reset is still low, the AXI logic stays in reset until the reference
+  domain has seen the overlap end, up to about five reference cycles after the pin, so a transfer offered at the
+  8th `clk_axi` edge waits; the interface's Resets states it.
+- At power-up the root gate's synchronizer starts in an unknown state, so the clocks may pulse until the fifth
+  reference edge; the PLL model's start-up output is slower than the target there, and a real PLL's start-up
+  output is not modelled. The window rests on the PLL not reporting lock within 12 reference cycles of power-up.
+- The RTL bench powers up from random initial values only in the four extra runs of `tb/run_bench.sh`; sign-off's
+  RTL runs start from zeros, and its netlist runs from three random starts and all ones.
 - The ECO's skew session moves a port register by the arrival of the new leaf's nearest sinks, and leaves a
   synchronizer's stages on their leaf. Registers within 43 ps of the mean are not moved.
 
@@ -185,7 +215,7 @@ ECO route running beside it (commit 862f042).
 | `make check-flat` | flat timing of the top with the partition netlists and SPEF, SS and FF, both modes |
 | `make check-vt`, `check-pll-layers` | SLVT share; no shape below M7 over the PLL |
 | `make check-scripts-selftest` | every own check fails on its bad inputs |
-| `tb/run_bench.sh` | builds the bench with Verilator and runs every run |
+| `tb/run_bench.sh` | builds the bench with Verilator and runs every run, and four power-ups from random initial values |
 
 A stage runs again only when the content of one of its inputs changes. `build/` may be a link to a folder
 outside the checkout.
