@@ -55,3 +55,16 @@ The stage had not ended when this was written, so this RTL has no routed top yet
 slew target and the scan exclusion are untried on a routed top. What would serve the next run is a placement that
 leaves the strip's corners by the south partitions room for the wires that cross them; no such change was tried
 here.
+
+``signoff run signoff/mlse_top.toml --only gatesim -j 8`` on this run's synthesized netlist and on the routed
+netlist still in the build folder, that of ``top_eco_8`` (RTL of eeffbf9)::
+
+    FAIL  gatesim      22 of 24 items passed, 125 s
+            fail final/test=reset_min,reset=both,seed=9,then=reset_overlap: fails from seed1, seed2, seed3, ones:
+              ERROR 33135.4 ns tick 20444: AXI reset first, overlap 6 reference cycles, PLL_CFG write at clk_axi
+              edge 8: PLL_CFG reads 0x0005, expected 0x0007
+            fail final/test=testmode,seed=10: fails from seed1, seed2, seed3, ones: ... PLL_CFG write at clk_axi
+              edge 8: PLL_CFG reads 0x0005, expected 0x0006
+
+Every run passes on the synthesized netlist of the mended RTL from every start, the power-up check included.
+

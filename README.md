@@ -29,7 +29,9 @@ Resets). The bench's `reset_overlap` run (the AXI reset first, overlaps of 0 to 
 write at the 8th to 14th `clk_axi` edge after it) fails on the RTL of fdd86eb with 10 lost writes, the three
 test-mode cases in `testmode` with 3, and 5 of 40 power-ups from random initial values fail there; on 888f4c5
 every run passes, 40 of 40 random power-ups pass, and sign-off's lock, design, bench, coverage and mutants
-groups pass at both levels. The detector and AXI ports are timed from the forwarded clocks `clk_core_out` and
+groups pass at both levels. Sign-off's `gatesim` (three random starts and all ones) passes every run on the
+synthesized netlist of 888f4c5, and fails `reset_overlap` and `testmode` from every start on the routed netlist
+of `top_eco_8`, which has the earlier RTL. The detector and AXI ports are timed from the forwarded clocks `clk_core_out` and
 `clk_axi_out`, and `scan_en` is timed in shift at both levels with the shift budget (commit 5e0bb9a).
 
 The partition was laid out with these constraints and 2.7 ns outside on its `scan_en` in shift (`dim_route_8`,
