@@ -46,7 +46,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``dim_route_8`` (z)    routed     -7.5      -9.1      +3.9 (FF)   0         0      116.9 x 105.6 um    f5d384f
 ``top_route_11`` (aa)  detailed   +25.0     0         +4.6 (FF)   0         2384   346.0 x 247.1 um    f5d384f
 ``top_eco_8`` (ab)     routed     +4.4      0         -1.7 (FF)   n/a       87     346.0 x 247.1 um    8db53d3
-``top_route_12`` (ac)  global     +25.0     0         -2.0 (FF)   256       n/a    346.0 x 247.1 um    8e88aa2
+``top_route_12`` (ac)  global     +15.0     0         +8.9 (FF)   256       n/a    346.0 x 247.1 um    8e88aa2
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -183,7 +183,7 @@ row is sign-off's (``--only slack,clocks,electrical,routing``), in shift at FF o
 missed the slew limit on 3 pins and shift port skew at ``u_clkgen.run_synced_reg`` (``top_eco_8.rst``); each miss has a row in ``signoff/pending``.
 
 (ac) The top built again with the RTL of 888f4c5. Global routing overflowed on 256 g-cells, by one or two tracks,
-in the strip's corners by the south partitions; with the stage's limit raised to 300 it repaired setup to
-+25.04 ps and hold at FF to -2.03 ps in its first round, and its ``repair_design`` after the lifted hold chains was still running
-when this was written (``top_route_12.rst``).
-
+in the strip's corners by the south partitions, which a global route of the tree stage's database shows as well
+and one of the placed database does not. With the stage's limit raised to 300 its repairs took 13,226 s, slowed
+by incremental global routing in the congestion; the figures are those after repair. Its detailed route was
+running when this table was written (``top_route_12.rst``).

@@ -46,15 +46,27 @@ pins (440), ``repair_design`` and setup repair took about 30 minutes, setup reac
 found 1,017 endpoints and ran 1,020 iterations, leaving ``u_spine_upd_yi.q[231]_reg/D`` at -2.03 ps
 (``u_south_yq.reset_q_reg/SI`` stood at -10.9 ps for 1,000 of them); the second round, with the 15 ps margin,
 took its 634 endpoints to +8.93 ps. Then 1,314 cells of hold chains were lifted out of the strip and 1,408 cells
-spread beside the partition pins, and the ``repair_design`` after them had not ended after 50 minutes: a stack
-of the process showed it in the incremental global route that each repaired net starts
+spread beside the partition pins, and the ``repair_design`` after them (1,560 buffers in 890 nets) took about 90
+minutes: a stack of the process showed it in the incremental global route that each repaired net starts
 (``grt::FastRouteCore::getOverflow2Dmaze`` under ``est::EstimateParasitics::updateParasitics``), which the
-congestion makes slow.
+congestion makes slow. The stage took 13,226 s in all, against 2,076 s in ``top_route_11``, and ended with these
+figures on global-route parasitics (``build/top/reports/route_repaired.rpt``)::
 
-The stage had not ended when this was written, so this RTL has no routed top yet, and the ECO's new detector buffers, the
-slew target and the scan exclusion are untried on a routed top. What would serve the next run is a placement that
-leaves the strip's corners by the south partitions room for the wires that cross them; no such change was tried
-here.
+    ss setup WNS    15.01 ps  TNS       0.00 ps
+    ss hold  WNS    31.41 ps  TNS       0.00 ps
+    ff setup WNS   158.87 ps  TNS       0.00 ps
+    ff hold  WNS     8.93 ps  TNS       0.00 ps
+
+The overflow comes with the tree stage. A global route with the same layer adjustments and 30 passes
+(a script of its own, not part of the flow) found no overflow on the placed database in 2 minutes, and 251
+overflowed g-cells on the tree stage's database in 12 minutes, at the same two corners (x 220 to 240 um: 190; x 110
+to 130 um: 60). The tree stage had inserted 2,447 hold buffers at FF, lifted 1,759 cells of hold chains out of
+the strip and added 1,045 repeaters after them. Those cells fill the strip's corners, so a next run should look
+there first: where the tree stage's hold repair and the lifting put their cells near the corners.
+
+The detailed route of passes 0 to 4 was running when this was written; the ECO and its route of the whole top
+(about 95 minutes in ``top_eco_8``) and a whole sign-off run did not fit the session. So this RTL has no routed
+top yet, and the ECO's new detector buffers, the slew target and the scan exclusion are untried on a routed top.
 
 ``signoff run signoff/mlse_top.toml --only gatesim -j 8`` on this run's synthesized netlist and on the routed
 netlist still in the build folder, that of ``top_eco_8`` (RTL of eeffbf9)::

@@ -43,9 +43,11 @@ limit 47.06) and clock slew (59.75 ps at TT, limit 60) pass, hold is met at ever
 
 **The top of this RTL is not laid out and not signed off.** Its build (`top_route_12`, `runs/top_route_12.rst`)
 overflowed at global route on 256 g-cells, by one or two tracks, in the strip's corners by the two south
-partitions, where `top_route_11` had none; with the stage's limit raised it repaired setup to +25.04 ps, and its
-slew repair after the lifted hold chains, slowed by the incremental global route of each net in that congestion,
-had not ended when this was written. The latest routed top is `top_eco_8` (`runs/top_eco_8.rst`), of the
+partitions, where `top_route_11` had none; a global route of its tree stage's database shows the same, one of
+its placed database none. With the stage's limit raised, its repairs reached setup +15.01 ps at SS and hold
++8.93 ps at FF on global-route parasitics, but took 13,226 s (2,076 s in `top_route_11`), slowed by the
+incremental global route of each repaired net in that congestion, and its ECO and whole sign-off run did not fit
+the session. The latest routed top is `top_eco_8` (`runs/top_eco_8.rst`), of the
 RTL of eeffbf9, without the mend: its final reports read setup +4.41 ps at SS and hold +0.88 ps at FF in the
 functional mode, and it had no whole sign-off run. A run of `slack`, `clocks`, `electrical` and `routing` on it
 fails: hold in shift at FF -1.73 ps on 6 detector inputs, data slew 327.1 ps at SS on 3 update pin registers' D
@@ -91,11 +93,12 @@ that sense.
 | mutants caught, `mlse_dim` | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff `mutants`, `dim_route_8` |
 | mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff `mutants`, 888f4c5; in CI |
 | top global route, RTL of eeffbf9 | no overflow | none after 30 passes | `top_route_11`, f5d384f |
-| setup at SS and hold at FF, `mlse_top` at global route | no violation | +25.01 ps and +4.60 ps (global-route parasitics, two corners, detector and AXI budgets from the mean) | `top_route_11` |
+| setup at SS and hold at FF, `mlse_top` at global route, RTL of eeffbf9 | no violation | +25.01 ps and +4.60 ps (global-route parasitics, two corners, detector and AXI budgets from the mean) | `top_route_11` |
 | setup at SS, `mlse_top`, before the ECO's route | no violation | +7.06 ps (estimates) | ECO `setup` session, `top_eco_8` |
 | hold at FF, `mlse_top`, before the ECO's route | no violation | -11.18 ps on 9 hops into the spine; 12 detector inputs below 0 (estimates) | ECO `hold_func` session, `top_eco_8` |
 | `scan_en` in shift, `mlse_top` | no violation | setup +314.4 ps at SS to the top's scan flops; the partitions' pins +518.7 ps inside 1.8 + 0.9 ns (estimates) | ECO `scan` session, `top_eco_8` |
 | `mlse_top` global route | no overflow | 256 g-cells over by one or two tracks; layout of this RTL not finished | `top_route_12`, 8e88aa2 |
+| setup at SS and hold at FF, `mlse_top` at global route | no violation | +15.01 ps and +8.93 ps (global-route parasitics, two corners) | `top_route_12`, 8e88aa2 |
 | `mlse_top` hold in shift at FF | no violation | -1.73 ps on 6 detector inputs (open) | signoff `slack`, `top_eco_8` (RTL of eeffbf9) |
 | `mlse_top` data slew | at most 320 ps | 327.1 ps at SS on 3 pins (open) | signoff `electrical`, `top_eco_8` |
 | `mlse_top` port skew in shift | at most 200 ps | 459 ps at SS on `u_clkgen.run_synced_reg` (open) | signoff `clocks`, `top_eco_8` |
@@ -159,8 +162,9 @@ Known weak points:
 - The strip below each south partition reaches the spine only under the partition's corner, on M2 to M6, so
   every wire between the spine and a pin register under a partition crosses there. Global routing of
   `top_route_11` met it with no overflow and that of `top_route_12`, placed from nearly the same netlist, with
-  256 overflowed g-cells; `top_eco_8`'s 87 markers lie there too. Repair at global route is then slow, since each
-  repaired net is routed again through the congestion. No placement change for it has been tried.
+  256 overflowed g-cells, which appear with the tree stage's hold buffers and lifted hold chains (none on the
+  placed database); `top_eco_8`'s 87 markers lie there too. Repair at global route is then slow, since each
+  repaired net is routed again through the congestion. No change for it has been tried.
 - Where an AXI reset rises while the core reset is still low, the AXI logic stays in reset until the reference
   domain has seen the overlap end, up to about five reference cycles after the pin, so a transfer offered at the
   8th `clk_axi` edge waits; the interface's Resets states it.
