@@ -264,7 +264,8 @@ that clock. Every register of a domain resets synchronously.
 reset               effect
 ==================  =====================================================================================
 ``rst_core_n``      the partitions, spine stages, pin registers and counters; the sweep runs after it
-``rst_axi_n``       the AXI slave and ``CTRL``; ``clk_axi`` stops while its divider is held
+``rst_axi_n``       the AXI slave and ``CTRL``; ``clk_axi`` stops while its divider is held (twice where a core
+                    reset overlaps the AXI reset's release, see below)
 both together       also the PLL control: ``PLL_CFG`` and the PLL's word return to 0x0005, the core clock
                     stays stopped until the PLL has locked on it (steps 3 to 5 above), and
                     ``STATUS.lock_lost`` is cleared
@@ -277,9 +278,10 @@ through an AXI reset.
 No port accepts a transfer while the logic behind it is in reset. From at most four ``clk_axi`` cycles after
 ``rst_axi_n`` falls (the synchronous assertion) until the AXI logic has left reset, AWREADY, WREADY and ARREADY
 are low and BVALID and RVALID are low. Where ``rst_axi_n`` rises while ``rst_core_n`` is still low, the AXI logic
-stays in reset until the reference domain has seen the overlap end, up to about five reference cycles after
-``rst_axi_n`` rises, and, where the overlap was taken as both resets together, until ``PLL_CFG`` and
-``STATUS.lock_lost`` have been reset as well. No effect of a reset therefore reaches the AXI side after its logic
+stays in reset until the reference domain has seen the overlap end, at most six reference cycles and eleven
+core cycles after ``rst_axi_n`` rises, and ``clk_axi`` may give two edges and stop again in that time; where the
+overlap was taken as both resets together, it stays in reset until ``PLL_CFG`` and ``STATUS.lock_lost`` have been
+reset as well, which in the functional mode follows the relock. No effect of a reset therefore reaches the AXI side after its logic
 has left reset: every write that the slave answers takes effect. While the core is in reset or sweeping, table accesses are refused and
 beats are ignored up to the first beat taken (see Init sweep). The ``upd_`` outputs are low from the fourth core
 clock edge after ``rst_core_n`` falls until the core logic leaves reset. Where the clock is stopped when a reset

@@ -166,8 +166,9 @@ Known weak points:
   placed database); `top_eco_8`'s 87 markers lie there too. Repair at global route is then slow, since each
   repaired net is routed again through the congestion. No change for it has been tried.
 - Where an AXI reset rises while the core reset is still low, the AXI logic stays in reset until the reference
-  domain has seen the overlap end, up to about five reference cycles after the pin, so a transfer offered at the
-  8th `clk_axi` edge waits; the interface's Resets states it.
+  domain has seen the overlap end, at most six reference cycles and eleven core cycles after the pin (and
+  `clk_axi` may give two edges and stop again meanwhile), so a transfer offered at the 8th `clk_axi` edge waits;
+  where the overlap is taken as both resets together, it waits for the relock. The interface's Resets states it.
 - At power-up the root gate's synchronizer starts in an unknown state, so the clocks may pulse until the fifth
   reference edge; the PLL model's start-up output is slower than the target there, and a real PLL's start-up
   output is not modelled. The window rests on the PLL not reporting lock within 12 reference cycles of power-up.
