@@ -47,6 +47,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_route_11`` (aa)  detailed   +25.0     0         +4.6 (FF)   0         2384   346.0 x 247.1 um    f5d384f
 ``top_eco_8`` (ab)     routed     +4.4      0         -1.7 (FF)   n/a       87     346.0 x 247.1 um    8db53d3
 ``top_route_12`` (ac)  global     +15.0     0         +8.9 (FF)   256       n/a    346.0 x 247.1 um    8e88aa2
+``top_eco_9`` (ad)      detailed   n/a       n/a       n/a         n/a       860    346.0 x 247.1 um    2314772
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -185,5 +186,10 @@ missed the slew limit on 3 pins and shift port skew at ``u_clkgen.run_synced_reg
 (ac) The top built again with the RTL of 888f4c5. Global routing overflowed on 256 g-cells, by one or two tracks,
 in the strip's corners by the south partitions, which a global route of the tree stage's database shows as well
 and one of the placed database does not. With the stage's limit raised to 300 its repairs took 13,226 s, slowed
-by incremental global routing in the congestion; the figures are those after repair. Its detailed route was
-running when this table was written (``top_route_12.rst``).
+by incremental global routing in the congestion; the figures are those after repair (``top_route_12.rst``). Its
+detailed route and ECO are ``top_eco_9``.
+
+(ad) The ECO of ``top_route_12``. The routing stage's detailed route stopped after pass 0 (2314772). The ECO's
+detailed route of the whole top took 3 hours 43 minutes and left 860 markers, 675 of them in the strip's corner
+under ``u_dim_yq``; the stage's check then stopped on five wire shapes below M7 inside a partition, and no
+database was written, so there is no extraction, final report or sign-off run (``top_eco_9.rst``).

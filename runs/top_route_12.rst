@@ -64,9 +64,9 @@ to 130 um: 60). The tree stage had inserted 2,447 hold buffers at FF, lifted 1,7
 the strip and added 1,045 repeaters after them. Those cells fill the strip's corners, so a next run should look
 there first: where the tree stage's hold repair and the lifting put their cells near the corners.
 
-The detailed route of passes 0 to 4 was running when this was written; the ECO and its route of the whole top
-(about 95 minutes in ``top_eco_8``) and a whole sign-off run did not fit the session. So this RTL has no routed
-top yet, and the ECO's new detector buffers, the slew target and the scan exclusion are untried on a routed top.
+The detailed route and the ECO of this run are recorded in ``top_eco_9.rst``: the ECO's route stopped on its
+own check, so this RTL has no routed top, and the ECO's new detector buffers, the slew target and the scan
+exclusion are untried on a routed top.
 
 ``signoff run signoff/mlse_top.toml --only gatesim -j 8`` on this run's synthesized netlist and on the routed
 netlist still in the build folder, that of ``top_eco_8`` (RTL of eeffbf9)::

@@ -927,7 +927,7 @@ flush $file
 # other nets' wires, in a fresh session, routed every net with guides again over its old wires (1.15 m of
 # wire against 0.93 m, 177,736 violations after pass 0, top_eco_1). The router keeps the last pass, not the
 # best; sixteen passes left 282 markers in top_route_6 and pass 17 threw them back to 1,540, so it stops after
-# pass 16. The routing stage's detailed route stops after pass 4, since its wires serve only the extraction
+# pass 16. The routing stage's detailed route stops after pass 0, since its wires serve only the extraction
 # (flow/openroad/droute_top.tcl).
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -938,6 +938,11 @@ set eco_route_passes 16
 detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log \
   -drc_report_iter_step 10 -droute_end_iter $eco_route_passes -verbose 1
 global_connect
+
+# The route is written before the checks, so that a failing check leaves it to be read: the route of
+# top_eco_9 took 3 hours 43 minutes and stopped on five shapes inside a partition with nothing written.
+# Nothing in the flow reads this database.
+write_db $build/eco_unchecked.odb
 
 # CHECKS
 set unrouted {}

@@ -46,8 +46,10 @@ overflowed at global route on 256 g-cells, by one or two tracks, in the strip's 
 partitions, where `top_route_11` had none; a global route of its tree stage's database shows the same, one of
 its placed database none. With the stage's limit raised, its repairs reached setup +15.01 ps at SS and hold
 +8.93 ps at FF on global-route parasitics, but took 13,226 s (2,076 s in `top_route_11`), slowed by the
-incremental global route of each repaired net in that congestion, and its ECO and whole sign-off run did not fit
-the session. The latest routed top is `top_eco_8` (`runs/top_eco_8.rst`), of the
+incremental global route of each repaired net in that congestion. Its ECO (`top_eco_9`, `runs/top_eco_9.rst`)
+routed the whole top again in 3 hours 43 minutes and left 860 markers, 675 of them in the corner under
+`u_dim_yq`, then stopped on its own check, five wire shapes below M7 inside a partition, without writing a
+database: there is no routed top of this RTL, no extraction and no sign-off run of it. The latest routed top is `top_eco_8` (`runs/top_eco_8.rst`), of the
 RTL of eeffbf9, without the mend: its final reports read setup +4.41 ps at SS and hold +0.88 ps at FF in the
 functional mode, and it had no whole sign-off run. A run of `slack`, `clocks`, `electrical` and `routing` on it
 fails: hold in shift at FF -1.73 ps on 6 detector inputs, data slew 327.1 ps at SS on 3 update pin registers' D
@@ -103,6 +105,7 @@ that sense.
 | `mlse_top` data slew | at most 320 ps | 327.1 ps at SS on 3 pins (open) | signoff `electrical`, `top_eco_8` |
 | `mlse_top` port skew in shift | at most 200 ps | 459 ps at SS on `u_clkgen.run_synced_reg` (open) | signoff `clocks`, `top_eco_8` |
 | `mlse_top` routing | no marker | 87 markers, 18 shorts (open) | signoff `routing`, `top_eco_8` |
+| `mlse_top` routing, RTL of 888f4c5 | no marker, nothing below M7 over a partition | 860 markers after 16 passes, 5 shapes inside a partition; the stage stopped without a database (open) | ECO route, `top_eco_9`, 2314772 |
 | `mlse_top` flat timing | no violation | setup -7.35 ps, hold -6.62 ps in shift at FF (open) | `make check-flat`, `top_eco_8` |
 | `mlse_top` whole sign-off | SIGNOFF PASS | no whole run on any layout of the top | none |
 
@@ -111,7 +114,7 @@ the self-checking bench with its runs, the constraints of both modes at both lev
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own, netlist, SPEF),
 and the own checks with their bad-input tests. What is open: the partition's two setup endpoints and the top's
 misses on `top_eco_8` (each in `signoff/pending`), a layout of the top with this RTL (global route overflowed in
-the strip's corners, `top_route_12`), its whole sign-off run, flat timing and own checks, and the weak points
+the strip's corners, `top_route_12`, and the ECO's route stopped there, `top_eco_9`), its whole sign-off run, flat timing and own checks, and the weak points
 below.
 
 Known weak points:
@@ -163,8 +166,11 @@ Known weak points:
   every wire between the spine and a pin register under a partition crosses there. Global routing of
   `top_route_11` met it with no overflow and that of `top_route_12`, placed from nearly the same netlist, with
   256 overflowed g-cells, which appear with the tree stage's hold buffers and lifted hold chains (none on the
-  placed database); `top_eco_8`'s 87 markers lie there too. Repair at global route is then slow, since each
-  repaired net is routed again through the congestion. No change for it has been tried.
+  placed database); `top_eco_8`'s 87 markers lie there too, and 787 of `top_eco_9`'s 860. The tree stage puts
+  414 hold buffers into each 20 x 40 um corner, about 250 of the 828 on scan hops into the pin registers'
+  scan inputs, though the cell area there hardly grows. Repair at global route is then slow, since each
+  repaired net is routed again through the congestion, and so is the detailed route. No change for it has been
+  tried.
 - Where an AXI reset rises while the core reset is still low, the AXI logic stays in reset until the reference
   domain has seen the overlap end, at most six reference cycles and eleven core cycles after the pin (and
   `clk_axi` may give two edges and stop again meanwhile), so a transfer offered at the 8th `clk_axi` edge waits;
@@ -213,7 +219,7 @@ routing stage running beside it (commit 456396d).
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check |
 | `make handoff` | the hand-off set in `build/handoff`; it stops while the top's flat timing fails, as it does now |
 | `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO, fill, GDS and final reports |
-| `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then a detailed route of passes 0 to 4, whose wires serve the ECO's extraction |
+| `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then a detailed route of pass 0 alone, whose wires serve the ECO's extraction |
 | `make top-eco` | the top's ECO stage on its routed database (`eco.odb`): port register moves, slew repair, the scan enable's tree built again in shift, the detector inputs' buffers from three timing tables, hold at FF in each mode and on the scan enable at SS, setup at SS, a new detailed route of the whole top (`runs/top_eco_1.rst`) |
 | `make dim-abstract` | the partition's LEF and one Liberty view a corner, from the routed partition |
 | `make dim-place`, `make top-place` | synthesis, floorplan, power grid and placement in `build/dim`, `build/top` |
