@@ -65,6 +65,15 @@ the placed database had none, and 211 and 189 repeaters. Of the 828 hold buffers
 the scan input of a pin register (hops from a detector sample or decision register to an update pin register, often of
 the next south block, such as ``u_south_xq.det_sample[*]`` to ``u_south_yq.pin_upd_record[*]/SI``), and 336 on
 chains that end on a data input. Each buffer brings two more pins into the two corners that every wire between
-the spine and a pin register under a partition crosses on M2 to M6. A next layout should keep these chains out of
-the corners: order the scan chains so that they do not hop between the south blocks' registers through the
-corners, and let the tree stage's hold repair place its buffers away from them.
+the spine and a pin register under a partition crosses on M2 to M6. All but eight of them are HB2xp67 (820), from the tree
+stage's own hold repair, which is offered the HB1xp67 and HB2xp67 only.
+
+Two global routes of the tree stage's database (the layer adjustments and 30 passes of the routing stage,
+scripts of their own, not part of the flow, eight threads) test this. With the 828 hold buffers of the two
+corners taken out (``remove_buffers``, hold then broken), the route found no overflowed g-cell, in 47 s. With the
+same buffers legalized out of the corners instead (placement blockages over both, every other cell locked; mean
+move 6 um, at most 17.3 um), it found 246 (251 with them in place), in 14 minutes. So the congestion is the
+wiring of these chains into the corners, whose registers they serve, and not where the buffers stand. A next
+layout should need fewer of them there: the chains on hops into scan inputs have the shift clock's 4 ns of
+setup and could take HB4xp67 (three or four HB2xp67 on many hops now), and the scan order could avoid hops between
+registers on distant leaves.

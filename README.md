@@ -168,9 +168,11 @@ Known weak points:
   256 overflowed g-cells, which appear with the tree stage's hold buffers and lifted hold chains (none on the
   placed database); `top_eco_8`'s 87 markers lie there too, and 787 of `top_eco_9`'s 860. The tree stage puts
   414 hold buffers into each 20 x 40 um corner, about 250 of the 828 on scan hops into the pin registers'
-  scan inputs, though the cell area there hardly grows. Repair at global route is then slow, since each
-  repaired net is routed again through the congestion, and so is the detailed route. No change for it has been
-  tried.
+  scan inputs, though the cell area there hardly grows. A global route of the tree stage's database without
+  these buffers has no overflow, and one with them legalized out of the corners still 246 g-cells, so their
+  wiring into the corners is the cause (`runs/top_eco_9.rst`). Repair at global route is then slow, since each
+  repaired net is routed again through the congestion, and so is the detailed route. No change to the flow for
+  it has been made.
 - Where an AXI reset rises while the core reset is still low, the AXI logic stays in reset until the reference
   domain has seen the overlap end, at most six reference cycles and eleven core cycles after the pin (and
   `clk_axi` may give two edges and stop again meanwhile), so a transfer offered at the 8th `clk_axi` edge waits;
