@@ -213,8 +213,8 @@ not measure.
 The test command is `make ci` (`.ci/run` installs what is missing and calls it). It runs the model's tests, the
 four-state run and the own checks' bad-input tests that need no layout, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition's flow to placement with its flow and floorplan
-checks, and `signoff run --early` at both levels. A fresh clone passed it in 12 minutes, with an empty HOME and the top's
-routing stage running beside it (commit 456396d).
+checks, and `signoff run --early` at both levels. A fresh clone passed it in 12 minutes, with an empty HOME and nothing else
+running (commit eb2669d).
 
 | command | result |
 |---|---|
