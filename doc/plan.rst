@@ -316,7 +316,8 @@ Every register is scanned except the synchronizers' first stages, the ``clk_ref`
 synchronizer, which is clocked before the root gate, ahead of the core tree, and whose output test mode overrides. Each partition has eight
 chains, and the top eight of its own; at the top, chain ``k`` runs through the top's segment and then chain ``k`` of
 each partition in turn. Chains are stitched by location after placement and never end on a synchronizer's first
-stage. ASAP7's scan flip-flop has only an inverted output, so the chains invert. Clock gates are ICGs with their
+stage. In the top's segment of a chain the detector pin registers come last, since their clock tap runs ahead of
+every other register and a scan hop from one of them to a later register needs hold delay. ASAP7's scan flip-flop has only an inverted output, so the chains invert. Clock gates are ICGs with their
 test enable on ``scan_en``; the root gate is forced open by ``test_mode``. The ``shift`` mode holds ``test_mode = 1``
 by case analysis and clocks every scanned register from ``clk_scan`` at 4 ns. It leaves ``scan_en`` free, so the
 scan-enable tree is timed at the scan clock at both levels, and the functional paths are timed there too. The

@@ -102,3 +102,6 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_stripe_height 5.4              ;# um, rows of the serpentine inside one chain's band
 set scan_partition_order {u_dim_xi u_dim_xq u_dim_yi u_dim_yq}
+# The detector pin registers hang on a clock tap of their own, ahead of the other registers
+# (flow/openroad/cts_top.tcl), so a scan hop from one of them to a later register needs hold delay.
+set det_register_pattern {u_south_*.det_*_reg}

@@ -135,7 +135,6 @@ puts "taken off the tree: [llength $partition_pins] partition pins, [$axi_gate g
 # spine stages, whose wires are long and whose setup slack is ample, takes it instead. The lead is
 # more than the port skew window of 47 ps allows at SS, so signoff/mlse_top.toml lists these
 # registers under [[timing.offset]].
-set det_register_pattern {u_south_*.det_*_reg}
 set det_clock_lead {ss 80 ff 45}        ;# ps, a corner, from the register nearest the mean
 set det_registers {}
 set x_sum 0.0
@@ -544,10 +543,13 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # The platform's *xp* pattern bars the HB delay cells, which give hold repair more delay per area.
-# Only the two smaller ones are freed. The detector inputs' window is narrow, since every cell costs
-# about 2.4 times its FF delay at SS. With HB4xp67 in the list, repair left them at -18.6 ps of hold
-# at FF (TNS -6.2 ns), and with the smaller two alone at -13.6 ps (TNS -3.7 ns).
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
+# All four are freed, and repair takes the one of least area per delay, the HB4xp67 (about 34 ps at FF
+# against 18 ps for the HB2xp67). With the smaller two alone, this repair put 828 delay cells, mostly
+# in chains of three or four HB2xp67, into the strip's two corners under the south partitions, whose
+# wiring overflowed global routing there (runs/top_eco_9.rst); on a trial placement the four cells
+# took 2,470 against 3,857 for the same 1,710 endpoints (runs/top_route_13.rst). The detector inputs,
+# whose narrow window once kept the larger two out of this list, are repaired in hold_top.tcl.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 
 # EARLY REGISTERS
 # The clock_run synchronizer is clocked ahead of the root gate, about 250 ps (FF) before the tree's
@@ -599,13 +601,11 @@ foreach name $short {
   }
 }
 set_false_path -hold -from [get_cells $early_registers]
-set_dont_use [get_lib_cells $patch_cell]
 
 # Hold repair costs the detector inputs setup at SS. With a margin of 10 ps it left hold at FF at
 # -9.6 ps and took setup at SS from -22 to -88 ps, so the margin here is none, and the routing stage
 # repairs again from the global routes.
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-unset_dont_use [get_lib_cells $patch_cell]
 
 # HOLD PATCHES
 # Endpoints still short of hold at FF with ample setup slack at SS get delay cells at the pin.

@@ -92,7 +92,12 @@ foreach region [$block getRegions] {
 
 # SCAN CHAINS
 # The top's scan flops are cut into equal chains by height, from south to north, and each chain runs
-# as a serpentine through stripes of its own band. Chain k starts at scan_in[k], passes the top's
+# as a serpentine through stripes of its own band. The detector pin registers of a chain follow its
+# other flops, in a serpentine of their own: they are clocked ahead of every other register, so a hop
+# from one of them to another flop needs hold delay, and in plain band order the chains in the south
+# strip made such a hop at about every third flop. The tree stage's hold repair then put about 250 delay
+# cells on them, in the strip's corners under the south partitions, where global routing overflowed
+# (runs/top_eco_9.rst); so ordered, each chain has one such hop, to the first partition. Chain k starts at scan_in[k], passes the top's
 # segment and then chain k of each partition in turn, and its end drives scan_out[k] through a new
 # buffer in place of the constant that the RTL holds there. The partitions' scan inputs lose their
 # constants the same way.
@@ -170,10 +175,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach member $members {
     lassign $member inst x y
     set band [expr {($y - $base) / $stripe}]
-    lappend keyed [list $inst [expr {$band % 2 == 0 ? -$x : $x}] $band]
+    set early [string match $det_register_pattern [$inst getName]]
+    lappend keyed [list $inst [expr {$band % 2 == 0 ? -$x : $x}] $band $early]
   }
   set keyed [lsort -integer -index 1 $keyed]
   set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 3 $keyed]
 
   set net [port_net $block "$scan_in_port\[$chain\]"]
   foreach member $keyed {
@@ -212,7 +219,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set pin_box [[[$block findInst [lindex $scan_partition_order end]] findITerm "$scan_out_port\[$chain\]"] getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  puts "scan chain $chain: [llength $keyed] top flops, then [llength $scan_partition_order] partitions"
+  set early_count [llength [lsearch -all -index 3 $keyed 1]]
+  puts "scan chain $chain: [llength $keyed] top flops ($early_count detector pin registers last), then [llength $scan_partition_order] partitions"
 }
 
 # REPAIR

@@ -198,7 +198,7 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
 # where sign-off's parasitics of the same layout left 15 misses: the margin would have bought about a
 # thousand hold buffers that the routed top does not need, in the corners where the strip turns into the
 # spine. They are repaired first with no margin and then set aside while the rest get theirs.
-set det_pin_registers [get_cells u_south_*.det_*_reg]
+set det_pin_registers [get_cells $det_register_pattern]
 repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
 set_false_path -hold -from $det_pin_registers
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
