@@ -16,23 +16,32 @@ pins on the east edge.
 
 <img src="runs/top_final.png" alt="mlse_top routed" width="480">
 
-The routed top of the previous RTL and constraints (run `top_eco_6`, commit 2d4f0cf): the spine between the four
+The routed top of an earlier RTL (run `top_eco_6`, RTL of commit 2d4f0cf): the spine between the four
 partitions, the PLL at its north end, the pin registers in the strip along the south edge.
 
-Both resets are taken together once their reference-domain synchronizers have both been asserted for eight
-reference cycles, and that one decision resets the PLL control, `PLL_CFG` and the lock-lost state. The AXI reset,
-once asserted, is held while the reference domain sees both resets and while that reset of the PLL word's copy
-is under way, so no effect of the decision reaches the AXI side after its logic has left reset; the PLL control
-takes requests only once the copy's reset has ended, and closes the root gate whenever the PLL is not locked, so
-that at power-up the clocks may pulse only until the fifth reference edge (commit 888f4c5; the interface's
-Resets). The bench's `reset_overlap` run (the AXI reset first, overlaps of 0 to 18 reference cycles, a `PLL_CFG`
-write at the 8th to 14th `clk_axi` edge after it) fails on the RTL of fdd86eb with 10 lost writes, the three
-test-mode cases in `testmode` with 3, and 5 of 40 power-ups from random initial values fail there; on 888f4c5
-every run passes, 40 of 40 random power-ups pass, and sign-off's lock, design, bench, coverage and mutants
-groups pass at both levels. Sign-off's `gatesim` (three random starts and all ones) passes every run on the
-synthesized netlist of 888f4c5, and fails `reset_overlap` and `testmode` from every start on the routed netlist
-of `top_eco_8`, which has the earlier RTL. The detector and AXI ports are timed from the forwarded clocks `clk_core_out` and
-`clk_axi_out`, and `scan_en` is timed in shift at both levels with the shift budget (commit 5e0bb9a).
+**No routed top carries the reset mend of commit 888f4c5.** The last finished routed top is `top_eco_8`
+(`runs/top_eco_8.rst`), of the RTL of eeffbf9, and a GDS or netlist taken from it has two faults that 888f4c5
+mends: where `rst_axi_n` falls first and `rst_core_n` overlaps it by 6 to 8 reference cycles (in test mode by
+16), a `PLL_CFG` write answered at the 8th `clk_axi` edge after `rst_axi_n` rises is lost and the PLL runs at
+x5; and at power-up `clk_core_out` and `clk_axi_out` may carry pulses of the PLL's start-up output until about
+the eleventh reference edge, not only until the fifth (6 of 40 power-ups from random initial values on that
+RTL). The top in the picture, `top_eco_6`, of the RTL of 2d4f0cf, has a third fault: a reset of one domain
+that starts one reference cycle after the other's has ended stops every clock for about 60 reference cycles
+and reloads the PLL at x5, while `PLL_CFG` keeps the loaded word. Sign-off's
+gate-level runs fail `reset_overlap` and `testmode` from every start on the routed netlist of `top_eco_8`.
+
+In the RTL of 888f4c5 both resets are taken together once their reference-domain synchronizers have both been
+asserted for eight reference cycles, and that one decision resets the PLL control, `PLL_CFG` and the lock-lost
+state. The AXI reset, once asserted, is held while the reference domain sees both resets and while that reset of
+the PLL word's copy is under way, so no effect of the decision reaches the AXI side after its logic has left
+reset; the PLL control takes requests only once the copy's reset has ended, and closes the root gate whenever
+the PLL is not locked, so that at power-up the clocks may pulse only until the fifth reference edge (the
+interface's Resets). The bench's `reset_pair`, `reset_overlap` and `testmode` runs and 40 of 40 power-ups from
+random initial values pass on that RTL; `reset_overlap` and `testmode` fail on the RTL before it. Sign-off's
+lock, design, bench, coverage and mutants groups pass at both levels, and its `gatesim` (three random starts and
+all ones) passes every run on the synthesized netlist of 888f4c5. The detector and AXI ports are timed from the
+forwarded clocks `clk_core_out` and `clk_axi_out`, and `scan_en` is timed in shift at both levels with the shift
+budget.
 
 The partition was laid out with these constraints and 2.7 ns outside on its `scan_en` in shift (`dim_route_8`,
 `runs/dim_route_8.rst`); the reset mend does not change it. Its whole sign-off run reads SIGNOFF FAIL with 27
@@ -41,25 +50,26 @@ changed nets took below zero after its repair to +5 ps. The miss is in `signoff/
 limit 47.06) and clock slew (59.75 ps at TT, limit 60) pass, hold is met at every corner (+3.87 ps at FF), and
 `scan_en` meets shift setup at SS by 168.4 ps.
 
-**The top of this RTL is not laid out and not signed off.** Its build (`top_route_12`, `runs/top_route_12.rst`)
+**The layout of the mended RTL has not finished.** Its first build (`top_route_12`, `runs/top_route_12.rst`)
 overflowed at global route on 256 g-cells, by one or two tracks, in the strip's corners by the two south
-partitions, where `top_route_11` had none; a global route of its tree stage's database shows the same, one of
-its placed database none. With the stage's limit raised, its repairs reached setup +15.01 ps at SS and hold
-+8.93 ps at FF on global-route parasitics, but took 13,226 s (2,076 s in `top_route_11`), slowed by the
-incremental global route of each repaired net in that congestion. Its ECO (`top_eco_9`, `runs/top_eco_9.rst`)
-routed the whole top again in 3 hours 43 minutes and left 860 markers, 675 of them in the corner under
-`u_dim_yq`, then stopped on its own check, five wire shapes below M7 inside a partition, without writing a
-database: there is no routed top of this RTL, no extraction and no sign-off run of it. The latest routed top is `top_eco_8` (`runs/top_eco_8.rst`), of the
-RTL of eeffbf9, without the mend: its final reports read setup +4.41 ps at SS and hold +0.88 ps at FF in the
-functional mode, and it had no whole sign-off run. A run of `slack`, `clocks`, `electrical` and `routing` on it
-fails: hold in shift at FF -1.73 ps on 6 detector inputs, data slew 327.1 ps at SS on 3 update pin registers' D
-pins (limit 320), 87 router markers, and shift port skew 459 ps at SS on `u_clkgen.run_synced_reg` (limit 200 ps);
-its flat timing fails (setup -7.35 ps, hold down to -6.62 ps in shift at FF). Each of these has a row in
-`signoff/pending`, and the flow now carries a change aimed at each but the markers, none yet tried on a routed
-top: the detector inputs may take the HB3xp67 and HB4xp67 (on `top_eco_8`'s tables every input then meets the
-3 ps margin), the slew target for nets of 100 um and more is 65%, and the root gate's enable synchronizer keeps
-its plain flop. `check-scan-top`, `check-vt`, `check-pll-layers`, `check-scripts-selftest` and the top's
-floorplan check passed on `top_eco_8`.
+partitions; with the stage's limit raised its repairs reached setup +15.01 ps at SS and hold +8.93 ps at FF on
+global-route parasitics in 13,226 s. Its ECO (`top_eco_9`, `runs/top_eco_9.rst`) routed the whole top again in
+3 hours 43 minutes, left 860 markers, 675 of them in the corner under `u_dim_yq`, and stopped on its own check,
+five wire shapes below M7 inside a partition, without writing a database: there is no routed top of this RTL,
+no extraction and no sign-off run of it. The flow of 84bdb70 changes the scan order and the tree stage's delay
+cells for that congestion (`runs/top_route_13.rst`); it has run only on a trial placement on the placed
+partition's views, not yet on the routed partition's.
+
+The misses of `top_eco_8` without the mend: its final reports read setup +4.41 ps at SS and hold +0.88 ps at FF
+in the functional mode, and it had no whole sign-off run. A run of `slack`, `clocks`, `electrical` and `routing`
+on it fails: hold in shift at FF -1.73 ps on 6 detector inputs, data slew 327.1 ps at SS on 3 update pin
+registers' D pins (limit 320), 87 router markers, and shift port skew 459 ps at SS on `u_clkgen.run_synced_reg`
+(limit 200 ps); its flat timing fails (setup -7.35 ps, hold down to -6.62 ps in shift at FF). Each of these has a
+row in `signoff/pending`. The flow carries a change aimed at each but the markers, none yet on a routed top: the
+detector inputs may take the HB3xp67 and HB4xp67 (on `top_eco_8`'s tables every input then meets the 3 ps
+margin), the slew target for nets of 100 um and more is 65%, and the root gate's enable synchronizer keeps its
+plain flop. `check-scan-top`, `check-vt`, `check-pll-layers`, `check-scripts-selftest` and the top's floorplan
+check passed on `top_eco_8`.
 
 The patch stage for the misses left by a route of the whole top (`flow/openroad/patch_top.tcl`,
 `flow/openroad/patch_wires.tcl`, `flow/openroad/patch_top.sh`, `runs/patch_trial_1.rst`) is not used by this
@@ -113,9 +123,9 @@ What is closed: the specification, the reference model and its vector cases, the
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own, netlist, SPEF),
 and the own checks with their bad-input tests. What is open: the partition's two setup endpoints and the top's
-misses on `top_eco_8` (each in `signoff/pending`), a layout of the top with this RTL (global route overflowed in
-the strip's corners, `top_route_12`, and the ECO's route stopped there, `top_eco_9`), its whole sign-off run, flat timing and own checks, and the weak points
-below.
+misses on `top_eco_8` (each in `signoff/pending`), a routed top with the reset mend (global route overflowed in
+the strip's corners in `top_route_12`, and the ECO's route stopped there in `top_eco_9`), its whole sign-off
+run, flat timing and own checks, and the weak points below.
 
 Known weak points:
 
@@ -163,16 +173,14 @@ Known weak points:
 - `clk_axi` has a 25% duty cycle, since it is gated from `clk_core`.
 - Two mutants survive at the top: the AXI write-address capture condition and the bank's `done_valid` reset.
 - The strip below each south partition reaches the spine only under the partition's corner, on M2 to M6, so
-  every wire between the spine and a pin register under a partition crosses there. Global routing of
-  `top_route_11` met it with no overflow and that of `top_route_12`, placed from nearly the same netlist, with
-  256 overflowed g-cells, which appear with the tree stage's hold buffers and lifted hold chains (none on the
-  placed database); `top_eco_8`'s 87 markers lie there too, and 787 of `top_eco_9`'s 860. The tree stage puts
-  414 hold buffers into each 20 x 40 um corner, about 250 of the 828 on scan hops into the pin registers'
-  scan inputs, though the cell area there hardly grows. A global route of the tree stage's database without
-  these buffers has no overflow, and one with them legalized out of the corners still 246 g-cells, so their
-  wiring into the corners is the cause (`runs/top_eco_9.rst`). Repair at global route is then slow, since each
-  repaired net is routed again through the congestion, and so is the detailed route. No change to the flow for
-  it has been made.
+  every wire between the spine and a pin register under a partition crosses there. `top_eco_8`'s 87 markers
+  lie there, and 787 of `top_eco_9`'s 860. On `top_route_12` the tree stage put 414 hold buffers into each
+  20 x 40 um corner, about 250 of the 828 on scan hops into the pin registers' scan inputs, and a global route
+  of its tree database without them had no overflow (`runs/top_eco_9.rst`). Since 84bdb70 each scan chain runs
+  through its detector pin registers last, so it has one such hop, and the tree stage's hold repair may use the
+  HB3xp67 and HB4xp67, which on a trial placement took 2,470 cells for the endpoints that took 3,857 HB1xp67
+  and HB2xp67 (`runs/top_route_13.rst`); whether that clears the corners is known only from a run on the routed
+  partition's views.
 - Where an AXI reset rises while the core reset is still low, the AXI logic stays in reset until the reference
   domain has seen the overlap end, at most six reference cycles and eleven core cycles after the pin (and
   `clk_axi` may give two edges and stop again meanwhile), so a transfer offered at the 8th `clk_axi` edge waits;
