@@ -221,8 +221,8 @@ not measure.
 The test command is `make ci` (`.ci/run` installs what is missing and calls it). It runs the model's tests, the
 four-state run and the own checks' bad-input tests that need no layout, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition's flow to placement with its flow and floorplan
-checks, and `signoff run --early` at both levels. A fresh clone passed it in 12 minutes, with an empty HOME and nothing else
-running (commit eb2669d).
+checks, and `signoff run --early` at both levels. A fresh clone passed it in 16 minutes (931 s, 14 of 14 steps), with an empty HOME, beside
+the partition's layout on 4 to 12 threads (commit d2371ce).
 
 | command | result |
 |---|---|
