@@ -48,6 +48,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_eco_8`` (ab)     routed     +4.4      0         -1.7 (FF)   n/a       87     346.0 x 247.1 um    8db53d3
 ``top_route_12`` (ac)  global     +15.0     0         +8.9 (FF)   256       n/a    346.0 x 247.1 um    8e88aa2
 ``top_eco_9`` (ad)      detailed   n/a       n/a       n/a         n/a       860    346.0 x 247.1 um    2314772
+``top_route_13`` (ae)  global     +24.2     0         +7.6 (FF)   0         n/a    346.0 x 247.1 um    84bdb70
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -193,3 +194,9 @@ detailed route and ECO are ``top_eco_9``.
 detailed route of the whole top took 3 hours 43 minutes and left 860 markers, 675 of them in the strip's corner
 under ``u_dim_yq``; the stage's check then stopped on five wire shapes below M7 inside a partition, and no
 database was written, so there is no extraction, final report or sign-off run (``top_eco_9.rst``).
+
+(ae) The top built again with the RTL of 888f4c5 and the flow of 84bdb70, on the partition rebuilt as
+``dim_route_8`` on a new machine: each scan chain runs through its detector pin registers last, and the tree
+stage's hold repair takes the HB4xp67. The tree stage put 369 delay cells into the strip's two corners, against
+828, and global routing left no overflowed g-cell in 2 minutes 47 seconds; the routing stage took 1,983 s. The
+figures are those after the stage's repairs, on global-route parasitics (``top_route_13.rst``).

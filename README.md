@@ -57,8 +57,10 @@ global-route parasitics in 13,226 s. Its ECO (`top_eco_9`, `runs/top_eco_9.rst`)
 3 hours 43 minutes, left 860 markers, 675 of them in the corner under `u_dim_yq`, and stopped on its own check,
 five wire shapes below M7 inside a partition, without writing a database: there is no routed top of this RTL,
 no extraction and no sign-off run of it. The flow of 84bdb70 changes the scan order and the tree stage's delay
-cells for that congestion (`runs/top_route_13.rst`); it has run only on a trial placement on the placed
-partition's views, not yet on the routed partition's.
+cells for that congestion. Its build on the routed partition's views (`top_route_13`, `runs/top_route_13.rst`)
+put 369 delay cells into the strip's two corners, against 828, and its global route left no overflowed g-cell;
+after the routing stage's repairs it reads setup +24.18 ps at SS and hold +7.55 ps at FF on global-route
+parasitics, in 1,983 s. Its detailed route, ECO, extraction and sign-off have not finished.
 
 The misses of `top_eco_8` without the mend: its final reports read setup +4.41 ps at SS and hold +0.88 ps at FF
 in the functional mode, and it had no whole sign-off run. A run of `slack`, `clocks`, `electrical` and `routing`
@@ -109,8 +111,8 @@ that sense.
 | setup at SS, `mlse_top`, before the ECO's route | no violation | +7.06 ps (estimates) | ECO `setup` session, `top_eco_8` |
 | hold at FF, `mlse_top`, before the ECO's route | no violation | -11.18 ps on 9 hops into the spine; 12 detector inputs below 0 (estimates) | ECO `hold_func` session, `top_eco_8` |
 | `scan_en` in shift, `mlse_top` | no violation | setup +314.4 ps at SS to the top's scan flops; the partitions' pins +518.7 ps inside 1.8 + 0.9 ns (estimates) | ECO `scan` session, `top_eco_8` |
-| `mlse_top` global route | no overflow | 256 g-cells over by one or two tracks; layout of this RTL not finished | `top_route_12`, 8e88aa2 |
-| setup at SS and hold at FF, `mlse_top` at global route | no violation | +15.01 ps and +8.93 ps (global-route parasitics, two corners) | `top_route_12`, 8e88aa2 |
+| `mlse_top` global route, RTL of 888f4c5 | no overflow | none after 30 passes | `top_route_13`, 84bdb70 |
+| setup at SS and hold at FF, `mlse_top` at global route, RTL of 888f4c5 | no violation | +24.18 ps and +7.55 ps (global-route parasitics, two corners) | `top_route_13`, 84bdb70 |
 | `mlse_top` hold in shift at FF | no violation | -1.73 ps on 6 detector inputs (open) | signoff `slack`, `top_eco_8` (RTL of eeffbf9) |
 | `mlse_top` data slew | at most 320 ps | 327.1 ps at SS on 3 pins (open) | signoff `electrical`, `top_eco_8` |
 | `mlse_top` port skew in shift | at most 200 ps | 459 ps at SS on `u_clkgen.run_synced_reg` (open) | signoff `clocks`, `top_eco_8` |
@@ -123,9 +125,9 @@ What is closed: the specification, the reference model and its vector cases, the
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own, netlist, SPEF),
 and the own checks with their bad-input tests. What is open: the partition's two setup endpoints and the top's
-misses on `top_eco_8` (each in `signoff/pending`), a routed top with the reset mend (global route overflowed in
-the strip's corners in `top_route_12`, and the ECO's route stopped there in `top_eco_9`), its whole sign-off
-run, flat timing and own checks, and the weak points below.
+misses on `top_eco_8` (each in `signoff/pending`), a routed top with the reset mend (`top_route_13` has
+passed global route with no overflow; no detailed route, ECO or extraction of it is recorded), its whole
+sign-off run, flat timing and own checks, and the weak points below.
 
 Known weak points:
 
@@ -177,10 +179,10 @@ Known weak points:
   lie there, and 787 of `top_eco_9`'s 860. On `top_route_12` the tree stage put 414 hold buffers into each
   20 x 40 um corner, about 250 of the 828 on scan hops into the pin registers' scan inputs, and a global route
   of its tree database without them had no overflow (`runs/top_eco_9.rst`). Since 84bdb70 each scan chain runs
-  through its detector pin registers last, so it has one such hop, and the tree stage's hold repair may use the
-  HB3xp67 and HB4xp67, which on a trial placement took 2,470 cells for the endpoints that took 3,857 HB1xp67
-  and HB2xp67 (`runs/top_route_13.rst`); whether that clears the corners is known only from a run on the routed
-  partition's views.
+  through its detector pin registers last, so it has one such hop, and the tree stage's hold repair takes the
+  HB4xp67: in `top_route_13` that put 369 delay cells into the corners, and its global route had no overflow
+  (`runs/top_route_13.rst`). The corners stay the top's narrowest routing, and only a detailed route shows
+  whether they route clean.
 - Where an AXI reset rises while the core reset is still low, the AXI logic stays in reset until the reference
   domain has seen the overlap end, at most six reference cycles and eleven core cycles after the pin (and
   `clk_axi` may give two edges and stop again meanwhile), so a transfer offered at the 8th `clk_axi` edge waits;
