@@ -49,6 +49,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_route_12`` (ac)  global     +15.0     0         +8.9 (FF)   256       n/a    346.0 x 247.1 um    8e88aa2
 ``top_eco_9`` (ad)      detailed   n/a       n/a       n/a         n/a       860    346.0 x 247.1 um    2314772
 ``top_route_13`` (ae)  global     +24.2     0         +7.6 (FF)   0         n/a    346.0 x 247.1 um    84bdb70
+``top_eco_10`` (af)     detailed   n/a       n/a       n/a         n/a       29753  346.0 x 247.1 um    84bdb70
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -200,3 +201,7 @@ database was written, so there is no extraction, final report or sign-off run (`
 stage's hold repair takes the HB4xp67. The tree stage put 369 delay cells into the strip's two corners, against
 828, and global routing left no overflowed g-cell in 2 minutes 47 seconds; the routing stage took 1,983 s. The
 figures are those after the stage's repairs, on global-route parasitics (``top_route_13.rst``).
+
+(af) The detailed route and ECO of ``top_route_13``. The routing stage's pass 0 left 29,753 markers with every
+net wired and no wire below M7 inside a partition; the ECO's one-corner sessions ran on its extraction
+(``top_eco_10.rst``). The ECO's route of the whole top is not recorded.

@@ -60,7 +60,10 @@ no extraction and no sign-off run of it. The flow of 84bdb70 changes the scan or
 cells for that congestion. Its build on the routed partition's views (`top_route_13`, `runs/top_route_13.rst`)
 put 369 delay cells into the strip's two corners, against 828, and its global route left no overflowed g-cell;
 after the routing stage's repairs it reads setup +24.18 ps at SS and hold +7.55 ps at FF on global-route
-parasitics, in 1,983 s. Its detailed route, ECO, extraction and sign-off have not finished.
+parasitics, in 1,983 s. The routing stage's one-pass detailed route wired every net with no wire below M7
+inside a partition, and the ECO's one-corner sessions ran on its extraction (`top_eco_10`,
+`runs/top_eco_10.rst`); the ECO's route of the whole top, its extraction, final reports and sign-off have not
+finished.
 
 The misses of `top_eco_8` without the mend: its final reports read setup +4.41 ps at SS and hold +0.88 ps at FF
 in the functional mode, and it had no whole sign-off run. A run of `slack`, `clocks`, `electrical` and `routing`
@@ -126,7 +129,8 @@ the self-checking bench with its runs, the constraints of both modes at both lev
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own, netlist, SPEF),
 and the own checks with their bad-input tests. What is open: the partition's two setup endpoints and the top's
 misses on `top_eco_8` (each in `signoff/pending`), a routed top with the reset mend (`top_route_13` has
-passed global route with no overflow; no detailed route, ECO or extraction of it is recorded), its whole
+passed global route with no overflow; the ECO's route of the whole top and the extraction after it are not
+recorded), its whole
 sign-off run, flat timing and own checks, and the weak points below.
 
 Known weak points:
