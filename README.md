@@ -228,7 +228,8 @@ The test command is `make ci` (`.ci/run` installs what is missing and calls it).
 four-state run and the own checks' bad-input tests that need no layout, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition's flow to placement with its flow and floorplan
 checks, and `signoff run --early` at both levels. A fresh clone passed it in 16 minutes (931 s, 14 of 14 steps), with an empty HOME, beside
-the partition's layout on 4 to 12 threads (commit d2371ce).
+the partition's layout on 4 to 12 threads (commit d2371ce), and in 47 minutes at the lowest priority beside
+the top's detailed route on 14 threads (commit cd1838a).
 
 | command | result |
 |---|---|
