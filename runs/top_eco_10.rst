@@ -46,4 +46,5 @@ ECO route
 ---------
 
 The detailed route of the whole top (at most 16 passes, 14 threads) had not finished when this record was
-written.
+written. Violations after passes 0 to 5, which took about 85 minutes: 33,593, 15,601, 14,407, 5,176, 3,721 and
+3,031, against 41,634, 21,118, 19,834, 8,935, 6,690 and 5,193 in ``top_eco_9``.
