@@ -49,7 +49,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_route_12`` (ac)  global     +15.0     0         +8.9 (FF)   256       n/a    346.0 x 247.1 um    8e88aa2
 ``top_eco_9`` (ad)      detailed   n/a       n/a       n/a         n/a       860    346.0 x 247.1 um    2314772
 ``top_route_13`` (ae)  global     +24.2     0         +7.6 (FF)   0         n/a    346.0 x 247.1 um    84bdb70
-``top_eco_10`` (af)     detailed   n/a       n/a       n/a         n/a       29753  346.0 x 247.1 um    84bdb70
+``top_eco_10`` (af)     detailed   n/a       n/a       n/a         n/a       970    346.0 x 247.1 um    84bdb70
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -204,4 +204,5 @@ figures are those after the stage's repairs, on global-route parasitics (``top_r
 
 (af) The detailed route and ECO of ``top_route_13``. The routing stage's pass 0 left 29,753 markers with every
 net wired and no wire below M7 inside a partition; the ECO's one-corner sessions ran on its extraction
-(``top_eco_10.rst``). The ECO's route of the whole top is not recorded.
+(``top_eco_10.rst``). The ECO's route of the whole top had 970 violations after pass 12 of 16 and had not
+finished when recorded; the figure is that of pass 12.

@@ -46,5 +46,8 @@ ECO route
 ---------
 
 The detailed route of the whole top (at most 16 passes, 14 threads) had not finished when this record was
-written. Violations after passes 0 to 5, which took about 85 minutes: 33,593, 15,601, 14,407, 5,176, 3,721 and
-3,031, against 41,634, 21,118, 19,834, 8,935, 6,690 and 5,193 in ``top_eco_9``.
+written. Violations after passes 0 to 12, which took about 2 hours 50 minutes: 33,593, 15,601, 14,407, 5,176,
+3,721, 3,031, 2,688, 2,312, 2,123, 1,663, 1,190, 1,081 and 970; ``top_eco_9`` had 41,634, 21,118, 19,834,
+8,935, 6,690 and 5,193 after passes 0 to 5, 1,341 after pass 12 and 860 after pass 16, ``top_eco_8`` 87 after
+pass 16. So this route lies below ``top_eco_9``'s at every pass so far, but far above ``top_eco_8``'s end.
+Whether it ends clean, and where its markers lie, is not known.

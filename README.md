@@ -62,8 +62,8 @@ put 369 delay cells into the strip's two corners, against 828, and its global ro
 after the routing stage's repairs it reads setup +24.18 ps at SS and hold +7.55 ps at FF on global-route
 parasitics, in 1,983 s. The routing stage's one-pass detailed route wired every net with no wire below M7
 inside a partition, and the ECO's one-corner sessions ran on its extraction (`top_eco_10`,
-`runs/top_eco_10.rst`); the ECO's route of the whole top, its extraction, final reports and sign-off have not
-finished.
+`runs/top_eco_10.rst`); the ECO's route of the whole top had 970 violations after pass 12 of 16 (`top_eco_9`:
+1,341), and it, its extraction, final reports and sign-off have not finished.
 
 The misses of `top_eco_8` without the mend: its final reports read setup +4.41 ps at SS and hold +0.88 ps at FF
 in the functional mode, and it had no whole sign-off run. A run of `slack`, `clocks`, `electrical` and `routing`
@@ -122,6 +122,7 @@ that sense.
 | `mlse_top` routing | no marker | 87 markers, 18 shorts (open) | signoff `routing`, `top_eco_8` |
 | `mlse_top` routing, RTL of 888f4c5 | no marker, nothing below M7 over a partition | 860 markers after 16 passes, 5 shapes inside a partition; the stage stopped without a database (open) | ECO route, `top_eco_9`, 2314772 |
 | `mlse_top` flat timing | no violation | setup -7.35 ps, hold -6.62 ps in shift at FF (open) | `make check-flat`, `top_eco_8` |
+| `mlse_top` routing, RTL of 888f4c5, flow of 84bdb70 | no marker, nothing below M7 over a partition | 970 violations after pass 12 of 16; not finished (open) | ECO route, `top_eco_10`, 84bdb70 |
 | `mlse_top` whole sign-off | SIGNOFF PASS | no whole run on any layout of the top | none |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
