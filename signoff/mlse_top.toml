@@ -104,7 +104,7 @@ reason = "the slave ignores AWPROT, ARPROT, WSTRB and address bits [1:0], as the
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clkgen.clock_run_reg", "u_clkgen.load_ack_reg", "u_clkgen.load_request_reg", "u_clkgen.lock_lost_toggle_reg", "u_clkgen.lock_synced_reg", "u_clkgen.both_seen_reg", "u_clkgen.rst_pll_axi_reg"]
+from = ["u_clkgen.clock_run_reg", "u_clkgen.load_ack_reg", "u_clkgen.load_request_reg", "u_clkgen.lock_lost_toggle_reg", "u_clkgen.lock_synced_reg", "u_clkgen.both_seen_reg", "rst_pll_axi_reg"]
 reason = "the clock generator's handshake and status bits between clk_core and clk_ref, each into a two-stage synchronizer: among them both_seen, which holds the AXI reset while the reference domain sees both resets, and rst_pll_axi, whose end arms the PLL control for requests"
 
 [[crossing]]
