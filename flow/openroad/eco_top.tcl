@@ -2,8 +2,10 @@
 #
 #   extract       extracts the routed database once, for the sessions below
 #   skew          SS alone, functional constraints: port registers far from the mean clock arrival are
-#                 given another leaf, written as a list of moves
-#   design        SS alone: the moves are made, and slew and capacitance are repaired
+#                 given another leaf, or a leaf buffer of their own on a net above, and registers with too
+#                 much clock slew on a net that drives clock buffers a leaf buffer of their own, written as
+#                 lists of moves and leaf buffers
+#   design        SS alone: the moves and leaf buffers are made, and slew and capacitance are repaired
 #   scan          SS alone, shift constraints: the scan enable's tree is built again by timing
 #   det_func_ff   FF alone, functional constraints: each detector input's hold slack with each input buffer
 #   det_shift_ff  FF alone, shift constraints: the same in shift
@@ -89,7 +91,9 @@ foreach net [$block getNets] {
 # A net that a session makes before its incremental global route starts, and that no repair changes after,
 # gets no guide, and the detailed route leaves it without wire: the partitions' scan enable net in the first
 # route of top_eco_8. Before the route, each such net is made again inside an incremental global route,
-# which routes it.
+# which routes it. So is each clock net that gained a pin when the design session read the database (the
+# leaf that a port register moved to, the net that feeds a new leaf buffer, up to 40 um from its old pins),
+# since the routing stage's guides need not reach the new pin; it keeps its non-default rule.
 if {$step eq "route"} {
   proc unguided_nets {block} {
     set found {}
@@ -102,6 +106,16 @@ if {$step eq "route"} {
     return $found
   }
   set unguided [unguided_nets $block]
+  source $build/eco_skew_moves.tcl
+  foreach name [concat [lmap move $skew_moves {lindex $move 2}] [lmap split $clock_splits {lindex $split 0}]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "the skew session names $name, which is not in the database"
+    }
+    if {$net ni $unguided} {
+      lappend unguided $net
+    }
+  }
   if {[llength $unguided] > 0} {
     source $platform/setRC.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -113,9 +127,13 @@ if {$step eq "route"} {
       set type [$net getSigType]
       set iterms [$net getITerms]
       set bterms [$net getBTerms]
+      set rule [$net getNonDefaultRule]
       $net rename ${name}_unguided
       set new [odb::dbNet_create $block $name]
       $new setSigType $type
+      if {$rule ne "NULL"} {
+        $new setNonDefaultRule $rule
+      }
       foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $new
@@ -132,7 +150,7 @@ if {$step eq "route"} {
       error "[llength $still] nets have no guide after the incremental global route, the first\
  [[lindex $still 0] getName]"
     }
-    puts "nets given guides before the route: [llength $unguided]"
+    puts "nets given guides again before the route: [llength $unguided]"
   }
 }
 
@@ -293,6 +311,8 @@ set leaf_reach 15.0                     ;# um from the register's clock pin to t
 set leaf_fanout_most 40
 set skew_slack_least 10.0               ;# ps of setup at SS beyond the move, at the register's inputs
 set skew_report {}
+set leaf_split_master BUFx4_ASAP7_75t_L ;# the leaf buffer of a late port register or of registers on a net
+                                        ;# that drives clock buffers
 if {$step eq "design"} {
   source $build/eco_skew_moves.tcl
   foreach move $skew_moves {
@@ -315,7 +335,37 @@ if {$step eq "design"} {
       error "$inst_name has $moved pins on $old_leaf, not one clock pin"
     }
   }
-  set skew_report "port registers moved to another leaf: [llength $skew_moves]"
+  set split_buffers {}
+  foreach split $clock_splits {
+    lassign $split net_name registers x y
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "the leaf buffer for $net_name names a net that is not in the database"
+    }
+    set index [llength $split_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_split_master] clock_pin_buffer_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clock_pin_leaf_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach name $registers {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+        error "the leaf buffer on $net_name names $name, which is no clocked register in the database"
+      }
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    lappend split_buffers [$buffer getName]
+  }
+  if {[llength $split_buffers]} {
+    global_connect
+  }
+  set skew_report "port registers moved to another leaf: [llength $skew_moves]; leaf buffers added on nets\
+ above a late port register's leaf or for registers on nets that drive clock buffers: [llength $split_buffers]"
   puts $skew_report
 }
 
@@ -431,16 +481,223 @@ foreach pattern $repair_dont_use {
 }
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
 
+# PORT REGISTERS ON A NET ABOVE THEIR LEAF
+# In top_eco_10 the skew session found u_spine_det_yq.q[10]_reg 66.9 ps after the mean core arrival at SS,
+# with no leaf within reach bringing it under the target: every leaf at the strip's south end arrives late,
+# and sign-off read it 70.3 ps from the mean (limit 47.1 ps). The leaf's buffer and its input wire take about
+# 45 ps at SS (placement estimates of the tree stage), so a late port register that no leaf serves gets a
+# leaf buffer of its own, fed from a net one or two levels above its leaf, where the arrival at the net's clock
+# buffer input nearest the register and the new buffer's delay bring it inside the target, the nearest to the
+# mean of those that do. Hung on that net
+# without a buffer, u_spine_det_yq.q[10]_reg read 67 ps of clock slew at SS on the tree stage's estimates,
+# against sign-off's 60 ps at TT; behind its own buffer it reads under 25 ps. Only late registers move so,
+# since a net above clocks earlier. The reset synchronizers' stages stay on their leaf as the other
+# synchronizers' do: on the tree stage's estimates the first stages of two of them stood 44.3 and 44.5 ps from
+# the mean and would have moved ahead of their second stages.
+set upper_reach 60.0                    ;# um from the register's clock pin to the net's nearest buffer input
+set upper_levels 2
+set upper_slew_most 80.0                ;# ps at SS at that buffer input, where the new buffer's delay is known
+set upper_buffer_delay 37.0             ;# ps at SS of a BUFx4 and its input wire, driving one register nearby
+
+# {pin ps}: the slew at SS at every register's clock pin.
+proc register_clock_slews {} {
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew ne "INF"} {
+      dict set slews [get_full_name $pin] $slew
+    }
+  }
+  return $slews
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# {net {register} x y}, x and y in database units, for each port register that gets a buffer of its own.
+proc move_to_upper_nets {block report moved latencies} {
+  global skew_target skew_slack_least upper_reach upper_levels upper_slew_most upper_buffer_delay
+  set dbu [$block getDbUnitsPerMicron]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  set patterns [concat [offset_patterns] {*sync.* *_reset.*}]
+  set sets [port_register_sets $block]
+  set moves {}
+  dict for {pin latency} $latencies {
+    set off [expr {$latency - $mean}]
+    if {$off <= $skew_target} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set inst_name [$inst getName]
+    if {$inst_name in $moved || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set listed 0
+    foreach pattern $patterns {
+      if {[string match $pattern [string map {\\ {}} $inst_name]]} {
+        set listed 1
+      }
+    }
+    if {$listed || ![is_port_register $inst_name $sets]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set setup [worst_pin_slack $inst_name max input]
+    set net $leaf
+    set found ""
+    set tried {}
+    for {set level 1} {$level <= $upper_levels} {incr level} {
+      set driver [clock_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set up ""
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set up [$input getNet]
+        }
+      }
+      set up_driver [expr {$up eq "" ? "" : [clock_driver $up]}]
+      if {$up_driver eq "" || ![string match BUF* [[[$up_driver getInst] getMaster] getName]]} {
+        break
+      }
+      # The buffer input on that net nearest the register.
+      set nearest ""
+      set nearest_distance 1e9
+      foreach sink [$up getITerms] {
+        if {![$sink isInputSignal] || ![string match BUF* [[[$sink getInst] getMaster] getName]]} {
+          continue
+        }
+        set sink_box [$sink getBBox]
+        set distance [expr {(abs(([$sink_box xMin] + [$sink_box xMax]) / 2 - $x)
+                              + abs(([$sink_box yMin] + [$sink_box yMax]) / 2 - $y)) / double($dbu)}]
+        if {$distance < $nearest_distance} {
+          set nearest $sink
+          set nearest_distance $distance
+        }
+      }
+      set net $up
+      if {$nearest eq "" || $nearest_distance > $upper_reach} {
+        lappend tried [format "%s: no buffer input within %.0f um" [$up getName] $upper_reach]
+        continue
+      }
+      set sink_pin [get_pins [[$nearest getInst] getName]/[[$nearest getMTerm] getName]]
+      set times [dict get [::clock_arrival::at_vertex [lindex [$sink_pin vertices] 0] rise] $::skew_clock]
+      set estimate [expr {[lindex $times 1] * 1e12 + $upper_buffer_delay}]
+      set slew [get_property $sink_pin slew_max]
+      set shift [expr {$estimate - $latency}]
+      if {abs($estimate - $mean) > $skew_target - 4.0 || $slew > $upper_slew_most
+          || $setup + min(0.0, $shift) < $skew_slack_least} {
+        lappend tried [format "%s: %.1f ps from the mean, slew %.1f ps, setup left %.1f ps" [$up getName] \
+          [expr {$estimate - $mean}] $slew [expr {$setup + min(0.0, $shift)}]]
+        continue
+      }
+      # Of the nets that serve, the one that brings the register nearest the mean.
+      if {$found eq "" || abs($estimate - $mean) < abs([lindex $found 1] - $mean)} {
+        set found [list $up $estimate $slew $nearest_distance]
+      }
+    }
+    if {$found eq ""} {
+      puts $report [format "  %s at %.1f ps from the mean: no net above its leaf serves (%s), left" $inst_name $off \
+        [join $tried "; "]]
+      continue
+    }
+    lassign $found up estimate slew distance
+    lappend moves [list [$up getName] [list $inst_name] $x $y]
+    puts $report [format "  %s at %.1f ps from the mean: a leaf buffer of its own on %s in place of %s, whose buffer\
+ input %.1f um away with %.1f ps of slew brings it %.1f ps from the mean (setup %.1f ps at its inputs)" $inst_name \
+      $off [$up getName] [$leaf getName] $distance $slew [expr {$estimate - $mean}] $setup]
+  }
+  return $moves
+}
+
+# REGISTERS ON A NET THAT DRIVES CLOCK BUFFERS
+# The tree builder hung two AXI address registers on a net of the AXI clock's second level, which also runs
+# 70 um south to a leaf buffer; sign-off read 76.6 ps of slew at TT at u_axi.ar_addr_q[3]_reg/CLK (limit 60 ps,
+# top_eco_10). Where a register's clock pin on a net that also drives clock buffers reads more than the bar
+# below at SS, every register on that net gets a leaf buffer of its own at their centre, fed from the same net.
+# The buffer delays them by its own delay, about 25 ps, which brings them nearer the leaves' registers of the
+# same net.
+set leaf_split_slew 60.0                ;# ps at SS
+
+# {net {registers} x y} for each such net, x and y in database units.
+proc clock_pin_leaves {block report slews taken} {
+  global leaf_split_slew
+  set splits {}
+  set nets {}
+  dict for {pin slew} $slews {
+    if {$slew <= $leaf_split_slew} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    set drives_buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set drives_buffers 1
+      }
+    }
+    if {!$drives_buffers} {
+      puts $report [format "  %s: %.1f ps of clock slew at SS on the leaf %s, left" $pin $slew [$net getName]]
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  dict for {name net} $nets {
+    set registers {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+          && [$inst getName] ni $taken} {
+        lappend registers [$inst getName]
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $registers] == 0} {
+      puts $report "  $name: no register among its loads, left"
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lappend splits [list $name $registers $x $y]
+    puts $report [format "  %s: %d registers get a leaf buffer at (%.1f, %.1f): %s" $name [llength $registers] \
+      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] \
+      [join $registers ", "]]
+  }
+  return $splits
+}
+
 # The skew session: the moves, found on the extracted database and written for the design session; this
 # session writes no database.
 if {$step eq "skew"} {
   source flow/openroad/port_skew.tcl
   set file [open $reports/eco_skew.rpt w]
+  # The arrivals and slews that the sessions below compare are read before any register moves.
+  set skew_latencies [clock_latencies $skew_clock]
+  set pin_slews [register_clock_slews]
   set moves [move_port_registers $block $file {}]
   puts $file "port registers to move to another leaf: [llength $moves]"
+  set upper [move_to_upper_nets $block $file [lmap move $moves {lindex $move 0}] $skew_latencies]
+  puts $file "port registers to get a leaf buffer on a net above their leaf: [llength $upper]"
+  set splits [clock_pin_leaves $block $file $pin_slews [lmap entry $upper {lindex $entry 1 0}]]
+  puts $file "clock nets whose registers get a leaf buffer of their own: [llength $splits]"
   close $file
   set file [open $build/eco_skew_moves.tcl w]
   puts $file [list set skew_moves $moves]
+  puts $file [list set clock_splits [concat $upper $splits]]
   close $file
   exit
 }
@@ -671,6 +928,9 @@ if {$step eq "setup"} {
 # hold by 3.5 ps at FF (sign-off).
 if {$step eq "design"} {
   set old_insts [inst_masters $block]
+  foreach name $split_buffers {
+    dict unset old_insts $name
+  }
   set file [open $reports/eco_design.rpt w]
   puts $file $skew_report
   puts $file [format "before: slew violations %d, capacitance violations %d" [sta::max_slew_violation_count] \
