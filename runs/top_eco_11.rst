@@ -1,0 +1,86 @@
+``top_eco_11``: the top rebuilt, with leaf buffers for late port registers and slow clock pins
+==============================================================================================
+
+The machine was new, so the partition and the top were built from an empty build folder with ``make dim-finish
+dim-abstract`` and ``make top-place top-finish`` at commit 8b17922 (RTL of 888f4c5). Its ECO adds two steps to
+that of ``top_eco_10``; the stages before the ECO are those of 84bdb70.
+
+Why
+---
+
+``make signoff`` of 7716565 from a clean checkout, which builds ``top_eco_10`` to its end, failed on items that
+``signoff/pending`` did not cover (as reported from that run, not rerun here): port skew at
+``u_spine_det_yq.q[10]_reg``, 70.3 ps after the mean ``clk_core`` arrival at SS and 53.5 ps at TT (limit
+47.06 ps), clock slew 76.6 ps at TT at ``u_axi.ar_addr_q[3]_reg/CLK`` (limit 60 ps), 54 shorts in LVS and
+M4 spacing and bend rules in DRC near (196 to 202, 136 to 138) um, the crossing from ``rst_pll_axi_reg`` into
+``u_clkgen.u_pll_ctrl.u_copy_reset_sync``, which the configuration named ``u_clkgen.rst_pll_axi_reg``, and the
+recorded cell area, excepted endpoints and exceptions of ``top_eco_6``.
+
+The tree stage's database, timed at SS on placement estimates, showed the two clock misses' causes:
+
+- ``u_spine_det_yq.q[10]_reg`` stands at (228.0, 19.4) um on ``clknet_leaf_161_net12804``, whose BUFx8 stands
+  at the end of a level-4 net; every leaf within 15 um arrives as late, so the ECO's skew session, which moves a
+  port register only to another leaf, left it (66.9 ps after the mean on ``top_eco_10``'s extraction).
+- ``u_axi.ar_addr_q[2]_reg`` and ``u_axi.ar_addr_q[3]_reg`` hang on ``clknet_1_1__leaf_net12803``, a net of the
+  AXI clock's second level that also feeds four leaf buffers, one of them 70 um south; ``ar_addr_q[3]`` read
+  81 ps of clock slew at SS.
+
+What changed (``flow/openroad/eco_top.tcl``)
+--------------------------------------------
+
+- A late port register that no leaf serves gets a BUFx4 of its own, fed from the net one or two levels above
+  its leaf whose buffer input within 60 um, plus 37 ps for the new buffer, brings it nearest the mean. Hung on
+  the net above without a buffer, ``q[10]`` read 67 ps of clock slew at SS on the tree stage's estimates.
+- Registers whose clock pin on a net that also drives clock buffers reads over 60 ps at SS get one BUFx4 at
+  their centre, fed from that net.
+- The nets that gain a pin so are given guides again inside an incremental global route before the ECO's route.
+
+On the tree stage's database with placement estimates, these took ``q[10]`` from 60.2 ps after the mean to
+5.1 ps before it and four other port registers from 47 to 52 ps after it to within 10 ps, and the two AXI
+registers' clock slew to 31 ps at SS and 21 ps at TT (their offset from the AXI mean from -35.0 and -44.5 ps to
++1.4 ps).
+
+Stages
+------
+
+Stage times on this machine: partition synthesis 38 s, floorplan 11 s, power grid 36 s, placement 440 s, tree
+168 and 77 s, routing stage 2,412 s, ECO 25, 26 and 1,548 s, finish 19 s, final reports 44 and 39 s, views 33, 28
+and 29 s; top synthesis 10 s, floorplan 6 s, power grid 73 s, placement 902 s, tree 323 s with hold sessions of
+22 and 18 s, routing stage 1,037 s, detailed route (pass 0) 537 s, ECO sessions 25 to 58 s each.
+
+The partition's final report equals ``dim_route_8``'s (setup -7.47 ps at SS, hold +3.87 ps at FF). The top's
+routing stage equals ``top_route_13``'s: no overflowed g-cell, setup +24.18 ps at SS and hold +7.55 ps at FF after
+repair on global-route parasitics, 29,753 markers after pass 0 with every net wired and no wire below M7 inside a
+partition.
+
+ECO sessions (``build/top/reports/eco_*.rpt``), on the extraction of the one-pass route, estimates::
+
+    skew:    clk_core at SS: mean 537.2 ps over 8272 registers (as top_eco_10); u_spine_det_yq.q[358]_reg
+             (47.0 ps) to another leaf; leaf buffers of their own for u_spine_det_xq.q[340]_reg (43.0 ps),
+             u_spine_det_yq.q[10]_reg (66.9 ps) and u_spine_upd_yq.q[31]_reg (48.0 ps) on nets a level above,
+             estimated at -14.5, -6.5 and -10.4 ps; one for u_axi.ar_addr_q[2]_reg and [3]_reg
+    design:  slew violations 111 before, 11 after, cells added 428
+    scan:    197 buffers taken off, 261 built
+    hold_func: FF hold WNS -34.84 ps before, -13.03 ps after, 27 cells added; detector input buffers
+             swapped: HB1xp67 412, HB2xp67 173; none left below 0 ps of hold at FF
+    hold_shift: FF hold WNS -30.19 ps before, +5.20 ps after, 13 cells added
+    hold_shift_ss: SS hold WNS +45.37 ps
+    setup:   SS setup WNS -8.61 ps on 6 endpoints before, +6.85 ps after
+
+Before its route the route session gave eight nets their guides again.
+
+ECO route and finish
+--------------------
+
+The route of the whole top (16 passes, 14 threads) went from 34,177 violations after pass 0 to 630 after pass
+16 (913 after pass 13); every net is wired, no wire below M7 lies inside a partition and no antenna fails. Its
+630 markers (``build/top/reports/eco_drc.rpt``): 277 end-of-line keep-out, 155 shorts, 81 metal spacing, 69
+end-of-line spacing, 37 cut spacing and 11 cut shorts.
+
+Final reports, extracted, one corner a session (``build/top/reports/final_summary.rpt``): setup at SS +1.82 ps
+on ``clk_core`` and -1.96 ps on one path to a ``clk_core_out``-timed output; hold at SS +5.91 ps; setup at FF
++143.63 ps; hold at FF -1.34 ps on ``clk_core`` (functional mode). Mean ``clk_core`` register arrival 540.6 ps at
+SS, the partitions' registers 36.0 to 44.8 ps after it; forwarded ``clk_core_out`` +22.1 ps from the mean.
+
+Own checks on this layout: ``check-scan-top``, ``check-vt``, ``check-pll-layers`` and the floorplan check
+pass; ``check-flat`` fails on the partition's own setup miss (-7.35 ps at SS, as on ``top_eco_8``).
