@@ -50,6 +50,7 @@ run                    stage      WNS ps    TNS ps    hold ps     overflow  DRC 
 ``top_eco_9`` (ad)      detailed   n/a       n/a       n/a         n/a       860    346.0 x 247.1 um    2314772
 ``top_route_13`` (ae)  global     +24.2     0         +7.6 (FF)   0         n/a    346.0 x 247.1 um    84bdb70
 ``top_eco_10`` (af)     detailed   n/a       n/a       n/a         n/a       970    346.0 x 247.1 um    84bdb70
+``top_eco_11`` (ag)    routed     -2.0      -2.0      -1.3 (FF)   n/a       630    346.0 x 247.1 um    8b17922
 =====================  =========  ========  ========  ==========  ========  =====  ==================  ========
 
 (a) The database of ``top_place_2`` timed again with the functional SDC of e6d0760, which holds ``scan_en``
@@ -206,3 +207,9 @@ figures are those after the stage's repairs, on global-route parasitics (``top_r
 net wired and no wire below M7 inside a partition; the ECO's one-corner sessions ran on its extraction
 (``top_eco_10.rst``). The ECO's route of the whole top had 970 violations after pass 12 of 16 and had not
 finished when recorded; the figure is that of pass 12.
+
+(ag) The partition and the top rebuilt from an empty build folder at 8b17922 on a new machine; the routing
+stage equals ``top_route_13``'s. The ECO adds leaf buffers of their own for three late port registers and for
+two AXI registers on a net that feeds clock buffers. Its route of the whole top left 630 markers after pass 16,
+626 of them in the spine at the channel between the partitions. Timing is sign-off's, extracted; its whole run
+reads SIGNOFF FAIL on drc, lvs, slack, clocks and levels, with routing and electrical open (``top_eco_11.rst``).

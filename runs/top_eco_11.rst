@@ -84,3 +84,33 @@ SS, the partitions' registers 36.0 to 44.8 ps after it; forwarded ``clk_core_out
 
 Own checks on this layout: ``check-scan-top``, ``check-vt``, ``check-pll-layers`` and the floorplan check
 pass; ``check-flat`` fails on the partition's own setup miss (-7.35 ps at SS, as on ``top_eco_8``).
+
+Sign-off
+--------
+
+``signoff run signoff/mlse_top.toml --record -j 12`` from the main checkout, 30 minutes (17:34 to 18:04 on the
+machine's clock), with ``signoff/pending`` as it stood at 8b17922::
+
+    SIGNOFF FAIL mlse_top (not signed off): 22 passed; failed: drc, lvs, slack, clocks, levels; open: routing, electrical
+
+- ``crossings`` passes, 9 of 9 items: the synchroniser entry now names ``rst_pll_axi_reg``.
+- ``gatesim`` passes 24 of 24 runs on the routed netlist.
+- ``clocks``: clock slew passes; port skew at SS fails on ``u_spine_det_yq.q[358]_reg``, 48.97 ps after the mean
+  of 540.6 ps (limit 47.06 ps), the register that the skew session moved to another leaf at an estimated 37.5 ps;
+  the three with leaf buffers of their own are within the limit. The pending row for ``u_clkgen.run_synced_reg``
+  in shift had nothing under it.
+- ``slack``: setup at SS -1.96 ps on ``u_south_yq.pin_upd_record[211]_reg/QN`` to ``upd_yq_record[211]``; hold
+  at FF -1.34 ps on ``u_south_yq.det_dec[23]_reg/QN`` to ``u_spine_det_yq.q[24]_reg/D`` in both modes.
+- ``electrical``: slew 320.7 ps at SS at ``_19675_/Y`` in both modes (limit 320 ps).
+- ``routing``: the router's markers (above), 626 of 630 at x 180 to 210 um, y 130 to 145 um.
+- ``lvs``: 69 shorts (``top_eco_10``: 54, as reported from ``make signoff`` of 7716565).
+- ``drc``: 64 spacing violations of M4 to M7 and V4 to V6 at x 193 to 204 um, y 135 to 139 um, on the markers.
+- ``levels``: no run of the partition's own had judged this rebuild of its GDS; ``make signoff`` runs the
+  partition first, and its run here was started after the top's.
+- ``ir``, ``power``, ``placement``, ``sdc``, ``constrained``, ``exceptions``, ``equiv``, ``bench``, ``mutants`` and the
+  rest pass. The run wrote 20 figures to ``runs/signoff.csv``: cell area 5,552.5 um2, 132 excepted endpoints and
+  18 exceptions (the clk_core to clk_ref bound and its hold exception for ``rst_pll_axi``, added with the reset
+  mend), 1,071,540 um of wire, and power 38.3 mW at TT, against 372.8 mW on ``top_eco_6``; why the power figure
+  fell so far has not been read.
+
+The rows of ``signoff/pending`` now name these misses with the figures of this run.

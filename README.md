@@ -19,16 +19,30 @@ pins on the east edge.
 The routed top of an earlier RTL (run `top_eco_6`, RTL of commit 2d4f0cf): the spine between the four
 partitions, the PLL at its north end, the pin registers in the strip along the south edge.
 
-**No routed top carries the reset mend of commit 888f4c5.** The last finished routed top is `top_eco_8`
-(`runs/top_eco_8.rst`), of the RTL of eeffbf9, and a GDS or netlist taken from it has two faults that 888f4c5
-mends: where `rst_axi_n` falls first and `rst_core_n` overlaps it by 6 to 8 reference cycles (in test mode by
-16), a `PLL_CFG` write answered at the 8th `clk_axi` edge after `rst_axi_n` rises is lost and the PLL runs at
-x5; and at power-up `clk_core_out` and `clk_axi_out` may carry pulses of the PLL's start-up output until about
-the eleventh reference edge, not only until the fifth (6 of 40 power-ups from random initial values on that
-RTL). The top in the picture, `top_eco_6`, of the RTL of 2d4f0cf, has a third fault: a reset of one domain
-that starts one reference cycle after the other's has ended stops every clock for about 60 reference cycles
-and reloads the PLL at x5, while `PLL_CFG` keeps the loaded word. Sign-off's
-gate-level runs fail `reset_overlap` and `testmode` from every start on the routed netlist of `top_eco_8`.
+**The routed top of the mended RTL is `top_eco_11`** (`runs/top_eco_11.rst`), built from an empty build folder
+at 8b17922: the partition as `dim_route_8`, the top's stages up to its ECO as `top_route_13`, and an ECO that
+gives late port registers and slow clock pins a leaf buffer of their own. Its whole sign-off run (`signoff run
+signoff/mlse_top.toml --record -j 12`, 30 minutes) reads:
+
+    SIGNOFF FAIL mlse_top (not signed off): 22 passed; failed: drc, lvs, slack, clocks, levels; open: routing, electrical
+
+`crossings`, `gatesim` (24 runs, `reset_pair`, `reset_overlap` and `testmode` among them, on the routed netlist),
+`ir`, `power`, `placement`, `sdc`, `constrained`, `exceptions` and the rest pass. What fails, each now a row in
+`signoff/pending` with its figure: 630 router markers, 626 of them in the spine where the channel between the
+north and south partitions meets it (x 180 to 210 um, y 130 to 145 um), which give 69 shorts in LVS and 64
+spacing violations of M4 to M7 and V4 to V6 in DRC; setup -1.96 ps at SS on one output, `upd_yq_record[211]`;
+hold -1.34 ps at FF on one hop into the spine in both modes; data slew 320.7 ps at SS on one pin (limit 320);
+and port skew 48.97 ps at SS on `u_spine_det_yq.q[358]_reg` (limit 47.06). `levels` failed because no run of
+the partition's own had judged this rebuild of its GDS when the top's ran; `make signoff` runs the partition
+first. Clock slew now passes (`u_axi.ar_addr_q[3]_reg`, 76.6 ps at TT on `top_eco_10`, has a leaf buffer of its
+own), as does port skew at `u_spine_det_yq.q[10]_reg` (70.3 ps on `top_eco_10`). Flat timing
+(`make check-flat`) fails on the partition's own setup miss (-7.35 ps at SS); `check-scan-top`, `check-vt`,
+`check-pll-layers` and the top's floorplan check pass on `top_eco_11`. The run's figures are in
+`runs/signoff.csv`; its power figure, 38.3 mW at TT, is a tenth of `top_eco_6`'s 372.8 mW, and the cause has not
+been read.
+
+The earlier routed tops, `top_eco_8` (RTL of eeffbf9) and `top_eco_6` (2d4f0cf, in the picture), lack the reset
+mend of 888f4c5 and carry the reset faults that the bench's `reset_overlap` and `testmode` runs find on that RTL.
 
 In the RTL of 888f4c5 both resets are taken together once their reference-domain synchronizers have both been
 asserted for eight reference cycles, and that one decision resets the PLL control, `PLL_CFG` and the lock-lost
@@ -39,7 +53,7 @@ the PLL is not locked, so that at power-up the clocks may pulse only until the f
 interface's Resets). The bench's `reset_pair`, `reset_overlap` and `testmode` runs and 40 of 40 power-ups from
 random initial values pass on that RTL; `reset_overlap` and `testmode` fail on the RTL before it. Sign-off's
 lock, design, bench, coverage and mutants groups pass at both levels, and its `gatesim` (three random starts and
-all ones) passes every run on the synthesized netlist of 888f4c5. The detector and AXI ports are timed from the
+all ones) passes every run on the synthesized and on the routed netlist of 888f4c5 (`top_eco_11`). The detector and AXI ports are timed from the
 forwarded clocks `clk_core_out` and `clk_axi_out`, and `scan_en` is timed in shift at both levels with the shift
 budget.
 
@@ -50,31 +64,6 @@ changed nets took below zero after its repair to +5 ps. The miss is in `signoff/
 limit 47.06) and clock slew (59.75 ps at TT, limit 60) pass, hold is met at every corner (+3.87 ps at FF), and
 `scan_en` meets shift setup at SS by 168.4 ps.
 
-**The layout of the mended RTL has not finished.** Its first build (`top_route_12`, `runs/top_route_12.rst`)
-overflowed at global route on 256 g-cells, by one or two tracks, in the strip's corners by the two south
-partitions; with the stage's limit raised its repairs reached setup +15.01 ps at SS and hold +8.93 ps at FF on
-global-route parasitics in 13,226 s. Its ECO (`top_eco_9`, `runs/top_eco_9.rst`) routed the whole top again in
-3 hours 43 minutes, left 860 markers, 675 of them in the corner under `u_dim_yq`, and stopped on its own check,
-five wire shapes below M7 inside a partition, without writing a database: there is no routed top of this RTL,
-no extraction and no sign-off run of it. The flow of 84bdb70 changes the scan order and the tree stage's delay
-cells for that congestion. Its build on the routed partition's views (`top_route_13`, `runs/top_route_13.rst`)
-put 369 delay cells into the strip's two corners, against 828, and its global route left no overflowed g-cell;
-after the routing stage's repairs it reads setup +24.18 ps at SS and hold +7.55 ps at FF on global-route
-parasitics, in 1,983 s. The routing stage's one-pass detailed route wired every net with no wire below M7
-inside a partition, and the ECO's one-corner sessions ran on its extraction (`top_eco_10`,
-`runs/top_eco_10.rst`); the ECO's route of the whole top had 970 violations after pass 12 of 16 (`top_eco_9`:
-1,341), and it, its extraction, final reports and sign-off have not finished.
-
-The misses of `top_eco_8` without the mend: its final reports read setup +4.41 ps at SS and hold +0.88 ps at FF
-in the functional mode, and it had no whole sign-off run. A run of `slack`, `clocks`, `electrical` and `routing`
-on it fails: hold in shift at FF -1.73 ps on 6 detector inputs, data slew 327.1 ps at SS on 3 update pin
-registers' D pins (limit 320), 87 router markers, and shift port skew 459 ps at SS on `u_clkgen.run_synced_reg`
-(limit 200 ps); its flat timing fails (setup -7.35 ps, hold down to -6.62 ps in shift at FF). Each of these has a
-row in `signoff/pending`. The flow carries a change aimed at each but the markers, none yet on a routed top: the
-detector inputs may take the HB3xp67 and HB4xp67 (on `top_eco_8`'s tables every input then meets the 3 ps
-margin), the slew target for nets of 100 um and more is 65%, and the root gate's enable synchronizer keeps its
-plain flop. `check-scan-top`, `check-vt`, `check-pll-layers`, `check-scripts-selftest` and the top's floorplan
-check passed on `top_eco_8`.
 
 The patch stage for the misses left by a route of the whole top (`flow/openroad/patch_top.tcl`,
 `flow/openroad/patch_wires.tcl`, `flow/openroad/patch_top.sh`, `runs/patch_trial_1.rst`) is not used by this
@@ -111,28 +100,26 @@ that sense.
 | mutants caught, `mlse_top` | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff `mutants`, 888f4c5; in CI |
 | top global route, RTL of eeffbf9 | no overflow | none after 30 passes | `top_route_11`, f5d384f |
 | setup at SS and hold at FF, `mlse_top` at global route, RTL of eeffbf9 | no violation | +25.01 ps and +4.60 ps (global-route parasitics, two corners, detector and AXI budgets from the mean) | `top_route_11` |
-| setup at SS, `mlse_top`, before the ECO's route | no violation | +7.06 ps (estimates) | ECO `setup` session, `top_eco_8` |
-| hold at FF, `mlse_top`, before the ECO's route | no violation | -11.18 ps on 9 hops into the spine; 12 detector inputs below 0 (estimates) | ECO `hold_func` session, `top_eco_8` |
-| `scan_en` in shift, `mlse_top` | no violation | setup +314.4 ps at SS to the top's scan flops; the partitions' pins +518.7 ps inside 1.8 + 0.9 ns (estimates) | ECO `scan` session, `top_eco_8` |
+| setup at SS, `mlse_top`, extracted, RTL of 888f4c5 | no violation | -1.96 ps on 1 output, `upd_yq_record[211]` (open); +1.82 ps on `clk_core` registers | signoff `slack`, `top_eco_11`, 8b17922 |
+| hold at FF, `mlse_top`, extracted, both modes | no violation | -1.34 ps on 1 hop into the spine (open) | signoff `slack`, `top_eco_11` |
+| `mlse_top` data slew | at most 320 ps | 320.7 ps at SS on 1 pin (open) | signoff `electrical`, `top_eco_11` |
+| `mlse_top` port skew, `clk_core` at SS | at most 47.06 ps | 48.97 ps at `u_spine_det_yq.q[358]_reg` (open); 70.3 ps at `q[10]` on `top_eco_10` | signoff `clocks`, `top_eco_11` |
+| `mlse_top` clock slew | at most 60 ps at TT | passes (76.6 ps on `top_eco_10`) | signoff `clocks`, `top_eco_11` |
+| `mlse_top` clock-domain crossings | every crossing listed with its scheme | passes | signoff `crossings`, `top_eco_11` |
+| `mlse_top` routing | no marker, nothing below M7 over a partition | 630 markers, 626 in the spine at the channel (open); nothing below M7 over a partition | signoff `routing`, ECO route, `top_eco_11` |
+| `mlse_top` DRC and LVS | clean | 64 spacing violations on M4 to M7 and V4 to V6, 69 shorts (open) | signoff `drc`, `lvs`, `top_eco_11` |
+| `mlse_top` gate-level runs on the routed netlist | pass | 24 of 24, `reset_pair`, `reset_overlap` and `testmode` among them | signoff `gatesim`, `top_eco_11` |
+| `mlse_top` flat timing | no violation | setup -7.35 ps at SS, the partition's own miss (open) | `make check-flat`, `top_eco_11` |
+| `mlse_top` whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc, lvs, slack, clocks, levels failed, routing and electrical open | signoff, `top_eco_11`, 8b17922 |
 | `mlse_top` global route, RTL of 888f4c5 | no overflow | none after 30 passes | `top_route_13`, 84bdb70 |
 | setup at SS and hold at FF, `mlse_top` at global route, RTL of 888f4c5 | no violation | +24.18 ps and +7.55 ps (global-route parasitics, two corners) | `top_route_13`, 84bdb70 |
-| `mlse_top` hold in shift at FF | no violation | -1.73 ps on 6 detector inputs (open) | signoff `slack`, `top_eco_8` (RTL of eeffbf9) |
-| `mlse_top` data slew | at most 320 ps | 327.1 ps at SS on 3 pins (open) | signoff `electrical`, `top_eco_8` |
-| `mlse_top` port skew in shift | at most 200 ps | 459 ps at SS on `u_clkgen.run_synced_reg` (open) | signoff `clocks`, `top_eco_8` |
-| `mlse_top` routing | no marker | 87 markers, 18 shorts (open) | signoff `routing`, `top_eco_8` |
-| `mlse_top` routing, RTL of 888f4c5 | no marker, nothing below M7 over a partition | 860 markers after 16 passes, 5 shapes inside a partition; the stage stopped without a database (open) | ECO route, `top_eco_9`, 2314772 |
-| `mlse_top` flat timing | no violation | setup -7.35 ps, hold -6.62 ps in shift at FF (open) | `make check-flat`, `top_eco_8` |
-| `mlse_top` routing, RTL of 888f4c5, flow of 84bdb70 | no marker, nothing below M7 over a partition | 970 violations after pass 12 of 16; not finished (open) | ECO route, `top_eco_10`, 84bdb70 |
-| `mlse_top` whole sign-off | SIGNOFF PASS | no whole run on any layout of the top | none |
 
 What is closed: the specification, the reference model and its vector cases, the RTL of every unit at full size,
 the self-checking bench with its runs, the constraints of both modes at both levels, the partition's layout to
 GDS with its hand-off views (LEF, Liberty for SS, TT and FF each written in a session of its own, netlist, SPEF),
 and the own checks with their bad-input tests. What is open: the partition's two setup endpoints and the top's
-misses on `top_eco_8` (each in `signoff/pending`), a routed top with the reset mend (`top_route_13` has
-passed global route with no overflow; the ECO's route of the whole top and the extraction after it are not
-recorded), its whole
-sign-off run, flat timing and own checks, and the weak points below.
+misses on `top_eco_11` (each in `signoff/pending`), above all the router markers at the spine's channel and the
+shorts and spacing violations they give, and the weak points below.
 
 Known weak points:
 
