@@ -173,8 +173,10 @@ Known weak points:
   of its tree database without them had no overflow (`runs/top_eco_9.rst`). Since 84bdb70 each scan chain runs
   through its detector pin registers last, so it has one such hop, and the tree stage's hold repair takes the
   HB4xp67: in `top_route_13` that put 369 delay cells into the corners, and its global route had no overflow
-  (`runs/top_route_13.rst`). The corners stay the top's narrowest routing, and only a detailed route shows
-  whether they route clean.
+  (`runs/top_route_13.rst`). In `top_eco_11` the corners have no marker; 626 of its 630 lie in the
+  spine where the channel between the north and south partitions meets it (x 180 to 210 um, y 130 to 145 um),
+  though the global route has no overflowed g-cell there, and the other four in the spine too: the cause has not
+  been read.
 - Where an AXI reset rises while the core reset is still low, the AXI logic stays in reset until the reference
   domain has seen the overlap end, at most six reference cycles and eleven core cycles after the pin (and
   `clk_axi` may give two edges and stop again meanwhile), so a transfer offered at the 8th `clk_axi` edge waits;
@@ -185,7 +187,10 @@ Known weak points:
 - The RTL bench powers up from random initial values only in the four extra runs of `tb/run_bench.sh`; sign-off's
   RTL runs start from zeros, and its netlist runs from three random starts and all ones.
 - The ECO's skew session moves a port register by the arrival of the new leaf's nearest sinks, and leaves a
-  synchronizer's stages on their leaf. Registers within 43 ps of the mean are not moved.
+  synchronizer's stages on their leaf. Registers within 43 ps of the mean are not moved. The estimate missed by
+  11.5 ps on `top_eco_11` (`u_spine_det_yq.q[358]_reg`, 37.5 ps estimated, 48.97 ps at sign-off). A late port
+  register that no leaf serves gets a leaf buffer of its own on a net above, estimated with a fixed 37 ps for
+  the new buffer; the three so placed in `top_eco_11` are within the limit.
 
 ## Layout of the repository
 
