@@ -83,7 +83,9 @@ on ``clk_core`` and -1.96 ps on one path to a ``clk_core_out``-timed output; hol
 SS, the partitions' registers 36.0 to 44.8 ps after it; forwarded ``clk_core_out`` +22.1 ps from the mean.
 
 Own checks on this layout: ``check-scan-top``, ``check-vt``, ``check-pll-layers`` and the floorplan check
-pass; ``check-flat`` fails on the partition's own setup miss (-7.35 ps at SS, as on ``top_eco_8``).
+pass; ``check-flat`` fails on the partition's own setup miss (-7.35 ps at SS, as on ``top_eco_8``) and on hold
+at FF, -1.36 ps in both modes on the hop that sign-off reads at -1.34 ps; shift at SS passes (setup +558.52 ps,
+hold +5.91 ps).
 
 Sign-off
 --------

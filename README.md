@@ -36,7 +36,8 @@ and port skew 48.97 ps at SS on `u_spine_det_yq.q[358]_reg` (limit 47.06). `leve
 the partition's own had judged this rebuild of its GDS when the top's ran; `make signoff` runs the partition
 first. Clock slew now passes (`u_axi.ar_addr_q[3]_reg`, 76.6 ps at TT on `top_eco_10`, has a leaf buffer of its
 own), as does port skew at `u_spine_det_yq.q[10]_reg` (70.3 ps on `top_eco_10`). Flat timing
-(`make check-flat`) fails on the partition's own setup miss (-7.35 ps at SS); `check-scan-top`, `check-vt`,
+(`make check-flat`) fails on the partition's own setup miss (-7.35 ps at SS) and on the same hop's hold (-1.36 ps at
+FF in both modes); `check-scan-top`, `check-vt`,
 `check-pll-layers` and the top's floorplan check pass on `top_eco_11`. The run's figures are in
 `runs/signoff.csv`; its power figure, 38.3 mW at TT, is a tenth of `top_eco_6`'s 372.8 mW, and the cause has not
 been read.
@@ -109,7 +110,7 @@ that sense.
 | `mlse_top` routing | no marker, nothing below M7 over a partition | 630 markers, 626 in the spine at the channel (open); nothing below M7 over a partition | signoff `routing`, ECO route, `top_eco_11` |
 | `mlse_top` DRC and LVS | clean | 64 spacing violations on M4 to M7 and V4 to V6, 69 shorts (open) | signoff `drc`, `lvs`, `top_eco_11` |
 | `mlse_top` gate-level runs on the routed netlist | pass | 24 of 24, `reset_pair`, `reset_overlap` and `testmode` among them | signoff `gatesim`, `top_eco_11` |
-| `mlse_top` flat timing | no violation | setup -7.35 ps at SS, the partition's own miss (open) | `make check-flat`, `top_eco_11` |
+| `mlse_top` flat timing | no violation | setup -7.35 ps at SS, the partition's own miss; hold -1.36 ps at FF (open) | `make check-flat`, `top_eco_11` |
 | `mlse_top` whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc, lvs, slack, clocks, levels failed, routing and electrical open | signoff, `top_eco_11`, 8b17922 |
 | `mlse_top` global route, RTL of 888f4c5 | no overflow | none after 30 passes | `top_route_13`, 84bdb70 |
 | setup at SS and hold at FF, `mlse_top` at global route, RTL of 888f4c5 | no violation | +24.18 ps and +7.55 ps (global-route parasitics, two corners) | `top_route_13`, 84bdb70 |
