@@ -108,7 +108,9 @@ machine's clock), with ``signoff/pending`` as it stood at 8b17922::
 - ``lvs``: 69 shorts (``top_eco_10``: 54, as reported from ``make signoff`` of 7716565).
 - ``drc``: 64 spacing violations of M4 to M7 and V4 to V6 at x 193 to 204 um, y 135 to 139 um, on the markers.
 - ``levels``: no run of the partition's own had judged this rebuild of its GDS; ``make signoff`` runs the
-  partition first, and its run here was started after the top's.
+  partition first. The partition's whole run, started after the top's (``signoff run signoff/mlse_dim.toml -j
+  10``, about 15 minutes), read ``SIGNOFF OPEN mlse_dim (not signed off): 28 passed; open: slack``, and then
+  ``signoff run signoff/mlse_top.toml --only levels`` read ``OPEN levels`` on the partition's own row.
 - ``ir``, ``power``, ``placement``, ``sdc``, ``constrained``, ``exceptions``, ``equiv``, ``bench``, ``mutants`` and the
   rest pass. The run wrote 20 figures to ``runs/signoff.csv``: cell area 5,552.5 um2, 132 excepted endpoints and
   18 exceptions (the clk_core to clk_ref bound and its hold exception for ``rst_pll_axi``, added with the reset

@@ -33,8 +33,9 @@ north and south partitions meets it (x 180 to 210 um, y 130 to 145 um), which gi
 spacing violations of M4 to M7 and V4 to V6 in DRC; setup -1.96 ps at SS on one output, `upd_yq_record[211]`;
 hold -1.34 ps at FF on one hop into the spine in both modes; data slew 320.7 ps at SS on one pin (limit 320);
 and port skew 48.97 ps at SS on `u_spine_det_yq.q[358]_reg` (limit 47.06). `levels` failed because no run of
-the partition's own had judged this rebuild of its GDS when the top's ran; `make signoff` runs the partition
-first. Clock slew now passes (`u_axi.ar_addr_q[3]_reg`, 76.6 ps at TT on `top_eco_10`, has a leaf buffer of its
+the partition's own had judged this rebuild of its GDS when the top's ran; after the partition's run (below),
+`signoff run signoff/mlse_top.toml --only levels` reads OPEN, on the partition's own pending row, and `make
+signoff` runs the partition first. Clock slew now passes (`u_axi.ar_addr_q[3]_reg`, 76.6 ps at TT on `top_eco_10`, has a leaf buffer of its
 own), as does port skew at `u_spine_det_yq.q[10]_reg` (70.3 ps on `top_eco_10`). Flat timing
 (`make check-flat`) fails on the partition's own setup miss (-7.35 ps at SS) and on the same hop's hold (-1.36 ps at
 FF in both modes); `check-scan-top`, `check-vt`,
@@ -59,8 +60,8 @@ forwarded clocks `clk_core_out` and `clk_axi_out`, and `scan_en` is timed in shi
 budget.
 
 The partition was laid out with these constraints and 2.7 ns outside on its `scan_en` in shift (`dim_route_8`,
-`runs/dim_route_8.rst`); the reset mend does not change it. Its whole sign-off run reads SIGNOFF FAIL with 27
-checks passed and `slack` failed: setup at SS -7.47 ps on 2 of 11,410 endpoints, which the ECO's route of the
+`runs/dim_route_8.rst`); the reset mend does not change it. Its whole sign-off run on this machine's rebuild of it (`top_eco_11`'s
+partition, equal to `dim_route_8`) reads SIGNOFF OPEN with 28 checks passed and `slack` open: setup at SS -7.47 ps on 2 of 11,410 endpoints, which the ECO's route of the
 changed nets took below zero after its repair to +5 ps. The miss is in `signoff/pending`. Port skew (41.05 ps,
 limit 47.06) and clock slew (59.75 ps at TT, limit 60) pass, hold is met at every corner (+3.87 ps at FF), and
 `scan_en` meets shift setup at SS by 168.4 ps.
