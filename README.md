@@ -16,8 +16,10 @@ pins on the east edge.
 
 <img src="runs/top_final.png" alt="mlse_top routed" width="480">
 
-The routed top of an earlier RTL (run `top_eco_6`, RTL of commit 2d4f0cf): the spine between the four
-partitions, the PLL at its north end, the pin registers in the strip along the south edge.
+The routed top (run `top_eco_11`, RTL of 888f4c5, flow of 8b17922), layers up to M7, drawn from its GDS by
+`flow/klayout/picture.py`: the spine between the four partitions, the PLL at its north end, the pin registers
+in the strip along the south edge, and the channel between the north and south partitions, where the spine
+holds 626 of the route's 630 markers.
 
 **The routed top of the mended RTL is `top_eco_11`** (`runs/top_eco_11.rst`), built from an empty build folder
 at 8b17922: the partition as `dim_route_8`, the top's stages up to its ECO as `top_route_13`, and an ECO that
@@ -43,7 +45,7 @@ FF in both modes); `check-scan-top`, `check-vt`,
 `runs/signoff.csv`; its power figure, 38.3 mW at TT, is a tenth of `top_eco_6`'s 372.8 mW, and the cause has not
 been read.
 
-The earlier routed tops, `top_eco_8` (RTL of eeffbf9) and `top_eco_6` (2d4f0cf, in the picture), lack the reset
+The earlier routed tops, `top_eco_8` (RTL of eeffbf9) and `top_eco_6` (2d4f0cf), lack the reset
 mend of 888f4c5 and carry the reset faults that the bench's `reset_overlap` and `testmode` runs find on that RTL.
 
 In the RTL of 888f4c5 both resets are taken together once their reference-domain synchronizers have both been
