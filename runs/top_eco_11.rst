@@ -118,3 +118,12 @@ machine's clock), with ``signoff/pending`` as it stood at 8b17922::
   fell so far has not been read.
 
 The rows of ``signoff/pending`` now name these misses with the figures of this run.
+
+With the rows as they now stand, ``signoff run signoff/mlse_top.toml --only
+slack,clocks,electrical,lvs,routing,drc,levels -j 12`` (25 minutes, after the partition's own run) read::
+
+    SIGNOFF PARTIAL mlse_top (not signed off): 0 passed; open: routing, drc, lvs, slack, clocks, electrical, levels
+
+so every miss of this layout is on a row and no row is stale; the checks that passed in the whole run were not
+run again.
+

@@ -41,7 +41,9 @@ signoff` runs the partition first. Clock slew now passes (`u_axi.ar_addr_q[3]_re
 own), as does port skew at `u_spine_det_yq.q[10]_reg` (70.3 ps on `top_eco_10`). Flat timing
 (`make check-flat`) fails on the partition's own setup miss (-7.35 ps at SS) and on the same hop's hold (-1.36 ps at
 FF in both modes); `check-scan-top`, `check-vt`,
-`check-pll-layers` and the top's floorplan check pass on `top_eco_11`. The run's figures are in
+`check-pll-layers` and the top's floorplan check pass on `top_eco_11`. With the rows as they now stand, a run of the seven checks that
+did not pass (`--only slack,clocks,electrical,lvs,routing,drc,levels`) reads each of them OPEN, so the top's verdict
+is SIGNOFF OPEN: not signed off. The run's figures are in
 `runs/signoff.csv`; its power figure, 38.3 mW at TT, is a tenth of `top_eco_6`'s 372.8 mW, and the cause has not
 been read.
 
