@@ -315,7 +315,10 @@ include flow/checks/checks.mk
 
 # SIGN-OFF
 # Every level is built to GDS, then signoff runs on each level and the own checks run after it. A
-# failing step does not stop the others; the target fails at the end if any of them failed.
+# failing step does not stop the others; the target fails at the end if any of them failed. The partition
+# runs first, since the top's levels, power and IR-drop checks read its run. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv in that order.
+SIGNOFF_ARGS ?=
 own_checks = check-scan-dim check-scan-top check-xstate check-flat check-vt check-pll-layers \
   check-scripts-selftest
 
@@ -323,7 +326,7 @@ own_checks = check-scan-dim check-scan-top check-xstate check-flat check-vt chec
 signoff: dim-finish dim-abstract top-finish
 	@failed=""; \
 	for level in mlse_dim mlse_top; do \
-	  signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
 	for check in $(own_checks); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
