@@ -212,4 +212,5 @@ finished when recorded; the figure is that of pass 12.
 stage equals ``top_route_13``'s. The ECO adds leaf buffers of their own for three late port registers and for
 two AXI registers on a net that feeds clock buffers. Its route of the whole top left 630 markers after pass 16,
 626 of them in the spine at the channel between the partitions. Timing is sign-off's, extracted; its whole run
-reads SIGNOFF FAIL on drc, lvs, slack, clocks and levels, with routing and electrical open (``top_eco_11.rst``).
+after the partition's own reads SIGNOFF OPEN on routing, drc, lvs, slack, clocks, electrical and levels, with
+``record`` passing, 374.6 mW at TT and an IR drop of 1.19% (``top_eco_11.rst``).

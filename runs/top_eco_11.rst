@@ -107,15 +107,14 @@ machine's clock), with ``signoff/pending`` as it stood at 8b17922::
 - ``routing``: the router's markers (above), 626 of 630 at x 180 to 210 um, y 130 to 145 um.
 - ``lvs``: 69 shorts (``top_eco_10``: 54, as reported from ``make signoff`` of 7716565).
 - ``drc``: 64 spacing violations of M4 to M7 and V4 to V6 at x 193 to 204 um, y 135 to 139 um, on the markers.
-- ``levels``: no run of the partition's own had judged this rebuild of its GDS; ``make signoff`` runs the
-  partition first. The partition's whole run, started after the top's (``signoff run signoff/mlse_dim.toml -j
-  10``, about 15 minutes), read ``SIGNOFF OPEN mlse_dim (not signed off): 28 passed; open: slack``, and then
-  ``signoff run signoff/mlse_top.toml --only levels`` read ``OPEN levels`` on the partition's own row.
+- ``levels``: no run of the partition's own had judged this rebuild of its GDS when this run was made.
 - ``ir``, ``power``, ``placement``, ``sdc``, ``constrained``, ``exceptions``, ``equiv``, ``bench``, ``mutants`` and the
   rest pass. The run wrote 20 figures to ``runs/signoff.csv``: cell area 5,552.5 um2, 132 excepted endpoints and
   18 exceptions (the clk_core to clk_ref bound and its hold exception for ``rst_pll_axi``, added with the reset
-  mend), 1,071,540 um of wire, and power 38.3 mW at TT, against 372.8 mW on ``top_eco_6``; why the power figure
-  fell so far has not been read.
+  mend), 1,071,540 um of wire, and power 38.3 mW at TT. With no run of the partition's own on this GDS, the
+  ``power`` check counted the four ``mlse_dim`` copies at nothing, so 38.3 mW is the top's own cells and the PLL,
+  and ``ir`` judged the top's grid with no current drawn by the partitions. Both figures are superseded by the
+  run after the partition's (below).
 
 The rows of ``signoff/pending`` now name these misses with the figures of this run.
 
@@ -127,3 +126,44 @@ slack,clocks,electrical,lvs,routing,drc,levels -j 12`` (25 minutes, after the pa
 so every miss of this layout is on a row and no row is stale; the checks that passed in the whole run were not
 run again.
 
+
+Sign-off after the partition's run
+----------------------------------
+
+The partition's whole run on this GDS (``signoff run signoff/mlse_dim.toml -j 10``, 18:40 to 18:51 on the
+machine's clock) read ``SIGNOFF OPEN mlse_dim (not signed off): 28 passed; open: slack``, with power 84.08 mW at
+TT and IR drop 0.28% (1.93 mV) against its share of 0.5%. Every run of the top below came after a run of the
+partition's own on the same GDS and RTL, as ``make signoff`` orders them, with ``signoff/pending`` as at 8ab8719.
+
+``signoff run signoff/mlse_top.toml --record -j 12`` (20:09 to 20:39)::
+
+    SIGNOFF OPEN mlse_top (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``power``: 374.6 mW at TT on the workload; "each mlse_dim counts with the 84.08 mW of its own run". Of it,
+  341.3 mW is macro power (the four partitions at 84.08 mW and the PLL at 5.0 mW) and 33.3 mW the top's own
+  cells (16.8 internal, 16.5 switching, 0.0075 leakage). An estimate: the table macros inside the partitions
+  rest on a typical-only view, counted at 8.4 mW each, and the PLL's power is what its own view states.
+- ``ir``, with the partitions' current drawn: VDD 1.08% (7.56 mV) at ``u_dim_xq``, VSS 1.186% (8.30 mV) at a
+  clock leaf buffer in the pin strip, VDDA 0.588% (4.11 mV) at the PLL, each within the top's share of 1.5%;
+  with the partition's own 0.28% the worst rail reaches 1.46% of the 2% limit. An estimate, on the power above.
+- ``levels`` reads OPEN on the partition's own pending row; the other open checks are those of the first run,
+  with the same figures.
+- Of the 20 figures written to ``runs/signoff.csv``, only ``power_mw`` changed: 374.616 in place of 38.3007.
+  ``top_eco_6``'s run had 372.8 mW.
+
+``signoff run signoff/mlse_top.toml -j 12`` (20:39 to 21:09), comparing with that record, read the same with
+``record`` passing 22 of 22 items.
+
+The sign-off loop of ``make signoff SIGNOFF_ARGS=--record`` (the build up to date; the own checks were not run
+in it) then ran both levels with ``--record``, the partition 21:09 to 21:18 and the top 21:18 to 21:45. The
+partition's run read as at 18:40 and renewed its record, which had come from ``dim_route_8``'s run on an earlier
+RTL: bench cycles 4,873 to 4,874, the workload's start and end 2,898 and 4,782 ns to 2,899 and 4,783 ns, power
+84.081 to 84.079 mW. The top's run read as at 20:09, with the same figures.
+
+``signoff run`` of each level, the partition then the top, without ``--record`` (21:50 to 22:27)::
+
+    SIGNOFF OPEN mlse_dim (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN mlse_top (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` passes at both levels (21 and 22 items), and every failing item of either level is on a row of
+``signoff/pending``; power and IR drop of the top read as at 20:09.

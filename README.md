@@ -23,29 +23,28 @@ holds 626 of the route's 630 markers.
 
 **The routed top of the mended RTL is `top_eco_11`** (`runs/top_eco_11.rst`), built from an empty build folder
 at 8b17922: the partition as `dim_route_8`, the top's stages up to its ECO as `top_route_13`, and an ECO that
-gives late port registers and slow clock pins a leaf buffer of their own. Its whole sign-off run (`signoff run
-signoff/mlse_top.toml --record -j 12`, 30 minutes) reads:
+gives late port registers and slow clock pins a leaf buffer of their own. Its whole sign-off run, made after the
+partition's own run on the same GDS as `make signoff` orders them (`signoff run signoff/mlse_top.toml`,
+28 minutes, comparing with `runs/signoff.csv`), reads:
 
-    SIGNOFF FAIL mlse_top (not signed off): 22 passed; failed: drc, lvs, slack, clocks, levels; open: routing, electrical
+    SIGNOFF OPEN mlse_top (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
 
-`crossings`, `gatesim` (24 runs, `reset_pair`, `reset_overlap` and `testmode` among them, on the routed netlist),
-`ir`, `power`, `placement`, `sdc`, `constrained`, `exceptions` and the rest pass. What fails, each now a row in
-`signoff/pending` with its figure: 630 router markers, 626 of them in the spine where the channel between the
-north and south partitions meets it (x 180 to 210 um, y 130 to 145 um), which give 69 shorts in LVS and 64
-spacing violations of M4 to M7 and V4 to V6 in DRC; setup -1.96 ps at SS on one output, `upd_yq_record[211]`;
-hold -1.34 ps at FF on one hop into the spine in both modes; data slew 320.7 ps at SS on one pin (limit 320);
-and port skew 48.97 ps at SS on `u_spine_det_yq.q[358]_reg` (limit 47.06). `levels` failed because no run of
-the partition's own had judged this rebuild of its GDS when the top's ran; after the partition's run (below),
-`signoff run signoff/mlse_top.toml --only levels` reads OPEN, on the partition's own pending row, and `make
-signoff` runs the partition first. Clock slew now passes (`u_axi.ar_addr_q[3]_reg`, 76.6 ps at TT on `top_eco_10`, has a leaf buffer of its
-own), as does port skew at `u_spine_det_yq.q[10]_reg` (70.3 ps on `top_eco_10`). Flat timing
-(`make check-flat`) fails on the partition's own setup miss (-7.35 ps at SS) and on the same hop's hold (-1.36 ps at
-FF in both modes); `check-scan-top`, `check-vt`,
-`check-pll-layers` and the top's floorplan check pass on `top_eco_11`. With the rows as they now stand, a run of the seven checks that
-did not pass (`--only slack,clocks,electrical,lvs,routing,drc,levels`) reads each of them OPEN, so the top's verdict
-is SIGNOFF OPEN: not signed off. The run's figures are in
-`runs/signoff.csv`; its power figure, 38.3 mW at TT, is a tenth of `top_eco_6`'s 372.8 mW, and the cause has not
-been read.
+`record`, `crossings`, `gatesim` (24 runs, `reset_pair`, `reset_overlap` and `testmode` among them, on the
+routed netlist), `ir`, `power`, `placement`, `sdc`, `constrained`, `exceptions` and the rest pass. Power is
+374.6 mW at TT on the workload, each partition counted with the 84.08 mW of its own run and 33.3 mW in the top's
+own cells; static IR drop, with the partitions' current drawn, is 1.08% on VDD, 1.19% on VSS and 0.59% on VDDA
+against the top's share of 1.5%, and the partition's own 0.28% (share 0.5%) brings the worst rail to 1.46% of
+the 2% limit (estimates: the table macro has a typical-only view, and the PLL's power is its view's). What is
+open, each a row in `signoff/pending` with its figure: 630 router markers, 626 of them in the spine where the
+channel between the north and south partitions meets it (x 180 to 210 um, y 130 to 145 um), which give 69 shorts
+in LVS and 64 spacing violations of M4 to M7 and V4 to V6 in DRC; setup -1.96 ps at SS on one output,
+`upd_yq_record[211]`; hold -1.34 ps at FF on one hop into the spine in both modes; data slew 320.7 ps at SS on
+one pin (limit 320); port skew 48.97 ps at SS on `u_spine_det_yq.q[358]_reg` (limit 47.06); and `levels`, on the
+partition's own open row. Clock slew passes (`u_axi.ar_addr_q[3]_reg`, 76.6 ps at TT on `top_eco_10`, has a leaf
+buffer of its own), as does port skew at `u_spine_det_yq.q[10]_reg` (70.3 ps on `top_eco_10`). Flat timing
+(`make check-flat`) fails on the partition's own setup miss (-7.35 ps at SS) and on the same hop's hold (-1.36 ps
+at FF in both modes); `check-scan-top`, `check-vt`, `check-pll-layers` and the top's floorplan check pass on
+`top_eco_11`. The top is not signed off.
 
 The earlier routed tops, `top_eco_8` (RTL of eeffbf9) and `top_eco_6` (2d4f0cf), lack the reset
 mend of 888f4c5 and carry the reset faults that the bench's `reset_overlap` and `testmode` runs find on that RTL.
@@ -114,9 +113,11 @@ that sense.
 | `mlse_top` clock-domain crossings | every crossing listed with its scheme | passes | signoff `crossings`, `top_eco_11` |
 | `mlse_top` routing | no marker, nothing below M7 over a partition | 630 markers, 626 in the spine at the channel (open); nothing below M7 over a partition | signoff `routing`, ECO route, `top_eco_11` |
 | `mlse_top` DRC and LVS | clean | 64 spacing violations on M4 to M7 and V4 to V6, 69 shorts (open) | signoff `drc`, `lvs`, `top_eco_11` |
+| static IR drop, `mlse_top`, partitions' current drawn | at most 1.5% a rail (2% with the partition's 0.5%) | VDD 1.08%, VSS 1.19%, VDDA 0.59% (estimate) | signoff `ir`, `top_eco_11` after the partition's run |
+| power at TT, workload, whole design | reported | 374.6 mW: 4 x 84.08 mW partitions, 5.0 mW PLL, 33.3 mW top cells (estimate) | signoff `power`, `top_eco_11` after the partition's run |
 | `mlse_top` gate-level runs on the routed netlist | pass | 24 of 24, `reset_pair`, `reset_overlap` and `testmode` among them | signoff `gatesim`, `top_eco_11` |
 | `mlse_top` flat timing | no violation | setup -7.35 ps at SS, the partition's own miss; hold -1.36 ps at FF (open) | `make check-flat`, `top_eco_11` |
-| `mlse_top` whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc, lvs, slack, clocks, levels failed, routing and electrical open | signoff, `top_eco_11`, 8b17922 |
+| `mlse_top` whole sign-off, after the partition's | SIGNOFF PASS | SIGNOFF OPEN: routing, drc, lvs, slack, clocks, electrical and levels open; `record` passes | signoff, `top_eco_11`, 8b17922, pending of 8ab8719 |
 | `mlse_top` global route, RTL of 888f4c5 | no overflow | none after 30 passes | `top_route_13`, 84bdb70 |
 | setup at SS and hold at FF, `mlse_top` at global route, RTL of 888f4c5 | no violation | +24.18 ps and +7.55 ps (global-route parasitics, two corners) | `top_route_13`, 84bdb70 |
 
@@ -233,7 +234,7 @@ idle machine, 14 of 14 steps.
 
 | command | result |
 |---|---|
-| `make signoff` | both levels to GDS, `signoff run` on each, then every own check |
+| `make signoff` | both levels to GDS, `signoff run` on each, the partition first (the top's `levels`, `power` and `ir` read its run), then every own check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` in that order |
 | `make handoff` | the hand-off set in `build/handoff`; it stops while the top's flat timing fails, as it does now |
 | `make dim-finish`, `make top-finish` | a level through clock tree, routing, ECO, fill, GDS and final reports |
 | `make top-groute`, `make top-route` | the top's global route with its repairs (checkpoint `route_global.odb`), then a detailed route of pass 0 alone, whose wires serve the ECO's extraction |
