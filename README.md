@@ -229,8 +229,8 @@ four-state run and the own checks' bad-input tests that need no layout, `signoff
 lock,design,bench,mutants,coverage` at both levels, the partition's flow to placement with its flow and floorplan
 checks, and `signoff run --early` at both levels. A fresh clone passed it in 16 minutes (931 s, 14 of 14 steps), with an empty HOME, beside
 the partition's layout on 4 to 12 threads (commit d2371ce), and in 47 minutes at the lowest priority beside
-the top's detailed route on 14 threads (commit cd1838a); a fresh clone of 5ebf779 passed it in 733 s on an
-idle machine, 14 of 14 steps.
+the top's detailed route on 14 threads (commit cd1838a); fresh clones of 5ebf779 and 3bf4664 passed it in 733 s and
+738 s on an idle machine, 14 of 14 steps.
 
 | command | result |
 |---|---|
